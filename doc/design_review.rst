@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by reviewers who worked concrete cases
+through it.
+Each finding that held is listed with its failing case, its severity, the fix,
+and the test or run that covers it.
+Bench runs are named by their plusargs in ``designs/crx_top.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - A window delayed five cycles is paired with the error of the next
+       window, eight samples later and disjoint at TAPS = 5, so CMA does not
+       converge.
+     - high
+     - The gradient takes the window from the delay line four registers
+       after the lane input register, where the error register holds the same
+       window.
+     - Bench ``test=acquire``: taps after replay, saved to the tap store and
+       read over AHB, equal the reference model's, which pairs each error with
+       its own window. Bench ``test=workload``: symbols equal the model's while
+       both loops adapt.
+   * - R2
+     - Lane and top counting arms from their own resets put a lane gradient
+       of arm a into the accumulator of arm a+2.
+     - medium
+     - One arm counter at the top. The index travels with the window, returns
+       with the gradient and goes out with the broadcast.
+     - Bench ``test=acquire,offset=0`` and ``test=acquire,offset=3``: the
+       stream and the reset release are shifted by three edges and the saved
+       taps still equal the model's.
+   * - R3
+     - At the replay wrap and at replay entry a window joins samples that were
+       not adjacent, adding false gradients on every pass.
+     - low
+     - A splice flag travels with the window and zeroes its gradient.
+     - Bench ``test=acquire``: three passes over the captured block, taps as
+       the model.
+   * - R4
+     - A reset of one domain alone leaves the handshake toggles out of step,
+       so the core replays the last write or performs one with held data of 0.
+     - high
+     - The hclk side clears its request toggle only during a core reset, and
+       the clk side follows the synchronized request while in reset. An AHB
+       reset never touches the toggle or the held request. A transfer
+       outstanding at a core reset ends with ERROR.
+     - Bench ``test=reset_core``, ``test=reset_ahb`` and ``test=reset_both``:
+       each reset alone in every phase of a transfer, and an access in the
+       first cycle after each reset.
+   * - R5
+     - With the clock-gate enable low during reset and ``scan_en`` at 0, gated
+       flops get no edge and stay unknown.
+     - high
+     - Every clock-gate enable is ORed with the domain's reset. The minimum
+       reset length covers the gate and the lane reset pipeline.
+     - Four-state Icarus run (``scripts/fourstate.sh``): no control output
+       unknown after reset.
+   * - R6
+     - A two-flop synchronizer on ``hresetn`` drops a transfer started in the
+       first cycle after release.
+     - medium
+     - The hclk domain uses ``hresetn`` directly as its synchronous reset.
+     - Bench ``test=reset_ahb``: a write and a read in the first hclk cycle
+       after ``hresetn`` rises.
+   * - R7
+     - Replaying a block with a frequency offset kicks the frequency
+       integrator at every wrap and sends repeated symbols to the FEC.
+     - medium
+     - During replay ``sym_valid`` is low, symbol capture pauses, and the
+       symbols are not used by the phase detector, so the integrator and
+       ``lo_freq`` hold.
+     - Bench ``test=acquire``: ``sym_valid`` low and ``lo_freq`` constant
+       through every wrap.
+   * - R8
+     - An AHB reset alone made the core ignore ``rx_valid`` and dropped
+       symbols.
+     - medium
+     - Only the core reset qualifies ``rx_valid`` and ``sym_valid``.
+     - Bench ``test=workload``: ``hresetn`` pulsed twice in the stream, symbols
+       still equal the model's and the throughput is 4.0.
+   * - R9
+     - The locked cell ceiling (50,000 per lane) is twice the estimate.
+     - medium
+     - No change to the locked figure, which is a ceiling. The count against
+       25,000 and the utilization of 48% are held by the project's own
+       scripts.
+     - ``scripts/count_cells`` and ``scripts/check_floorplan`` in CI, each
+       seen to fail on a bad input (``make check-selftest``).
+   * - R10
+     - 25,000 cells with scan, tree and hold buffers put a 64 x 136 um lane
+       above 55%.
+     - medium
+     - Lane re-estimated at about 70 x 149 um and set again from the first
+       synthesis.
+     - First placed lane in ``runs/``: utilization reported by
+       ``scripts/check_floorplan``.
+   * - R11
+     - Forming the revision C full-scale flag on the window register loads the
+       filter's hardest input nets.
+     - low
+     - The first stage of the gradient delay line holds the whole window, and
+       the flag is formed there.
+     - Revision C run: cells added and moved, and filter stage slack, are
+       reported.
+
+Not adopted: a note that ``fakeram7_128x64`` ships a model.
+Its LEF and Liberty exist, but its Verilog is an empty stub, so the project
+writes the simulation model.
+
+The first review left two outcomes to the specification, which now gives
+them: the owner of the tap store and capture buffer ports when two requesters
+meet (interface, "Requests that meet"), and saturation of the tap
+accumulators and the frequency integrator (both saturate).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - With ``rx_valid`` low for a long time and noise on ``rx_data``, the
+       lanes keep returning gradients and the carrier integrator keeps moving,
+       and a capture can hold invalid samples or an unmarked join.
+     - high
+     - Valid travels with each window. Invalid windows give no gradient, are
+       not used by the phase detector, and are not captured. The first window
+       after a gap is a splice, and the capture stores that mark in bit 48 of
+       the word.
+     - Bench ``test=gaps``: ``lo_freq`` and the saved taps unchanged over a
+       gap with noise. Bench ``test=acquire``: the capture spans a gap, and the
+       taps after replay equal the model's.
+   * - S2
+     - ``rst_n`` asserting close to a clk edge reaches synchronous resets and
+       clock-gate enables at an arbitrary phase and can corrupt a tap store
+       write.
+     - medium
+     - The synchronizer output passes two plain clk flops before any logic or
+       clock gate uses it, so the core reset also asserts on a clock edge.
+       They are part of the minimum reset length.
+     - Sign-off ``crossings`` (reset scheme: the raw reset reaches only the
+       synchronizer) and setup and hold of the reset tree in ``timing``.
+   * - S3
+     - A core reset clears the acknowledge to the value of a pending request,
+       and an hclk edge that sees the new acknowledge before the reset copy
+       completes the transfer with OKAY.
+     - medium
+     - A transfer completes one hclk cycle after the acknowledge is seen, and
+       only if the synchronized core reset is still inactive then. The core
+       reset reaches the acknowledge flop one clk edge after its own
+       synchronizer source changes.
+     - Bench ``test=reset_core``: the core reset swept over each cycle of a
+       transfer gives ERROR, never OKAY with a lost write.
+   * - S4
+     - An ERROR response promised for a transfer that ``hresetn`` aborts
+       breaks AHB-Lite during reset, or fails the master's next transfer.
+     - medium
+     - The ERROR rule covers the core reset only. On ``hresetn`` the transfer
+       is abandoned with ``ahb_hreadyout`` high and OKAY, and the first new
+       transfer is answered on its own merits.
+     - Bench ``test=reset_ahb``: ``hresetn`` in every phase of a read and a
+       write, the protocol assertions at the port, and a transfer in the
+       first cycle after the reset.
