@@ -163,7 +163,7 @@ Address map
    * - 0x000C
      - STEP
      - RW
-     - 8
+     - 4
      - [3:0] MU
    * - 0x0010
      - CARRIER_GAIN
@@ -220,8 +220,9 @@ Register behaviour
   A capture written while a replay runs is ignored.
 * ACQ.REPLAY starts a replay of PASSES passes when CAPTURE_DONE is 1 and no
   capture or replay runs, and is ignored otherwise (also when PASSES is 0).
-  STATUS.REPLAY_BUSY is 1 from the write until the first live window after the
-  replay has formed.
+  STATUS.REPLAY_BUSY is 1 from the write until the accumulators have taken
+  the gradient of the last replayed window, so a save started after it falls
+  holds the result of the whole replay.
   When both CAPTURE and REPLAY are written as 1, neither starts.
 * TAPSTORE.SAVE and TAPSTORE.LOAD start a save or load of set SET.
   STATUS.STORE_BUSY is 1 until the last word is written or the last arm is

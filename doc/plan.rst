@@ -115,6 +115,9 @@ bits ``6*(8c+s)+5 : 6*(8c+s)``.
 For each converter the distribution keeps the previous cycle's eight samples,
 so that a sequence of sixteen samples q[0..15] is available, q[0..7] from the
 previous cycle and q[8..15] from the current one.
+The input register loads ``rx_data`` in every cycle, whatever ``rx_valid``,
+and the previous cycle is the one before in the selected stream (live or
+replayed), whether or not it was valid.
 The window of lane k holds, for each converter, the TAPS samples
 
     w[i] = q[2k + 10 - TAPS + i],   i = 0 .. TAPS-1
@@ -191,9 +194,10 @@ accumulators of that arm:
 
     G[i] = g_lane0[i] + g_lane1[i] + g_lane2[i] + g_lane3[i]   (18 bits)
 
-    acc_a[i] = sat20(acc_a[i] + rnd(G[i], MU))                 (per part)
+    acc_a[i] = sat20(acc_a[i] + rnd(16 G[i], MU))              (per part)
 
-MU is the step size (register STEP, 0 to 15).
+MU is the step size (register STEP, 0 to 15), so the largest step is 16 G
+and the reset value 4 gives G.
 The new taps of arm a, ``acc_a[i] >> 10``, are broadcast to all lanes with
 the index a, and each lane loads them into its arm-a tap registers.
 The accumulators saturate.
@@ -226,11 +230,11 @@ The phase detector uses the soft symbol:
 A symbol is used when its window was valid, live and not a splice, and the
 carrier loop is enabled (CTRL.CARRIER).
 The same enable is where revision B adds its amplitude threshold.
-With S_p the sum of pe over the four symbols of polarization p in one cycle:
+With D_p the sum of pe over the four symbols of polarization p in one cycle:
 
-    P_p   = sat16(rnd(S_p * 2^KP, 4))
-    I     = (S_x + S_y) * 2^KI
-    integ = sat24(integ + I)
+    P_p   = sat16(rnd(D_p * 2^KP, 4))
+    J     = (D_x + D_y) * 2^KI
+    integ = sat24(integ + J)
     f     = integ[23:8]
     theta_p = theta_p + 4 f + P_p                  (mod 2^16)
     phi_p,k = theta_p + k f                        (mod 2^16), k = 0..3
@@ -242,7 +246,7 @@ The coefficients are read from tables indexed by the top eight bits of phi:
 
 rounded half away from zero, so that C and S lie in -256 .. 256.
 The frequency word ``lo_freq`` is f.
-After a core reset integ, theta, P and S are 0 and every coefficient pair is
+After a core reset integ, theta, P and D are 0 and every coefficient pair is
 (256, 0).
 
 Symbols that are not used give pe = 0, so during replay and while
@@ -265,8 +269,12 @@ While a capture runs, the core keeps processing the live samples.
 
 A replay (ACQ.REPLAY, with ACQ.PASSES passes, 1 to 255) is accepted only when
 a complete capture is held and no capture or replay runs.
-It reads words 0 to 511 in order, PASSES times, and the distribution takes
-the replayed words in place of the live samples.
+It reads words 0 to 511 in order, PASSES times, one word a cycle with no
+gap inside or between passes, and the distribution takes the replayed words
+in place of the live samples.
+The older half of the window of replay word 0 of the first pass is the last
+live cycle, and that of the first live window after the replay is the last
+replayed word.
 Replay word w of each pass forms the window that carries arm index
 (w mod 4).
 Windows built from replayed words are valid and not live.
