@@ -1,0 +1,25 @@
+// Radix-4 Booth digits of a 6-bit two's complement sample.
+module crx_booth_encoder (
+  input  wire [5:0] sample,
+  output wire [2:0] one,        // digit j is +1 or -1
+  output wire [2:0] two,        // digit j is +2 or -2
+  output wire [2:0] negative    // digit j is negative, or zero from a set sign bit
+);
+
+  wire [6:0] extended;
+
+  assign extended = {sample, 1'b0};
+
+  genvar digit;
+  generate
+    for (digit = 0; digit < 3; digit = digit + 1) begin : booth_digit
+      wire [2:0] window;
+
+      assign window = extended[2*digit +: 3];
+      assign one[digit] = window[1] ^ window[0];
+      assign two[digit] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+      assign negative[digit] = window[2];
+    end
+  endgenerate
+
+endmodule

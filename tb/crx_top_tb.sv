@@ -1,0 +1,1994 @@
+`timescale 1ns/1ps
+
+module crx_top_tb;
+
+  // REGISTER MAP
+  localparam bit [15:0] ADDR_ID = 16'h0000;
+  localparam bit [15:0] ADDR_CTRL = 16'h0004;
+  localparam bit [15:0] ADDR_CMA_RADIUS = 16'h0008;
+  localparam bit [15:0] ADDR_STEP = 16'h000C;
+  localparam bit [15:0] ADDR_CARRIER_GAIN = 16'h0010;
+  localparam bit [15:0] ADDR_ACQ = 16'h0014;
+  localparam bit [15:0] ADDR_TAPSTORE = 16'h0018;
+  localparam bit [15:0] ADDR_SYMCAP = 16'h001C;
+  localparam bit [15:0] ADDR_STATUS = 16'h0020;
+  localparam bit [15:0] ADDR_FREQ = 16'h0024;
+  localparam bit [15:0] ADDR_PD_THRESHOLD = 16'h0028;
+  localparam bit [15:0] ADDR_TAP_STORE = 16'h1000;
+  localparam bit [15:0] ADDR_CAPTURE = 16'h2000;
+
+  localparam bit [31:0] CAPTURE_BUSY = 32'h01;
+  localparam bit [31:0] CAPTURE_DONE = 32'h02;
+  localparam bit [31:0] REPLAY_BUSY = 32'h04;
+  localparam bit [31:0] STORE_BUSY = 32'h08;
+  localparam bit [31:0] SYMCAP_BUSY = 32'h10;
+  localparam bit [31:0] SYMCAP_DONE = 32'h20;
+
+  localparam bit [1:0] IDLE = 2'b00;
+  localparam bit [1:0] BUSY = 2'b01;
+  localparam bit [1:0] NONSEQ = 2'b10;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic [191:0] rx_data = '0;
+  logic rx_valid = 1'b0;
+  wire [95:0] sym_data;
+  wire sym_valid;
+  wire [15:0] lo_freq;
+  logic ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = IDLE;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  logic hready_forced = 1'b0;  // stands in for another slave that holds the bus
+  logic hready_force_value = 1'b1;
+  assign ahb_hready = hready_forced ? hready_force_value : ahb_hreadyout;
+
+  crx_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .sym_data(sym_data),
+    .sym_valid(sym_valid),
+    .lo_freq(lo_freq),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_folder = "tests/cases";
+  int offset = 0;
+  int seed = 1;
+  real clk_period = 0.909;
+  real hclk_period = 2.5;
+  int taps = 5;
+  int center = 2;
+  int error_count = 0;
+  real last_clk_edge = 0.0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    real high_time;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    high_time = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_period - high_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // EDGE COUNTING AND INPUT HISTORY
+  localparam int RING = 256;
+  longint clk_tick = 0;
+  longint hclk_tick = 0;
+  int edge_count = 0;  // edge 1 is the first clk edge with rst_n high
+  int reset_edges = 0;
+  bit core_reset_acted = 1'b0;
+  longint valid_edges = 0;
+  logic [191:0] rx_data_ring [RING];
+  bit rx_valid_ring [RING];  // rx_valid as the core takes it, from edge 5 on
+  logic [15:0] lo_freq_ring [RING];
+  int edge_ring [RING];
+
+  always @(posedge clk) begin
+    last_clk_edge = $realtime;
+    clk_tick = clk_tick + 1;
+    if (rst_n) begin
+      edge_count = edge_count + 1;
+      reset_edges = 0;
+    end else begin
+      edge_count = 0;
+      reset_edges = reset_edges + 1;
+    end
+    if (reset_edges >= 7)
+      core_reset_acted = 1'b1;
+    rx_data_ring[clk_tick % RING] = rx_data;
+    rx_valid_ring[clk_tick % RING] = rx_valid && edge_count >= 5;
+    edge_ring[clk_tick % RING] = edge_count;
+    if (rx_valid && edge_count >= 5)
+      valid_edges = valid_edges + 1;
+  end
+
+  // Asynchronous reset edges are kept off the clk edges, because a tie in
+  // zero-delay simulation is decided by event order, not by the design.
+  task automatic avoid_clk_edge();
+    real since;
+    since = $realtime - last_clk_edge;
+    if (since < 0.03 || since > clk_period - 0.03)
+      #0.06;
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(posedge hclk);
+    #0.1;
+  endtask
+
+  task automatic wait_edge(input int target);
+    int guard;
+    guard = 0;
+    while (edge_count < target) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 200000) begin
+        fail($sformatf("edge %0d never reached", target));
+        finish_run();
+      end
+    end
+    #0.1;
+  endtask
+
+  // SAMPLE SOURCE
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_CASE = 1;
+  localparam int SOURCE_CONSTANT = 2;
+  localparam int SOURCE_RANDOM = 3;
+  int source = SOURCE_IDLE;
+  bit idle_noise = 1'b1;
+  int stream_start = 0;
+  int case_length = 0;
+  logic [191:0] constant_samples = '0;
+  logic [191:0] disturb_samples = '0;
+  int disturb_edge = -1;
+  int valid_min = 1;
+  int valid_max = 1;
+  int gap_min = 1;
+  int gap_max = 0;  // 0 keeps rx_valid high
+  int run_left = 0;
+  bit run_valid = 1'b1;
+
+  function automatic logic [191:0] random_samples();
+    logic [191:0] value;
+    for (int i = 0; i < 6; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [191:0] fill_samples(input logic [5:0] xi, input logic [5:0] xq,
+                                                input logic [5:0] yi, input logic [5:0] yq);
+    logic [191:0] value;
+    for (int s = 0; s < 8; s++) begin
+      value[6*s +: 6] = xi;
+      value[6*(8+s) +: 6] = xq;
+      value[6*(16+s) +: 6] = yi;
+      value[6*(24+s) +: 6] = yq;
+    end
+    return value;
+  endfunction
+
+  task automatic set_random_source(input int vmin, input int vmax, input int gmin, input int gmax);
+    valid_min = vmin;
+    valid_max = vmax;
+    gap_min = gmin;
+    gap_max = gmax;
+    run_left = 0;
+    source = SOURCE_RANDOM;
+  endtask
+
+  always @(posedge clk) begin
+    int next_edge;
+    int line;
+    logic [191:0] data;
+    logic valid;
+    #0.1;
+    next_edge = edge_count + 1;
+    data = idle_noise ? random_samples() : '0;
+    valid = 1'b0;
+    case (source)
+      SOURCE_CASE: begin
+        line = next_edge - stream_start;
+        data = line < case_length ? '0 : data;
+        if (rst_n && line >= 0 && line < case_length) begin
+          valid = case_rx[line][192];
+          data = case_rx[line][191:0];
+        end
+      end
+      SOURCE_CONSTANT: begin
+        valid = 1'b1;
+        data = next_edge == disturb_edge ? disturb_samples : constant_samples;
+      end
+      SOURCE_RANDOM: begin
+        if (run_left == 0) begin
+          if (run_valid && gap_max > 0) begin
+            run_valid = 1'b0;
+            run_left = $urandom_range(gap_max, gap_min);
+          end else begin
+            run_valid = 1'b1;
+            run_left = $urandom_range(valid_max, valid_min);
+          end
+        end
+        run_left--;
+        valid = run_valid;
+        if (valid)
+          data = random_samples();
+      end
+      default: ;
+    endcase
+    rx_data = data;
+    rx_valid = valid;
+  end
+
+  // TEST CASE FILES
+  localparam int CASE_MAX = 4096;
+  logic [31:0] case_info [8];
+  logic [47:0] case_config [64];
+  logic [195:0] case_rx [CASE_MAX];
+  logic [115:0] case_out [CASE_MAX];
+  logic [63:0] case_taps [64];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, output bit loaded);
+    string base;
+    base = {case_folder, "/", name};
+    loaded = 1'b0;
+    foreach (case_info[i]) case_info[i] = '1;
+    foreach (case_config[i]) case_config[i] = '1;
+    foreach (case_rx[i]) case_rx[i] = '1;
+    foreach (case_out[i]) case_out[i] = '1;
+    foreach (case_taps[i]) case_taps[i] = '1;
+    if (!file_exists({base, ".info.hex"}) || !file_exists({base, ".cfg.hex"}) ||
+        !file_exists({base, ".rx.hex"}) || !file_exists({base, ".out.hex"})) begin
+      fail($sformatf("case %s is missing from %s", name, case_folder));
+      return;
+    end
+    $readmemh({base, ".info.hex"}, case_info);
+    $readmemh({base, ".cfg.hex"}, case_config);
+    $readmemh({base, ".rx.hex"}, case_rx);
+    $readmemh({base, ".out.hex"}, case_out);
+    case_length = case_info[0];
+    if (case_length < 1 || case_length > CASE_MAX || case_info[3] > 64) begin
+      fail($sformatf("case %s: length %0d or %0d configuration writes out of range",
+                     name, case_info[0], case_info[3]));
+      return;
+    end
+    for (int j = 0; j < case_length; j++)
+      if (case_rx[j][195:193] != 0 || case_out[j][115:113] != 0) begin
+        fail($sformatf("case %s: line %0d of the stream files is missing or malformed", name, j));
+        return;
+      end
+    if (case_info[2] > 0) begin
+      if (!file_exists({base, ".taps.hex"})) begin
+        fail($sformatf("case %s has replay passes but no taps file", name));
+        return;
+      end
+      $readmemh({base, ".taps.hex"}, case_taps);
+    end
+    loaded = 1'b1;
+  endtask
+
+  // AHB MASTER
+  typedef struct packed {
+    bit select;
+    bit [1:0] trans;
+    bit write;
+    bit [15:0] address;
+    bit [2:0] size;
+    bit [31:0] wdata;
+    bit [31:0] tag;
+  } ahb_request_t;
+
+  localparam int TAG_MAX = 16384;
+  localparam byte PENDING = 0;
+  localparam byte DONE = 1;
+  localparam byte ABANDONED = 2;
+
+  ahb_request_t request_queue [$];
+  int next_tag = 0;
+  byte result_state [TAG_MAX];
+  bit result_error [TAG_MAX];
+  logic [31:0] result_rdata [TAG_MAX];
+  longint result_accept_clk [TAG_MAX];
+  longint result_done_clk [TAG_MAX];
+  longint result_accept_hclk [TAG_MAX];
+  longint result_done_hclk [TAG_MAX];
+  longint result_accept_valid [TAG_MAX];
+  longint result_done_valid [TAG_MAX];
+  real result_done_time [TAG_MAX];
+  bit result_write [TAG_MAX];
+
+  ahb_request_t address_request = '0;
+  ahb_request_t data_request = '0;
+  bit address_busy = 1'b0;
+  bit data_busy = 1'b0;
+  bit manual_bus = 1'b0;
+  int presented_tag = -1;
+  longint presented_hclk = 0;
+  bit sampled_ready = 1'b1;
+  bit sampled_resp = 1'b0;
+  logic [31:0] sampled_rdata = '0;
+
+  task automatic drive_address();
+    if (address_busy) begin
+      ahb_hsel = address_request.select;
+      ahb_htrans = address_request.trans;
+      ahb_hwrite = address_request.write;
+      ahb_haddr = address_request.address;
+      ahb_hsize = address_request.size;
+    end else begin
+      ahb_hsel = 1'($urandom);
+      ahb_htrans = IDLE;
+      ahb_hwrite = 1'($urandom);
+      ahb_haddr = 16'($urandom);
+      ahb_hsize = 3'($urandom);
+    end
+  endtask
+
+  initial begin : bus_master
+    forever begin
+      @(posedge hclk);
+      hclk_tick = hclk_tick + 1;
+      if (!hresetn) begin
+        if (data_busy)
+          result_state[data_request.tag % TAG_MAX] = ABANDONED;
+        if (address_busy)
+          result_state[address_request.tag % TAG_MAX] = ABANDONED;
+        data_busy = 1'b0;
+        address_busy = 1'b0;
+      end else if (sampled_ready) begin
+        if (data_busy) begin
+          result_state[data_request.tag % TAG_MAX] = DONE;
+          result_error[data_request.tag % TAG_MAX] = sampled_resp;
+          result_rdata[data_request.tag % TAG_MAX] = sampled_rdata;
+          result_done_clk[data_request.tag % TAG_MAX] = clk_tick;
+          result_done_hclk[data_request.tag % TAG_MAX] = hclk_tick;
+          result_done_valid[data_request.tag % TAG_MAX] = valid_edges;
+          result_done_time[data_request.tag % TAG_MAX] = $realtime;
+        end
+        data_busy = address_busy;
+        data_request = address_request;
+        if (address_busy) begin
+          result_accept_clk[address_request.tag % TAG_MAX] = clk_tick;
+          result_accept_hclk[address_request.tag % TAG_MAX] = hclk_tick;
+          result_accept_valid[address_request.tag % TAG_MAX] = valid_edges;
+        end
+        address_busy = 1'b0;
+      end
+      #0.1;
+      if (!manual_bus) begin
+        if (hresetn && !address_busy && request_queue.size() > 0) begin
+          address_request = request_queue.pop_front();
+          address_busy = 1'b1;
+          presented_tag = address_request.tag;
+          presented_hclk = hclk_tick;
+        end
+        drive_address();
+        ahb_hwdata = data_busy ? data_request.wdata : $urandom;
+      end
+      @(negedge hclk);
+      sampled_ready = ahb_hready;
+      sampled_resp = ahb_hresp;
+      sampled_rdata = ahb_hrdata;
+      // The transfer waiting behind a first ERROR cycle is withdrawn and sent again later.
+      if (!manual_bus && hresetn && data_busy && !sampled_ready && sampled_resp && address_busy) begin
+        request_queue.push_front(address_request);
+        address_busy = 1'b0;
+        drive_address();
+      end
+    end
+  end
+
+  function automatic int ahb_post(input bit select, input bit [1:0] trans, input bit write,
+                                  input bit [15:0] address, input bit [2:0] size,
+                                  input bit [31:0] wdata);
+    ahb_request_t request;
+    request.select = select;
+    request.trans = trans;
+    request.write = write;
+    request.address = address;
+    request.size = size;
+    request.wdata = wdata;
+    request.tag = next_tag;
+    result_state[next_tag % TAG_MAX] = PENDING;
+    result_write[next_tag % TAG_MAX] = write;
+    request_queue.push_back(request);
+    next_tag++;
+    return next_tag - 1;
+  endfunction
+
+  function automatic int post_write(input bit [15:0] address, input bit [31:0] data);
+    return ahb_post(1'b1, NONSEQ, 1'b1, address, 3'd2, data);
+  endfunction
+
+  function automatic int post_read(input bit [15:0] address);
+    return ahb_post(1'b1, NONSEQ, 1'b0, address, 3'd2, 32'h0);
+  endfunction
+
+  task automatic ahb_wait(input int tag);
+    int cycles;
+    cycles = 0;
+    while (result_state[tag % TAG_MAX] == PENDING) begin
+      @(posedge hclk);
+      cycles++;
+      if (cycles == 8000) begin
+        fail($sformatf("AHB transfer %0d never completed", tag));
+        finish_run();
+      end
+    end
+    #0.2;
+  endtask
+
+  task automatic wait_bus_idle();
+    while (request_queue.size() > 0 || address_busy || data_busy)
+      @(posedge hclk);
+    #0.2;
+  endtask
+
+  task automatic wait_presented(input int tag);
+    wait (presented_tag == tag);
+  endtask
+
+  function automatic bit okay(input int tag);
+    return result_state[tag % TAG_MAX] == DONE && !result_error[tag % TAG_MAX];
+  endfunction
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] data);
+    int tag;
+    tag = post_write(address, data);
+    ahb_wait(tag);
+    if (!okay(tag))
+      fail($sformatf("write of 0x%08h to 0x%04h did not end OKAY", data, address));
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output logic [31:0] data);
+    int tag;
+    tag = post_read(address);
+    ahb_wait(tag);
+    data = result_rdata[tag % TAG_MAX];
+    if (!okay(tag))
+      fail($sformatf("read of 0x%04h did not end OKAY", address));
+  endtask
+
+  task automatic expect_read(input bit [15:0] address, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h", what, data, address, expected));
+  endtask
+
+  task automatic write_and_expect(input bit [15:0] address, input bit [31:0] data,
+                                  input logic [31:0] expected, input string what);
+    reg_write(address, data);
+    expect_read(address, expected, what);
+  endtask
+
+  task automatic expect_error(input bit write, input bit [15:0] address, input bit [2:0] size,
+                              input string what);
+    int tag;
+    tag = ahb_post(1'b1, NONSEQ, write, address, size, 32'hFFFF_FFFF);
+    ahb_wait(tag);
+    if (result_state[tag % TAG_MAX] != DONE || !result_error[tag % TAG_MAX])
+      fail($sformatf("%s: %s of 0x%04h with size %0d did not end with ERROR",
+                     what, write ? "write" : "read", address, size));
+  endtask
+
+  task automatic poll_status(input bit [31:0] mask, input int limit, output logic [31:0] last,
+                             output int last_busy_tag, output int clear_tag);
+    int reads;
+    int tag;
+    reads = 0;
+    last_busy_tag = -1;
+    clear_tag = -1;
+    forever begin
+      tag = post_read(ADDR_STATUS);
+      ahb_wait(tag);
+      last = result_rdata[tag % TAG_MAX];
+      if (!okay(tag))
+        fail("STATUS read did not end OKAY");
+      if ((last & mask) == 0) begin
+        clear_tag = tag;
+        return;
+      end
+      last_busy_tag = tag;
+      reads++;
+      if (reads > limit) begin
+        fail($sformatf("STATUS bits 0x%02h stayed set (0x%08h)", mask, last));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status_clear(input bit [31:0] mask);
+    logic [31:0] last;
+    int busy_tag;
+    int clear_tag;
+    poll_status(mask, 4000, last, busy_tag, clear_tag);
+  endtask
+
+  // RESET DRIVERS
+  bit core_pulse_request = 1'b0;
+  bit core_pulse_busy = 1'b0;
+  real core_pulse_length = 0.0;
+  bit ahb_pulse_request = 1'b0;
+  bit ahb_pulse_busy = 1'b0;
+  int ahb_pulse_cycles = 2;
+
+  function automatic real minimum_core_reset();
+    return 16.0 * clk_period > 4.0 * hclk_period ? 16.0 * clk_period : 4.0 * hclk_period;
+  endfunction
+
+  initial begin : core_reset_driver
+    forever begin
+      wait (core_pulse_request);
+      core_pulse_request = 1'b0;
+      core_pulse_busy = 1'b1;
+      rst_n = 1'b0;
+      #(core_pulse_length);
+      avoid_clk_edge();
+      rst_n = 1'b1;
+      core_pulse_busy = 1'b0;
+    end
+  end
+
+  // The request must come just after an hclk edge, since hresetn moves in step with hclk.
+  initial begin : ahb_reset_driver
+    forever begin
+      wait (ahb_pulse_request);
+      ahb_pulse_request = 1'b0;
+      ahb_pulse_busy = 1'b1;
+      hresetn = 1'b0;
+      repeat (ahb_pulse_cycles) @(posedge hclk);
+      #0.05;
+      hresetn = 1'b1;
+      ahb_pulse_busy = 1'b0;
+    end
+  end
+
+  task automatic start_up(input real release_delay);
+    logic [31:0] id;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    repeat (20) @(posedge clk);
+    @(posedge hclk);
+    #(0.7 + release_delay);
+    avoid_clk_edge();
+    rst_n = 1'b1;
+    wait_edge(24);
+    reg_read(ADDR_ID, id);
+    if (id[31:8] !== 24'h435258 || id[7:0] < 3 || id[7:0] > 7) begin
+      fail($sformatf("ID reads 0x%08h", id));
+    end else begin
+      taps = id[7:0];
+      center = (taps - 1) / 2;
+    end
+  endtask
+
+  // OUTPUT CHECKS ON CLK
+  bit follow_check = 1'b1;
+  bit identity_check = 1'b0;
+  bit identity_swap = 1'b0;
+  bit lo_freq_hold_check = 1'b0;
+  logic [15:0] lo_freq_hold_value = '0;
+  bit case_compare = 1'b0;
+  int case_compared = 0;
+  int case_valid_cycles = 0;
+  int case_mismatches = 0;
+  bit lo_freq_moved = 1'b0;
+  localparam int LOG_MAX = 8192;
+  logic [95:0] sym_log_data [LOG_MAX];
+  longint sym_log_tick [LOG_MAX];
+  int sym_log_count = 0;
+  logic [95:0] sym_by_edge [CASE_MAX];
+  bit sym_valid_by_edge [CASE_MAX];
+  logic [15:0] lo_freq_by_edge [CASE_MAX];
+
+  function automatic logic [5:0] window_sample(input logic [191:0] current,
+                                               input logic [191:0] previous,
+                                               input int converter, input int index);
+    if (index < 8)
+      return previous[6*(8*converter+index) +: 6];
+    return current[6*(8*converter+index-8) +: 6];
+  endfunction
+
+  // With the reset taps (or the swapped set) and the carrier loop open, each
+  // soft symbol equals the window sample at the centre tap.
+  task automatic check_identity(input longint t);
+    logic [191:0] current;
+    logic [191:0] previous;
+    bit previous_taken;
+    int index;
+    int converter;
+    logic [11:0] expected;
+    current = rx_data_ring[(t - 8) % RING];
+    previous = rx_data_ring[(t - 9) % RING];
+    previous_taken = edge_ring[(t - 9) % RING] >= 5;
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++) begin
+        index = 2 * k + 10 - taps + center;
+        if (index < 8 && !previous_taken)
+          continue;
+        converter = identity_swap ? 2 * (1 - p) : 2 * p;
+        expected = {window_sample(current, previous, converter + 1, index),
+                    window_sample(current, previous, converter, index)};
+        if (sym_data[48*p+12*k +: 12] !== expected)
+          fail($sformatf("edge %0d polarization %0d symbol %0d: sym_data 0x%03h, expected 0x%03h",
+                         edge_count, p, k, sym_data[48*p+12*k +: 12], expected));
+      end
+  endtask
+
+  task automatic compare_case_line();
+    int line;
+    logic expected_valid;
+    logic [95:0] expected_data;
+    logic [15:0] expected_freq;
+    line = edge_count - 8 - stream_start;
+    if (line < 0 || line >= case_length)
+      return;
+    {expected_valid, expected_data, expected_freq} = case_out[line][112:0];
+    case_compared++;
+    if (sym_valid)
+      case_valid_cycles++;
+    if (sym_valid !== expected_valid || lo_freq !== expected_freq ||
+        (expected_valid && sym_data !== expected_data)) begin
+      case_mismatches++;
+      if (case_mismatches <= 8)
+        fail($sformatf("line %0d (edge %0d): sym_valid %b sym_data %h lo_freq %h, expected %b %h %h",
+                       line, edge_count, sym_valid, sym_data, lo_freq,
+                       expected_valid, expected_data, expected_freq));
+    end
+  endtask
+
+  always @(negedge clk) begin
+    longint t;
+    bit expected_valid;
+    t = clk_tick;
+    lo_freq_ring[t % RING] = lo_freq;
+    if (rst_n && edge_count < CASE_MAX) begin
+      sym_by_edge[edge_count] = sym_data;
+      sym_valid_by_edge[edge_count] = sym_valid;
+      lo_freq_by_edge[edge_count] = lo_freq;
+    end
+    if (core_reset_acted) begin
+      if ($isunknown({sym_valid, lo_freq}))
+        fail("sym_valid or lo_freq unknown after reset");
+      if (reset_edges >= 7) begin
+        if (sym_valid !== 1'b0 || lo_freq !== 16'h0)
+          fail($sformatf("core in reset for %0d edges: sym_valid %b lo_freq 0x%04h",
+                         reset_edges, sym_valid, lo_freq));
+      end else if (rst_n && edge_count >= 1) begin
+        expected_valid = edge_count >= 13 && rx_valid_ring[(t - 8) % RING];
+        if ($realtime > 2900.0)
+          $display("TRACE t=%0.3f edge %0d rx_valid_in %b taken8 %b sym_valid %b lo_freq %h rst_n %b", $realtime, edge_count, rx_valid, rx_valid_ring[(t - 8) % RING], sym_valid, lo_freq, rst_n);
+        if (follow_check && sym_valid !== expected_valid)
+          fail($sformatf("edge %0d: sym_valid %b, rx_valid 8 edges before gives %b",
+                         edge_count, sym_valid, expected_valid));
+        if (identity_check && expected_valid && sym_valid)
+          check_identity(t);
+        if (identity_check && lo_freq !== 16'h0)
+          fail($sformatf("edge %0d: lo_freq 0x%04h with the carrier loop open", edge_count, lo_freq));
+      end
+      if (sym_valid && sym_log_count < LOG_MAX) begin
+        sym_log_data[sym_log_count] = sym_data;
+        sym_log_tick[sym_log_count] = t;
+        sym_log_count++;
+      end
+      if (lo_freq != 0)
+        lo_freq_moved = 1'b1;
+      if (case_compare)
+        compare_case_line();
+      if (lo_freq_hold_check && lo_freq !== lo_freq_hold_value) begin
+        fail($sformatf("edge %0d: lo_freq moved from 0x%04h to 0x%04h",
+                       edge_count, lo_freq_hold_value, lo_freq));
+        lo_freq_hold_check = 1'b0;
+      end
+    end
+  end
+
+  // AHB PORT PROTOCOL
+  bit hclk_reset_acted = 1'b0;
+  bit bus_data_phase = 1'b0;
+  bit previous_seen = 1'b0;
+  logic previous_hsel = 1'b0;
+  logic previous_trans = 1'b0;
+  logic previous_hready = 1'b1;
+  logic previous_hresetn = 1'b0;
+  logic previous_readyout = 1'b1;
+  logic previous_resp = 1'b0;
+
+  always @(negedge hclk) begin
+    if (previous_seen) begin
+      if (!previous_hresetn) begin
+        hclk_reset_acted = 1'b1;
+        bus_data_phase = 1'b0;
+        hready_high_in_reset: assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+          else fail($sformatf("hresetn low: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end else if (hclk_reset_acted) begin
+        no_unknown_response: assert (!$isunknown({ahb_hreadyout, ahb_hresp}))
+          else fail("hreadyout or hresp unknown");
+        if (previous_hready) begin
+          bus_data_phase = previous_hsel && previous_trans;
+          if (!bus_data_phase)
+            idle_zero_wait: assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0)
+              else fail("no transfer in data phase, but hreadyout is low or hresp is set");
+          else
+            one_wait_state: assert (ahb_hreadyout === 1'b0)
+              else fail("transfer completed without a wait state");
+        end
+        if (previous_readyout === 1'b0 && previous_resp === 1'b1)
+          error_second_cycle: assert (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+            else fail("first ERROR cycle not followed by hreadyout 1 with hresp 1");
+        if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1)
+          error_first_cycle: assert (previous_readyout === 1'b0 && previous_resp === 1'b1)
+            else fail("ERROR completed without its first cycle");
+      end
+    end
+    previous_seen = 1'b1;
+    previous_hsel = ahb_hsel;
+    previous_trans = ahb_htrans[1];
+    previous_hready = ahb_hready;
+    previous_hresetn = hresetn;
+    previous_readyout = ahb_hreadyout;
+    previous_resp = ahb_hresp;
+  end
+
+  // TAP STORE HELPERS
+  logic [63:0] store_model [128];
+
+  function automatic logic [31:0] pattern(input int index);
+    return (32'(index) * 32'h9E37_79B1) ^ 32'h5A5A_0F0F;
+  endfunction
+
+  function automatic logic [31:0] sign_extend20(input logic [31:0] value);
+    return {{12{value[19]}}, value[19:0]};
+  endfunction
+
+  function automatic logic [63:0] reset_tap(input int arm, input int tap);
+    if ((arm == 0 || arm == 3) && tap == center)
+      return 64'h0000_0000_0004_0000;
+    return 64'h0;
+  endfunction
+
+  function automatic bit [15:0] store_address(input int word);
+    return ADDR_TAP_STORE + 16'(8 * word);
+  endfunction
+
+  task automatic store_write(input int word, input logic [63:0] value);
+    reg_write(store_address(word), value[31:0]);
+    reg_write(store_address(word) + 16'd4, value[63:32]);
+    store_model[word] = value;
+  endtask
+
+  task automatic store_read(input int word, output logic [63:0] value);
+    reg_read(store_address(word), value[31:0]);
+    reg_read(store_address(word) + 16'd4, value[63:32]);
+  endtask
+
+  task automatic store_command(input bit [31:0] command);
+    reg_write(ADDR_TAPSTORE, command);
+    wait_status_clear(STORE_BUSY);
+  endtask
+
+  // CONFIGURATION FROM A CASE
+  bit [31:0] case_ctrl = 0;
+
+  task automatic apply_case_config();
+    for (int i = 0; i < case_info[3]; i++) begin
+      reg_write(case_config[i][47:32], case_config[i][31:0]);
+      if (case_config[i][47:32] == ADDR_CTRL)
+        case_ctrl = case_config[i][31:0] & 32'h3;
+    end
+  endtask
+
+  function automatic int first_stream_edge();
+    int earliest;
+    earliest = edge_count + 28;
+    return (earliest + 3) / 4 * 4;
+  endfunction
+
+  // BACKGROUND READER
+  bit reader_on = 1'b0;
+  bit reader_idle = 1'b1;
+  int reader_reads = 0;
+  int reader_abandoned = 0;
+
+  function automatic bit freq_seen(input logic [15:0] value, input longint from_tick,
+                                   input longint to_tick);
+    if (to_tick - from_tick > RING - 16)
+      return 1'b1;
+    for (longint t = from_tick; t <= to_tick; t++)
+      if (lo_freq_ring[t % RING] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin : background_reader
+    int tag;
+    int turn;
+    bit [15:0] address;
+    logic [31:0] data;
+    turn = 0;
+    forever begin
+      wait (reader_on);
+      reader_idle = 1'b0;
+      while (reader_on) begin
+        case (turn % 4)
+          0: address = ADDR_ID;
+          1: address = ADDR_FREQ;
+          2: address = ADDR_CTRL;
+          default: address = ADDR_FREQ;
+        endcase
+        turn++;
+        tag = post_read(address);
+        ahb_wait(tag);
+        if (result_state[tag % TAG_MAX] == ABANDONED) begin
+          reader_abandoned++;
+          continue;
+        end
+        data = result_rdata[tag % TAG_MAX];
+        if (result_error[tag % TAG_MAX])
+          fail($sformatf("background read of 0x%04h ended with ERROR", address));
+        else if (address == ADDR_ID && data !== {24'h435258, 8'(taps)})
+          fail($sformatf("background read of ID gave 0x%08h", data));
+        else if (address == ADDR_CTRL && data !== case_ctrl)
+          fail($sformatf("background read of CTRL gave 0x%08h", data));
+        else if (address == ADDR_FREQ) begin
+          wait_clk(3);
+          if (data[31:16] !== 0 || !freq_seen(data[15:0], result_accept_clk[tag % TAG_MAX] - 1,
+                                               result_done_clk[tag % TAG_MAX] + 2))
+            fail($sformatf("FREQ read 0x%08h is no lo_freq value seen during the transfer", data));
+        end
+        reader_reads++;
+      end
+      reader_idle = 1'b1;
+    end
+  end
+
+  // Assert hresetn for a few hclk cycles while a background read is in its data phase.
+  task automatic pulse_hresetn_during_read(input int cycles);
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge hclk);
+      #0.15;
+      guard++;
+    end while (!(data_busy && !data_request.write) && guard < 1000);
+    if (guard >= 1000)
+      fail("no background read in flight for the hresetn pulse");
+    ahb_pulse_cycles = cycles;
+    ahb_pulse_request = 1'b1;
+    wait (!ahb_pulse_request);
+    wait (!ahb_pulse_busy);
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    bit loaded;
+    bit all_valid;
+    int reads_before;
+    real throughput;
+    load_case("workload", loaded);
+    if (!loaded)
+      return;
+    start_up(0.0);
+    if (case_info[1] != taps) begin
+      fail($sformatf("workload case was made for TAPS=%0d, the design has %0d", case_info[1], taps));
+      return;
+    end
+    apply_case_config();
+    stream_start = first_stream_edge();
+    source = SOURCE_CASE;
+    case_compare = 1'b1;
+    reader_on = 1'b1;
+
+    // AHB resets during the stream
+    wait_edge(stream_start + case_length / 3);
+    reads_before = reader_reads;
+    pulse_hresetn_during_read(2);
+    wait_hclk(40);
+    if (reader_reads <= reads_before)
+      fail("no background read completed after the first hresetn pulse");
+    wait_edge(stream_start + 2 * case_length / 3);
+    reads_before = reader_reads;
+    pulse_hresetn_during_read(5);
+    wait_hclk(40);
+    if (reader_reads <= reads_before)
+      fail("no background read completed after the second hresetn pulse");
+
+    wait_edge(stream_start + case_length + 8);
+    case_compare = 1'b0;
+    reader_on = 1'b0;
+    wait (reader_idle);
+    if (case_compared != case_length)
+      fail($sformatf("compared %0d of %0d output lines", case_compared, case_length));
+    if (case_mismatches > 0)
+      fail($sformatf("%0d output lines differ from workload.out.hex", case_mismatches));
+    if (reader_abandoned < 1)
+      fail("no background read was cut by hresetn");
+    all_valid = 1'b1;
+    for (int j = 0; j < case_length; j++)
+      if (!case_rx[j][192])
+        all_valid = 1'b0;
+    throughput = 4.0 * case_valid_cycles / case_length;
+    $display("FIGURE pol_symbols_per_cycle %0.3f", throughput);
+    if (all_valid && case_valid_cycles != case_length)
+      fail($sformatf("sym_valid high in %0d of %0d cycles with rx_valid always high",
+                     case_valid_cycles, case_length));
+    $display("workload: %0d lines compared, %0d background reads, %0d cut by hresetn",
+             case_compared, reader_reads, reader_abandoned);
+  endtask
+
+  // RUN: ACQUIRE
+  task automatic run_acquire();
+    bit loaded;
+    int passes;
+    int tag;
+    int busy_tag;
+    int clear_tag;
+    longint replay_clk;
+    logic [31:0] status;
+    logic [63:0] value;
+    load_case("acquire", loaded);
+    if (!loaded)
+      return;
+    passes = case_info[2];
+    if (passes < 1) begin
+      fail("acquire case has no replay passes");
+      return;
+    end
+    start_up(offset * clk_period);
+    if (case_info[1] != taps) begin
+      fail($sformatf("acquire case was made for TAPS=%0d, the design has %0d", case_info[1], taps));
+      return;
+    end
+    apply_case_config();
+    stream_start = first_stream_edge() + offset;
+    source = SOURCE_CASE;
+    case_compare = 1'b1;
+    wait_edge(stream_start + 64);
+    reg_write(ADDR_ACQ, 32'h2 | (passes << 8));
+    expect_read(ADDR_STATUS, CAPTURE_BUSY, "STATUS after REPLAY written during the capture");
+    wait_edge(stream_start + case_length + 8);
+    case_compare = 1'b0;
+    if (case_compared != case_length || case_mismatches > 0)
+      fail($sformatf("%0d of %0d compared output lines differ from acquire.out.hex",
+                     case_mismatches, case_compared));
+
+    // replay with the frequency word frozen
+    wait_edge(stream_start + case_length + 12);
+    lo_freq_hold_value = lo_freq;
+    lo_freq_hold_check = 1'b1;
+    expect_read(ADDR_STATUS, CAPTURE_DONE, "STATUS after the captured stream");
+    wait_edge(stream_start + case_length + 40);
+    reg_write(ADDR_CTRL, case_info[4]);
+    tag = post_write(ADDR_ACQ, 32'h2 | (passes << 8));
+    ahb_wait(tag);
+    if (!okay(tag))
+      fail("ACQ replay write did not end OKAY");
+    replay_clk = result_accept_clk[tag % TAG_MAX];
+    reg_write(ADDR_ACQ, 32'h1 | (passes << 8));
+    expect_read(ADDR_STATUS, REPLAY_BUSY | CAPTURE_DONE, "STATUS after CAPTURE written during the replay");
+    poll_status(REPLAY_BUSY, 20000, status, busy_tag, clear_tag);
+    if (clear_tag >= 0 && result_done_clk[clear_tag % TAG_MAX] - replay_clk < 512 * passes)
+      fail($sformatf("replay of %0d passes ended after %0d cycles", passes,
+                     result_done_clk[clear_tag % TAG_MAX] - replay_clk));
+    $display("acquire: replay of %0d passes took about %0d cycles", passes,
+             result_done_clk[clear_tag % TAG_MAX] - replay_clk);
+    expect_read(ADDR_STATUS, CAPTURE_DONE, "STATUS after the replay");
+
+    // saved taps against the model
+    store_command(32'h1);
+    for (int arm = 0; arm < 4; arm++)
+      for (int tap = 0; tap < taps; tap++) begin
+        store_read(8 * arm + tap, value);
+        if (value !== case_taps[arm * taps + tap])
+          fail($sformatf("saved arm %0d tap %0d is 0x%016h, expected 0x%016h",
+                         arm, tap, value, case_taps[arm * taps + tap]));
+      end
+    lo_freq_hold_check = 1'b0;
+  endtask
+
+  // LOOP MEASUREMENTS
+  function automatic int first_change(input int from_edge, input int to_edge,
+                                      input logic [95:0] baseline);
+    for (int e = from_edge; e <= to_edge; e++)
+      if (sym_valid_by_edge[e] && sym_by_edge[e] !== baseline)
+        return e;
+    return -1;
+  endfunction
+
+  task automatic check_loop_stream(input int from_edge, input int to_edge);
+    for (int e = from_edge; e <= to_edge; e++)
+      if (!sym_valid_by_edge[e])
+        fail($sformatf("sym_valid low at edge %0d of the constant stream", e));
+  endtask
+
+  // RUN: TAP LOOP
+  task automatic run_tap_loop();
+    logic [95:0] baseline;
+    int changed;
+    int cycles;
+    start_up(0.0);
+    reg_write(ADDR_STEP, 0);
+    reg_write(ADDR_CMA_RADIUS, 2048);
+    reg_write(ADDR_CTRL, 32'h1);
+
+    // samples of 16 give |y|^2 = 2048 = R, so the CMA error is exactly zero
+    constant_samples = fill_samples(6'd16, 6'd16, 6'd16, 6'd16);
+    disturb_samples = fill_samples(6'd31, 6'd31, 6'd31, 6'd31);
+    disturb_edge = edge_count + 48;
+    identity_check = 1'b1;
+    source = SOURCE_CONSTANT;
+    wait_edge(disturb_edge + 9);
+    identity_check = 1'b0;
+    lo_freq_hold_value = 16'h0;
+    lo_freq_hold_check = 1'b1;
+    wait_edge(disturb_edge + 8 + 40);
+    lo_freq_hold_check = 1'b0;
+
+    check_loop_stream(disturb_edge - 20, disturb_edge + 48);
+    baseline = sym_by_edge[disturb_edge + 5];
+    if (sym_by_edge[disturb_edge + 8] === baseline)
+      fail("the disturbed samples did not reach sym_data 8 edges later");
+    changed = first_change(disturb_edge + 10, disturb_edge + 48, baseline);
+    if (changed < 0) begin
+      fail("no symbol changed through the tap update");
+      return;
+    end
+    cycles = changed - 8 - disturb_edge;
+    $display("FIGURE tap_loop_cycles %0d", cycles);
+    if (cycles > 16)
+      fail($sformatf("tap-update loop of %0d cycles exceeds 16", cycles));
+  endtask
+
+  // RUN: CARRIER LOOP
+  task automatic run_carrier_loop();
+    logic [95:0] baseline;
+    int changed;
+    int cycles;
+    int freq_edge;
+    start_up(0.0);
+    reg_write(ADDR_CARRIER_GAIN, 32'h00A);
+    reg_write(ADDR_CTRL, 32'h2);
+
+    // symbols at 45 degrees have a phase error of exactly zero
+    constant_samples = fill_samples(6'd16, 6'd16, 6'd16, 6'd16);
+    disturb_samples = fill_samples(6'd16, 6'd0, 6'd16, 6'd0);
+    disturb_edge = edge_count + 48;
+    identity_check = 1'b1;
+    source = SOURCE_CONSTANT;
+    wait_edge(disturb_edge + 9);
+    identity_check = 1'b0;
+    wait_edge(disturb_edge + 8 + 40);
+
+    check_loop_stream(disturb_edge - 20, disturb_edge + 48);
+    baseline = sym_by_edge[disturb_edge + 5];
+    if (sym_by_edge[disturb_edge + 8] === baseline)
+      fail("the disturbed samples did not reach sym_data 8 edges later");
+    changed = first_change(disturb_edge + 10, disturb_edge + 48, baseline);
+    if (changed < 0) begin
+      fail("no symbol changed through the carrier loop");
+      return;
+    end
+    cycles = changed - 8 - disturb_edge;
+    $display("FIGURE carrier_loop_cycles %0d", cycles);
+    if (cycles > 9)
+      fail($sformatf("carrier loop of %0d cycles exceeds 9", cycles));
+
+    // the integrator reaches lo_freq at n+11
+    freq_edge = -1;
+    for (int e = disturb_edge - 20; e <= disturb_edge + 48; e++)
+      if (freq_edge < 0 && lo_freq_by_edge[e] !== 16'h0)
+        freq_edge = e;
+    if (freq_edge - disturb_edge != 11)
+      fail($sformatf("lo_freq first moved %0d edges after the disturbed samples, expected 11",
+                     freq_edge - disturb_edge));
+  endtask
+
+  // TRANSFER SCRIPTS
+  typedef struct packed {
+    bit write;
+    bit [15:0] address;
+    bit [2:0] size;
+    bit [31:0] data;  // write data, or the expected read data
+    bit error;
+  } script_step_t;
+
+  script_step_t script [$];
+
+  function automatic void script_add(input bit write, input bit [15:0] address, input bit [2:0] size,
+                                     input bit [31:0] data, input bit error);
+    script_step_t step;
+    step.write = write;
+    step.address = address;
+    step.size = size;
+    step.data = data;
+    step.error = error;
+    script.push_back(step);
+  endfunction
+
+  function automatic void script_read(input bit [15:0] address, input bit [31:0] expected);
+    script_add(1'b0, address, 3'd2, expected, 1'b0);
+  endfunction
+
+  function automatic void script_write(input bit [15:0] address, input bit [31:0] data);
+    script_add(1'b1, address, 3'd2, data, 1'b0);
+  endfunction
+
+  // The whole script is posted at once, so its transfers run back to back.
+  task automatic script_run(input string what);
+    int tags [$];
+    int tag;
+    foreach (script[i])
+      tags.push_back(ahb_post(1'b1, NONSEQ, script[i].write, script[i].address, script[i].size,
+                              script[i].write ? script[i].data : 32'h0));
+    foreach (tags[i]) begin
+      tag = tags[i];
+      ahb_wait(tag);
+      if (result_state[tag % TAG_MAX] != DONE || result_error[tag % TAG_MAX] != script[i].error)
+        fail($sformatf("%s, step %0d (%s 0x%04h size %0d): expected %s", what, i,
+                       script[i].write ? "write" : "read", script[i].address, script[i].size,
+                       script[i].error ? "ERROR" : "OKAY"));
+      else if (!script[i].write && !script[i].error && result_rdata[tag % TAG_MAX] !== script[i].data)
+        fail($sformatf("%s, step %0d: read 0x%08h from 0x%04h, expected 0x%08h", what, i,
+                       result_rdata[tag % TAG_MAX], script[i].address, script[i].data));
+    end
+    script.delete();
+  endtask
+
+  // RUN: REGISTERS
+  task automatic run_regs();
+    int tags [$];
+    int tag;
+    int busy_tag;
+    int clear_tag;
+    int found;
+    int word;
+    int store_words [$];
+    int capture_words [$];
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [127:0] word0;
+    bit [31:0] id_value;
+    longint arm_accept;
+    longint arm_done;
+
+    start_up(0.0);
+    id_value = {24'h435258, 8'(taps)};
+    source = SOURCE_IDLE;
+
+    // RESET VALUES
+    script_read(ADDR_ID, id_value);
+    script_read(ADDR_CTRL, 32'h0);
+    script_read(ADDR_CMA_RADIUS, 32'd2048);
+    script_read(ADDR_STEP, 32'd4);
+    script_read(ADDR_CARRIER_GAIN, 32'h0);
+    script_read(ADDR_ACQ, 32'h100);
+    script_read(ADDR_TAPSTORE, 32'h0);
+    script_read(ADDR_SYMCAP, 32'h0);
+    script_read(ADDR_STATUS, 32'h0);
+    script_read(ADDR_FREQ, 32'h0);
+    script_read(ADDR_PD_THRESHOLD, 32'h0);
+    script_run("reset values");
+
+    // FIELDS, READ-ONLY AND RESERVED REGISTERS
+    script_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    script_write(ADDR_CMA_RADIUS, 32'hFFFF_FFFF);
+    script_write(ADDR_STEP, 32'hFFFF_FFFF);
+    script_write(ADDR_CARRIER_GAIN, 32'hFFFF_FFFF);
+    script_write(ADDR_ACQ, 32'hFFFF_FFFC);
+    script_write(ADDR_TAPSTORE, 32'hFFFF_FFFC);
+    script_write(ADDR_SYMCAP, 32'hFFFF_FFFE);
+    script_write(ADDR_ID, 32'h0);
+    script_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    script_write(ADDR_FREQ, 32'hFFFF_FFFF);
+    script_write(ADDR_PD_THRESHOLD, 32'hFFFF_FFFF);
+    script_read(ADDR_CTRL, 32'h3);
+    script_read(ADDR_CMA_RADIUS, 32'hFFFF);
+    script_read(ADDR_STEP, 32'hF);
+    script_read(ADDR_CARRIER_GAIN, 32'hF0F);
+    script_read(ADDR_ACQ, 32'hFF00);
+    script_read(ADDR_TAPSTORE, 32'h300);
+    script_read(ADDR_SYMCAP, 32'h0);
+    script_read(ADDR_ID, id_value);
+    script_read(ADDR_STATUS, 32'h0);
+    script_read(ADDR_FREQ, 32'h0);
+    script_read(ADDR_PD_THRESHOLD, 32'h0);
+    script_write(ADDR_CMA_RADIUS, 32'h1234_A5C3);
+    script_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    script_write(ADDR_CARRIER_GAIN, 32'h0000_F6A9);
+    script_read(ADDR_CMA_RADIUS, 32'hA5C3);
+    script_read(ADDR_CTRL, 32'h2);
+    script_read(ADDR_CARRIER_GAIN, 32'h609);
+    script_write(ADDR_CTRL, 32'h0);
+    script_write(ADDR_ACQ, 32'h0000_0103);
+    script_read(ADDR_STATUS, 32'h0);
+    script_run("register fields");
+
+    // ERROR RESPONSES
+    script_add(1'b0, 16'h002C, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, 16'h0044, 3'd2, 32'hFFFF_FFFF, 1'b1);
+    script_read(ADDR_ID, id_value);
+    script_add(1'b0, 16'h1400, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, 16'h3004, 3'd2, 32'hFFFF_FFFF, 1'b1);
+    script_add(1'b1, 16'h8008, 3'd2, 32'h0000_0001, 1'b1);
+    script_add(1'b0, 16'h0FFC, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, ADDR_CAPTURE, 3'd2, 32'hFFFF_FFFF, 1'b1);
+    script_add(1'b0, ADDR_CTRL, 3'd0, 32'h0, 1'b1);
+    script_add(1'b1, ADDR_CTRL, 3'd1, 32'h3, 1'b1);
+    script_add(1'b1, ADDR_CTRL, 3'd3, 32'h3, 1'b1);
+    script_read(ADDR_CMA_RADIUS, 32'hA5C3);
+    script_add(1'b1, ADDR_CTRL + 16'd1, 3'd2, 32'h3, 1'b1);
+    script_add(1'b0, ADDR_CMA_RADIUS + 16'd2, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, store_address(1) + 16'd2, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, store_address(1) + 16'd4, 3'd0, 32'h0, 1'b1);
+    script_read(ADDR_CTRL, 32'h0);
+    script_read(ADDR_CMA_RADIUS, 32'hA5C3);
+    script_read(ADDR_ACQ, 32'h100);
+    script_read(ADDR_STATUS, 32'h0);
+    script_run("error responses");
+
+    // IDLE, BUSY AND UNSELECTED TRANSFERS
+    tags.delete();
+    tags.push_back(ahb_post(1'b1, IDLE, 1'b1, ADDR_CTRL, 3'd2, 32'h3));
+    tags.push_back(ahb_post(1'b1, BUSY, 1'b1, ADDR_CTRL, 3'd2, 32'h3));
+    tags.push_back(ahb_post(1'b0, NONSEQ, 1'b1, ADDR_CTRL, 3'd2, 32'h3));
+    tags.push_back(ahb_post(1'b1, IDLE, 1'b0, ADDR_CAPTURE, 3'd0, 32'h0));
+    foreach (tags[i]) begin
+      ahb_wait(tags[i]);
+      if (!okay(tags[i]))
+        fail($sformatf("IDLE, BUSY or unselected transfer %0d did not get OKAY", i));
+    end
+
+    // TRANSFERS HELD BY HREADY
+    wait_bus_idle();
+    manual_bus = 1'b1;
+    @(posedge hclk);
+    #0.1;
+    hready_forced = 1'b1;
+    hready_force_value = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = ADDR_CTRL;
+    ahb_hsize = 3'd2;
+    repeat (3) @(posedge hclk);
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = 32'h3;
+    hready_forced = 1'b0;
+    repeat (2) @(posedge hclk);
+    #0.1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = NONSEQ;
+    ahb_haddr = ADDR_STEP;
+    hready_forced = 1'b1;
+    repeat (3) @(posedge hclk);
+    #0.1;
+    hready_forced = 1'b0;
+    @(posedge hclk);
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwdata = 32'h6;
+    found = 0;
+    for (int i = 0; i < 200 && found == 0; i++) begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1)
+        found = ahb_hresp === 1'b0 ? 1 : 2;
+    end
+    if (found != 1)
+      fail("write taken when hready rose did not complete OKAY");
+    @(posedge hclk);
+    #0.1;
+    manual_bus = 1'b0;
+    script_read(ADDR_CTRL, 32'h0);
+    script_read(ADDR_STEP, 32'h6);
+    script_run("IDLE, BUSY, unselected and held transfers");
+
+    // TAP STORE OVER AHB
+    store_words = '{1, 2, 4, 16, 64, 127};
+    foreach (store_words[i]) begin
+      word = store_words[i];
+      store_model[word] = {pattern(2 * word + 1), pattern(2 * word)};
+      script_write(store_address(word), pattern(2 * word));
+      script_write(store_address(word) + 16'd4, pattern(2 * word + 1));
+    end
+    foreach (store_words[i]) begin
+      word = store_words[i];
+      script_read(store_address(word), pattern(2 * word));
+      script_read(store_address(word) + 16'd4, pattern(2 * word + 1));
+    end
+    script_write(store_address(127), 32'hA1A2_A3A4);
+    script_read(store_address(127), pattern(254));
+    script_write(store_address(64) + 16'd4, 32'hB1B2_B3B4);
+    script_read(store_address(64), 32'hA1A2_A3A4);
+    script_read(store_address(64) + 16'd4, 32'hB1B2_B3B4);
+    script_read(store_address(127) + 16'd4, pattern(255));
+    store_model[64] = 64'hB1B2_B3B4_A1A2_A3A4;
+    script_run("tap store access and staging");
+
+    // SAVE, WITH READS WAITING BEHIND IT
+    store_write(39, 64'h3939_3939_3939_3939);
+    store_write(32 + 24 + taps - 1, 64'h5555_AAAA_5555_AAAA);
+    tag = post_write(ADDR_TAPSTORE, 32'h101);
+    tags.delete();
+    tags.push_back(post_read(store_address(32 + 24 + taps - 1)));
+    tags.push_back(post_read(store_address(32 + 24 + taps - 1) + 16'd4));
+    tags.push_back(post_read(store_address(32 + 24 + center)));
+    ahb_wait(tag);
+    foreach (tags[i])
+      ahb_wait(tags[i]);
+    if (!okay(tag) || !okay(tags[0]) || !okay(tags[1]) || !okay(tags[2]))
+      fail("SAVE or the tap store reads behind it did not end OKAY");
+    else if (result_rdata[tags[0] % TAG_MAX] !== 0 || result_rdata[tags[1] % TAG_MAX] !== 0 ||
+             result_rdata[tags[2] % TAG_MAX] !== 32'h0004_0000)
+      fail($sformatf("reads behind a save returned 0x%08h 0x%08h 0x%08h, not the saved words",
+                     result_rdata[tags[0] % TAG_MAX], result_rdata[tags[1] % TAG_MAX],
+                     result_rdata[tags[2] % TAG_MAX]));
+    wait_status_clear(STORE_BUSY);
+    script_read(store_address(32 + center), 32'h0004_0000);
+    script_read(store_address(32 + center) + 16'd4, 32'h0);
+    script_read(store_address(40), 32'h0);
+    script_read(store_address(40) + 16'd4, 32'h0);
+    script_read(store_address(56 + center), 32'h0004_0000);
+    script_read(store_address(39), 32'h3939_3939);
+    script_read(store_address(39) + 16'd4, 32'h3939_3939);
+    script_run("set 1 after saving the reset taps");
+
+    // SAVE AND LOAD TOGETHER START NOTHING
+    store_write(96, 64'h9696_9696_6969_6969);
+    reg_write(ADDR_TAPSTORE, 32'h303);
+    wait_clk(4 * taps + 10);
+    script_read(ADDR_STATUS, 32'h0);
+    script_read(store_address(96), 32'h6969_6969);
+    script_run("SAVE and LOAD written together");
+    store_command(32'h201);
+
+    // LOADED TAPS REACH THE LANES
+    store_write(32, 64'h7FF0_0000_123F_FFFF);
+    store_write(32 + center, 64'hFFF0_0000_ABC0_0000);
+    store_write(40 + center, 64'h8000_0000_FFF4_0000);
+    store_write(48 + center, 64'h0000_0000_0004_0000);
+    store_write(56 + center, 64'h0);
+    store_command(32'h102);
+    identity_swap = 1'b1;
+    set_random_source(100, 100, 1, 0);
+    wait_clk(24);
+    identity_check = 1'b1;
+    wait_clk(60);
+    identity_check = 1'b0;
+    store_command(32'h001);
+    script_read(store_address(0), 32'hFFFF_FFFF);
+    script_read(store_address(0) + 16'd4, 32'h0);
+    script_read(store_address(center), 32'h0);
+    script_read(store_address(8 + center), 32'h0004_0000);
+    script_read(store_address(8 + center) + 16'd4, 32'h0);
+    script_run("taps saved after a load");
+    store_command(32'h202);
+    identity_swap = 1'b0;
+    wait_clk(24);
+    identity_check = 1'b1;
+
+    // REPLAY WITHOUT A CAPTURE
+    script_write(ADDR_ACQ, 32'h0000_0102);
+    script_read(ADDR_STATUS, 32'h0);
+    script_run("REPLAY without a capture");
+
+    // SYMBOL CAPTURE
+    set_random_source(4, 12, 1, 2);
+    wait_clk(12);
+    reg_write(ADDR_SYMCAP, 32'h1);
+    script_add(1'b0, ADDR_CAPTURE + 16'd52, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, ADDR_CAPTURE, 3'd2, 32'h0, 1'b1);
+    script_read(ADDR_STATUS, SYMCAP_BUSY);
+    script_run("symbol capture armed");
+    wait_clk(16);
+    tag = post_write(ADDR_SYMCAP, 32'h1);
+    ahb_wait(tag);
+    arm_accept = result_accept_clk[tag % TAG_MAX];
+    arm_done = result_done_clk[tag % TAG_MAX];
+    poll_status(SYMCAP_BUSY, 4000, status, busy_tag, clear_tag);
+    if (status !== SYMCAP_DONE)
+      fail($sformatf("STATUS 0x%08h at the end of a symbol capture", status));
+    source = SOURCE_IDLE;
+    for (int j = 0; j < 4; j++)
+      reg_read(ADDR_CAPTURE + 16'(4 * j), word0[32*j +: 32]);
+    found = -1;
+    for (int n = 0; n < sym_log_count && found < 0; n++)
+      if (sym_log_tick[n] >= arm_accept - 2 && sym_log_data[n] === word0[95:0])
+        found = n;
+    if (word0[127:96] !== 0)
+      fail("capture word 0 bits 127:96 are not 0");
+    if (found < 0)
+      fail("capture word 0 matches no symbol cycle after the second ARM");
+    else if (found + 255 >= sym_log_count)
+      fail("fewer than 256 symbol cycles logged after the capture start");
+    else begin
+      if (found > 0 && sym_log_tick[found - 1] > arm_done + 2)
+        fail("symbol capture did not start at the first valid cycle after ARM");
+      capture_words = '{1, 2, 4, 8, 16, 32, 64, 128, 255};
+      foreach (capture_words[i])
+        script_read(ADDR_CAPTURE + 16'(16 * capture_words[i] + 4 * (i % 3)),
+                    sym_log_data[found + capture_words[i]][32 * (i % 3) +: 32]);
+      script_read(ADDR_CAPTURE + 16'(16 * 255 + 4), sym_log_data[found + 255][63:32]);
+      script_read(ADDR_CAPTURE + 16'(16 * 255 + 12), 32'h0);
+      script_run("capture buffer against sym_data");
+    end
+
+    // ARM CLEARS SYMCAP_DONE
+    reg_write(ADDR_SYMCAP, 32'h1);
+    script_read(ADDR_STATUS, SYMCAP_BUSY);
+    script_add(1'b0, ADDR_CAPTURE + 16'd16, 3'd2, 32'h0, 1'b1);
+    script_run("new ARM after a finished capture");
+  endtask
+
+  task automatic wait_resets_done();
+    wait (!core_pulse_request && !ahb_pulse_request);
+    wait (!core_pulse_busy && !ahb_pulse_busy);
+    #0.2;
+  endtask
+
+  // The hclk side sees the core reset through its synchronizer and decides one
+  // hclk cycle after the acknowledge, so only an assertion earlier than this
+  // before the completing edge is bound to end with ERROR.
+  function automatic real late_assertion();
+    return 4.0 * hclk_period + 3.0 * clk_period;
+  endfunction
+
+  task automatic transfer_length(output int cycles);
+    int tag;
+    tag = post_read(ADDR_CMA_RADIUS);
+    ahb_wait(tag);
+    cycles = int'(result_done_hclk[tag % TAG_MAX] - result_accept_hclk[tag % TAG_MAX]);
+    $display("%s: a register read takes %0d hclk cycles in its data phase", test_name, cycles);
+  endtask
+
+  // RUN: RESET OF THE CORE
+  task automatic run_reset_core();
+    int length;
+    int tag;
+    int points;
+    bit is_write;
+    bit started_in_reset;
+    real address_edge;
+    real assert_time;
+    real phase;
+    logic [31:0] prior_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    string row;
+    int symbols_before;
+
+    start_up(0.0);
+
+    // RESET IN MID-TRAFFIC WITH THE LOOPS RUNNING
+    reg_write(ADDR_STEP, 32'h4);
+    reg_write(ADDR_CARRIER_GAIN, 32'h603);
+    reg_write(ADDR_CTRL, 32'h3);
+    set_random_source(20, 60, 1, 3);
+    lo_freq_moved = 1'b0;
+    wait_clk(150);
+    if (!lo_freq_moved)
+      fail("lo_freq never moved with the carrier loop closed");
+    tag = post_read(ADDR_CTRL);
+    wait_presented(tag);
+    wait_hclk(2);
+    avoid_clk_edge();
+    core_pulse_length = 30.0 * clk_period;
+    core_pulse_request = 1'b1;
+    ahb_wait(tag);
+    if (okay(tag) && result_rdata[tag % TAG_MAX] !== 32'h3)
+      fail("read cut by rst_n ended OKAY with a value CTRL never held");
+    wait_resets_done();
+    identity_check = 1'b1;
+    wait_edge(24);
+    script_read(ADDR_CTRL, 32'h0);
+    script_read(ADDR_STEP, 32'h4);
+    script_read(ADDR_CARRIER_GAIN, 32'h0);
+    script_run("registers after a core reset");
+
+    // CORE RESET IN EACH PHASE OF A TRANSFER
+    set_random_source(6, 20, 1, 2);
+    transfer_length(length);
+    points = int'((length + 3) / 0.8);
+    row = "";
+    for (int point = 0; point < points; point++) begin
+      is_write = point % 2;
+      prior_value = 32'h1100 + point;
+      if (!is_write)
+        reg_write(ADDR_CMA_RADIUS, prior_value);
+      wait_hclk(1);
+      tag = is_write ? post_write(ADDR_CMA_RADIUS, 32'h7700 + point) : post_read(ADDR_CMA_RADIUS);
+      wait_presented(tag);
+      address_edge = $realtime - 0.1 + hclk_period;
+      assert_time = address_edge - hclk_period + point * 0.8 * hclk_period + 0.13;
+      if (assert_time > $realtime)
+        #(assert_time - $realtime);
+      avoid_clk_edge();
+      started_in_reset = $realtime < address_edge;
+      core_pulse_length = 20.0 * clk_period;
+      core_pulse_request = 1'b1;
+      ahb_wait(tag);
+      wait_resets_done();
+      row = {row, okay(tag) ? "O" : "E"};
+      if (started_in_reset && okay(tag))
+        fail($sformatf("transfer whose address phase followed rst_n ended OKAY (point %0d)", point));
+      if (okay(tag) && assert_time < result_done_time[tag % TAG_MAX] - late_assertion())
+        fail($sformatf("rst_n asserted %0.1f ns before the transfer completed, which still ended OKAY",
+                       result_done_time[tag % TAG_MAX] - assert_time));
+      if (!is_write && okay(tag) && result_rdata[tag % TAG_MAX] !== prior_value)
+        fail($sformatf("read cut by rst_n ended OKAY with 0x%08h, the value before was 0x%08h",
+                       result_rdata[tag % TAG_MAX], prior_value));
+      wait_edge(24);
+      if (is_write)
+        expect_read(ADDR_CMA_RADIUS, 32'd2048, "CMA_RADIUS after rst_n cut a write");
+    end
+    $display("reset_core: rst_n at 0.8 hclk steps from one cycle before the address phase, reads and writes alternating");
+    $display("  %s (O okay, E error)", row);
+
+    // TRANSFERS WHILE THE CORE IS IN RESET
+    store_write(7, 64'h0123_4567_89AB_CDEF);
+    avoid_clk_edge();
+    core_pulse_length = 150.0;
+    core_pulse_request = 1'b1;
+    wait_hclk(6);
+    script_add(1'b0, ADDR_CTRL, 3'd2, 32'h0, 1'b1);
+    script_add(1'b1, ADDR_CTRL, 3'd2, 32'h3, 1'b1);
+    script_add(1'b1, store_address(7) + 16'd4, 3'd2, 32'h0, 1'b1);
+    script_add(1'b0, store_address(7), 3'd2, 32'h0, 1'b1);
+    script_run("transfers while the core is in reset");
+    if (!core_pulse_busy)
+      fail("the transfers outlasted the core reset");
+    wait_resets_done();
+    wait_edge(24);
+    script_read(ADDR_CTRL, 32'h0);
+    script_read(store_address(7) + 16'd4, 32'h0123_4567);
+    script_run("after the transfers refused in reset");
+
+    // FIRST ACCESS AROUND THE RELEASE
+    row = "";
+    for (int k = -3; k <= 8; k++) begin
+      is_write = (k + 3) % 2 == 0;
+      value = 32'h5500 + k + 3;
+      phase = 0.15 + (k + 3) * 0.61;
+      while (phase > 2.3)
+        phase = phase - 2.15;
+      tag = -1;
+      avoid_clk_edge();
+      rst_n = 1'b0;
+      wait_clk(17);
+      @(posedge hclk);
+      #0.05;
+      for (int e = 0; e <= (k > 0 ? 4 + k : 4); e++) begin
+        if (e == 4 + k)
+          tag = is_write ? post_write(ADDR_CMA_RADIUS, value) : post_read(ADDR_CMA_RADIUS);
+        if (e == 4) begin
+          #(phase);
+          avoid_clk_edge();
+          rst_n = 1'b1;
+        end
+        if (e < (k > 0 ? 4 + k : 4)) begin
+          @(posedge hclk);
+          #0.05;
+        end
+      end
+      ahb_wait(tag);
+      wait_edge(24);
+      row = {row, okay(tag) ? "O" : "E"};
+      if (is_write) begin
+        reg_read(ADDR_CMA_RADIUS, data);
+        if (okay(tag) && data !== value)
+          fail($sformatf("write %0d hclk cycles after the release ended OKAY but reads 0x%08h", k, data));
+        if (!okay(tag) && data !== 32'd2048)
+          fail($sformatf("write %0d hclk cycles after the release ended with ERROR but landed", k));
+      end else if (okay(tag) && result_rdata[tag % TAG_MAX] !== 32'd2048)
+        fail($sformatf("read %0d hclk cycles after the release returned 0x%08h",
+                       k, result_rdata[tag % TAG_MAX]));
+      if (k <= -3 && okay(tag))
+        fail($sformatf("transfer %0d hclk cycles before the release ended OKAY", -k));
+      if (k >= 8 && !okay(tag))
+        fail($sformatf("transfer %0d hclk cycles after the release ended with ERROR", k));
+    end
+    $display("reset_core: access at hclk edge k after the rst_n release, k = -3 .. 8, writes and reads alternating");
+    $display("  %s (O okay, E error)", row);
+
+    // THROUGHPUT AFTER THE RESETS
+    set_random_source(1, 1, 1, 0);
+    wait_clk(20);
+    symbols_before = sym_log_count;
+    wait_clk(100);
+    if (sym_log_count - symbols_before != 100)
+      fail($sformatf("%0d symbol cycles in 100 with rx_valid high", sym_log_count - symbols_before));
+  endtask
+
+  // RUN: RESET OF THE AHB PORT
+  task automatic run_reset_ahb();
+    int length;
+    int tag;
+    int write_tag;
+    int read_tag;
+    int first_tag;
+    int iteration;
+    bit is_write;
+    bit completed;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] step_value;
+    logic [31:0] data;
+    longint release_tick;
+    string row_read;
+    string row_write;
+
+    start_up(0.0);
+    reg_write(ADDR_CARRIER_GAIN, 32'h305);
+    identity_check = 1'b1;
+    set_random_source(4, 30, 1, 4);
+    transfer_length(length);
+    iteration = 0;
+    row_read = "";
+    row_write = "";
+    step_value = 32'h4;
+
+    // HRESETN IN EACH PHASE OF A TRANSFER
+    for (int kind = 0; kind < 2; kind++)
+      for (int c = 0; c <= length + 1; c++) begin
+        is_write = kind == 0;
+        old_value = 32'h2000 + iteration;
+        new_value = 32'h6000 + iteration;
+        reg_write(ADDR_CMA_RADIUS, old_value);
+        wait_hclk(1);
+        tag = is_write ? post_write(ADDR_CMA_RADIUS, new_value) : post_read(ADDR_CMA_RADIUS);
+        wait_presented(tag);
+        if (c > 0) begin
+          repeat (c) @(posedge hclk);
+          #0.05;
+        end
+        hresetn = 1'b0;
+        repeat (iteration % 2 == 0 ? 2 : 3) @(posedge hclk);
+        step_value = (step_value + 5) % 16;
+        if (iteration % 4 < 2) begin
+          write_tag = post_write(ADDR_STEP, step_value);
+          read_tag = post_read(ADDR_CMA_RADIUS);
+          first_tag = write_tag;
+        end else begin
+          read_tag = post_read(ADDR_CMA_RADIUS);
+          write_tag = post_write(ADDR_STEP, step_value);
+          first_tag = read_tag;
+        end
+        #0.05;
+        hresetn = 1'b1;
+        release_tick = hclk_tick;
+        ahb_wait(tag);
+        ahb_wait(write_tag);
+        ahb_wait(read_tag);
+        completed = result_state[tag % TAG_MAX] == DONE;
+        if (result_accept_hclk[first_tag % TAG_MAX] != release_tick + 1)
+          fail("the access queued during hresetn was not taken in the first cycle after it");
+        if (!okay(write_tag) || !okay(read_tag))
+          fail($sformatf("access in the first cycle after hresetn did not end OKAY (phase %0d)", c));
+        data = result_rdata[read_tag % TAG_MAX];
+        if (completed && result_error[tag % TAG_MAX])
+          fail("transfer completed before hresetn ended with ERROR");
+        if (is_write) begin
+          row_write = {row_write, completed ? "C" : (data === new_value ? "L" : "D")};
+          if (c == 0 && data !== old_value)
+            fail("write cut by hresetn in its address phase took effect");
+          else if ((completed || c >= 3) && data !== new_value)
+            fail($sformatf("write already sent before hresetn (phase %0d) did not take effect", c));
+          else if (data !== old_value && data !== new_value)
+            fail($sformatf("CMA_RADIUS reads 0x%08h after hresetn, neither old nor new value", data));
+        end else begin
+          row_read = {row_read, completed ? "C" : "A"};
+          if (data !== old_value)
+            fail($sformatf("CMA_RADIUS reads 0x%08h after a read was cut by hresetn", data));
+          if (completed && result_rdata[tag % TAG_MAX] !== old_value)
+            fail("read completed before hresetn returned a wrong value");
+        end
+        expect_read(ADDR_STEP, step_value, "STEP written in the first cycle after hresetn");
+        iteration++;
+      end
+    $display("reset_ahb: hresetn sampled low from hclk edge c = 0 .. %0d of the transfer", length + 1);
+    $display("  writes %s (C completed, L landed, D dropped)", row_write);
+    $display("  reads  %s (C completed, A abandoned)", row_read);
+
+    // NO LATE OR REPEATED WRITE
+    reg_write(ADDR_CMA_RADIUS, 32'hA5A5);
+    wait_hclk(20);
+    script_read(ADDR_CMA_RADIUS, 32'hA5A5);
+    script_read(ADDR_STEP, step_value);
+    script_read(ADDR_CTRL, 32'h0);
+    script_read(ADDR_CARRIER_GAIN, 32'h305);
+    script_run("registers after the hresetn pulses");
+
+    // HRESETN ON AN IDLE BUS
+    wait_bus_idle();
+    @(posedge hclk);
+    #0.05;
+    ahb_pulse_cycles = 2;
+    ahb_pulse_request = 1'b1;
+    tag = post_read(ADDR_ID);
+    wait_resets_done();
+    ahb_wait(tag);
+    if (!okay(tag) || result_rdata[tag % TAG_MAX] !== {24'h435258, 8'(taps)})
+      fail("ID read queued during hresetn on an idle bus failed");
+  endtask
+
+  // RUN: BOTH RESETS
+  task automatic run_reset_both();
+    int length;
+    int points;
+    int tag;
+    int kind;
+    bit is_write;
+    real address_edge;
+    real assert_time;
+    logic [31:0] prior_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    string rows [3];
+    int symbols_before;
+
+    start_up(0.0);
+    transfer_length(length);
+    points = int'((length + 1) * hclk_period / clk_period) + 1;
+    rows[0] = "";
+    rows[1] = "";
+    rows[2] = "";
+    set_random_source(2, 30, 1, 4);
+    script_write(ADDR_CTRL, 32'h3);
+    script_write(ADDR_CARRIER_GAIN, 32'h0403);
+    script_run("loops closed before the sweep");
+    value = 32'd2048;
+    for (int point = 0; point < points; point++) begin
+      kind = point % 3;
+
+      // RANDOM START STATE
+      identity_check = 1'b0;
+      case ($urandom_range(4, 0))
+        0: script_write(ADDR_SYMCAP, 32'h1);
+        1: script_write(ADDR_ACQ, 32'h0000_0101);
+        2: script_write(ADDR_TAPSTORE, 32'h2 | ($urandom_range(3, 0) << 8));
+        3: script_write(ADDR_CARRIER_GAIN, $urandom & 32'h0000_0707);
+        default: script_write(ADDR_CTRL, $urandom_range(3, 0));
+      endcase
+      foreach (script[i]) $display("TRACE random write 0x%04h 0x%08h at %0.3f", script[i].address, script[i].data, $realtime);
+      script_run("random start state");
+      wait_clk($urandom_range(12, 2));
+
+      // TRANSFER AND RESET
+      prior_value = value;
+      is_write = 1'($urandom);
+      value = 32'h8000 | point;
+      tag = is_write ? post_write(ADDR_CMA_RADIUS, value) : post_read(ADDR_CMA_RADIUS);
+      wait_presented(tag);
+      address_edge = $realtime - 0.1 + hclk_period;
+      assert_time = address_edge - hclk_period + point * clk_period + 0.21;
+      if (assert_time > $realtime)
+        #(assert_time - $realtime);
+      core_pulse_length = minimum_core_reset();
+      ahb_pulse_cycles = 2;
+      if (kind == 0) begin
+        avoid_clk_edge();
+        core_pulse_request = 1'b1;
+      end else begin
+        @(posedge hclk);
+        #0.05;
+        avoid_clk_edge();
+        ahb_pulse_request = 1'b1;
+        if (kind == 2)
+          core_pulse_request = 1'b1;
+      end
+      ahb_wait(tag);
+      wait_resets_done();
+      rows[kind] = {rows[kind], result_state[tag % TAG_MAX] == ABANDONED ? "A" : (okay(tag) ? "O" : "E")};
+      if (kind == 0 && okay(tag) && assert_time < result_done_time[tag % TAG_MAX] - late_assertion())
+        fail($sformatf("rst_n asserted %0.1f ns before the transfer completed, which still ended OKAY",
+                       result_done_time[tag % TAG_MAX] - assert_time));
+      if (kind == 1 && result_state[tag % TAG_MAX] == DONE && result_error[tag % TAG_MAX])
+        fail("transfer ended with ERROR although only hresetn was pulsed");
+      $display("TRACE iteration %0d kind %0d at %0.3f", point, kind, $realtime);
+      if (!is_write && okay(tag) && result_rdata[tag % TAG_MAX] !== prior_value)
+        fail($sformatf("read ended OKAY with 0x%08h, the value was 0x%08h",
+                       result_rdata[tag % TAG_MAX], prior_value));
+
+      // AFTER THE RESET
+      value = $urandom & 32'hFFFF;
+      if (kind != 1) begin
+        identity_check = 1'b1;
+        wait_edge(24);
+        script_read(ADDR_STATUS, 32'h0);
+      end else begin
+        reg_read(ADDR_CMA_RADIUS, data);
+        if (data !== prior_value && !(is_write && data === (32'h8000 | point)))
+          fail($sformatf("CMA_RADIUS reads 0x%08h after hresetn", data));
+      end
+      script_write(ADDR_CMA_RADIUS, value);
+      script_read(ADDR_CMA_RADIUS, value);
+      symbols_before = sym_log_count;
+      script_run("access after the reset");
+      if (sym_log_count == symbols_before)
+        fail("no symbols after the reset");
+    end
+    $display("reset_both: assertion at clk steps over a transfer, kinds in turn (O okay, E error, A abandoned)");
+    $display("  rst_n   %s", rows[0]);
+    $display("  hresetn %s", rows[1]);
+    $display("  both    %s", rows[2]);
+  endtask
+
+  // RUN: GAPS
+  // One word per arm (the centre tap) is enough to see any update of that arm.
+  task automatic read_centre_taps(input int set, output logic [63:0] values [4]);
+    for (int arm = 0; arm < 4; arm++)
+      store_read(32 * set + 8 * arm + center, values[arm]);
+  endtask
+
+  task automatic run_gaps();
+    logic [63:0] first_set [4];
+    logic [63:0] second_set [4];
+    logic [63:0] third_set [4];
+
+    start_up(0.0);
+
+    // GAPS WITH THE LOOPS OPEN
+    identity_check = 1'b1;
+    set_random_source(1, 6, 1, 6);
+    wait_clk(150);
+    set_random_source(1, 1, 1, 4);
+    wait_clk(60);
+    source = SOURCE_IDLE;
+    wait_clk(20);
+    set_random_source(2, 12, 1, 2);
+    wait_clk(60);
+    identity_check = 1'b0;
+
+    // LOOPS RUNNING
+    reg_write(ADDR_STEP, 32'h2);
+    reg_write(ADDR_CARRIER_GAIN, 32'h604);
+    reg_write(ADDR_CTRL, 32'h3);
+    lo_freq_moved = 1'b0;
+    set_random_source(1, 1, 1, 0);
+    wait_clk(200);
+    if (!lo_freq_moved)
+      fail("lo_freq never moved with the carrier loop closed");
+
+    // LONG GAP WITH NOISE
+    source = SOURCE_IDLE;
+    idle_noise = 1'b1;
+    wait_clk(14);
+    lo_freq_hold_value = lo_freq;
+    lo_freq_hold_check = 1'b1;
+    store_command(32'h101);
+    read_centre_taps(1, first_set);
+    wait_clk(60);
+    store_command(32'h201);
+    read_centre_taps(2, second_set);
+    if (first_set != second_set)
+      fail("taps moved during a gap in rx_valid");
+    if (first_set[0] === 64'h0000_0000_0004_0000 && first_set[3] === 64'h0000_0000_0004_0000 &&
+        first_set[1] === 64'h0 && first_set[2] === 64'h0)
+      fail("taps never adapted before the gap");
+
+    // SINGLE VALID CYCLES BETWEEN GAPS
+    set_random_source(1, 1, 2, 8);
+    wait_clk(150);
+    source = SOURCE_IDLE;
+    wait_clk(14);
+    store_command(32'h301);
+    read_centre_taps(3, third_set);
+    if (second_set != third_set)
+      fail("taps moved on spliced windows");
+    lo_freq_hold_check = 1'b0;
+
+    // TRAFFIC RESUMES
+    set_random_source(1, 1, 1, 0);
+    wait_clk(30);
+  endtask
+
+  // MAIN
+  initial begin
+    real watchdog;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("offset=%d", offset));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    watchdog = 200000.0;
+    fork
+      begin
+        #(watchdog);
+        fail("watchdog expired");
+        finish_run();
+      end
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "tap_loop": run_tap_loop();
+      "carrier_loop": run_carrier_loop();
+      "acquire": run_acquire();
+      "regs": run_regs();
+      "reset_core": run_reset_core();
+      "reset_ahb": run_reset_ahb();
+      "reset_both": run_reset_both();
+      "gaps": run_gaps();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(20);
+    finish_run();
+  end
+
+endmodule
