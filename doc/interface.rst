@@ -127,8 +127,9 @@ A transfer ends with ERROR when:
 * ``ahb_hsize`` is not 2 (word), or ``ahb_haddr[1:0]`` is not 0;
 * the address is not mapped, or it writes the capture buffer;
 * it reads the capture buffer while a symbol capture is armed;
-* the core is in reset when the transfer starts, or enters reset before the
-  transfer completes.
+* the core is in reset when the transfer starts, or the core reset reaches
+  the hclk side (two hclk edges after it asserts) before the transfer
+  completes.
 
 Writes to read-only registers and to read-only fields are ignored.
 Reserved fields read 0.
@@ -270,7 +271,7 @@ Requests that meet
      - order free: the change falls between two clk cycles
    * - AHB port
      - transfer outstanding when ``rst_n`` asserts
-     - ERROR response
+     - ERROR, unless it completes before the core reset reaches the hclk side
    * - AHB port
      - transfer outstanding when ``hresetn`` asserts
      - abandoned; a request already sent completes in the core, its response is discarded

@@ -515,9 +515,11 @@ Core reset alone (``rst_n`` low, ``hresetn`` high):
 
 * the data path, loops, registers and sequencers return to their reset state;
   the SRAM contents are kept, but STATUS.CAPTURE_DONE is cleared;
-* the AHB port stays live; a transfer outstanding at the assertion, and every
-  transfer that reaches the clk side while the core is in reset, ends with an
-  ERROR response;
+* the AHB port stays live; a transfer outstanding when the core reset reaches
+  the hclk side (through its two-flop synchronizer), and every transfer that
+  starts while the hclk side sees the core in reset, ends with an ERROR
+  response. A transfer that completed OKAY before that point was carried out,
+  and a write completed so is then cleared by the reset like every register;
 * the hclk side sets its request toggle to 0, and the clk side follows the
   synchronized request while it is in reset, so no transfer is replayed or
   lost silently on release.

@@ -132,7 +132,6 @@ module crx_top_tb;
   int edge_count = 0;  // edge 1 is the first clk edge with rst_n high
   int reset_edges = 0;
   bit core_reset_acted = 1'b0;
-  longint valid_edges = 0;
   logic [191:0] rx_data_ring [RING];
   bit rx_valid_ring [RING];  // rx_valid as the core takes it, from edge 5 on
   logic [15:0] lo_freq_ring [RING];
@@ -153,8 +152,6 @@ module crx_top_tb;
     rx_data_ring[clk_tick % RING] = rx_data;
     rx_valid_ring[clk_tick % RING] = rx_valid && edge_count >= 5;
     edge_ring[clk_tick % RING] = edge_count;
-    if (rx_valid && edge_count >= 5)
-      valid_edges = valid_edges + 1;
   end
 
   // Asynchronous reset edges are kept off the clk edges, because a tie in
@@ -182,7 +179,7 @@ module crx_top_tb;
     while (edge_count < target) begin
       @(posedge clk);
       guard++;
-      if (guard > 200000) begin
+      if (guard > 40000) begin
         fail($sformatf("edge %0d never reached", target));
         finish_run();
       end
@@ -361,10 +358,7 @@ module crx_top_tb;
   longint result_done_clk [TAG_MAX];
   longint result_accept_hclk [TAG_MAX];
   longint result_done_hclk [TAG_MAX];
-  longint result_accept_valid [TAG_MAX];
-  longint result_done_valid [TAG_MAX];
   real result_done_time [TAG_MAX];
-  bit result_write [TAG_MAX];
 
   ahb_request_t address_request = '0;
   ahb_request_t data_request = '0;
@@ -372,7 +366,6 @@ module crx_top_tb;
   bit data_busy = 1'b0;
   bit manual_bus = 1'b0;
   int presented_tag = -1;
-  longint presented_hclk = 0;
   bit sampled_ready = 1'b1;
   bit sampled_resp = 1'b0;
   logic [31:0] sampled_rdata = '0;
@@ -411,7 +404,6 @@ module crx_top_tb;
           result_rdata[data_request.tag % TAG_MAX] = sampled_rdata;
           result_done_clk[data_request.tag % TAG_MAX] = clk_tick;
           result_done_hclk[data_request.tag % TAG_MAX] = hclk_tick;
-          result_done_valid[data_request.tag % TAG_MAX] = valid_edges;
           result_done_time[data_request.tag % TAG_MAX] = $realtime;
         end
         data_busy = address_busy;
@@ -419,7 +411,6 @@ module crx_top_tb;
         if (address_busy) begin
           result_accept_clk[address_request.tag % TAG_MAX] = clk_tick;
           result_accept_hclk[address_request.tag % TAG_MAX] = hclk_tick;
-          result_accept_valid[address_request.tag % TAG_MAX] = valid_edges;
         end
         address_busy = 1'b0;
       end
@@ -429,7 +420,6 @@ module crx_top_tb;
           address_request = request_queue.pop_front();
           address_busy = 1'b1;
           presented_tag = address_request.tag;
-          presented_hclk = hclk_tick;
         end
         drive_address();
         ahb_hwdata = data_busy ? data_request.wdata : $urandom;
@@ -459,7 +449,6 @@ module crx_top_tb;
     request.wdata = wdata;
     request.tag = next_tag;
     result_state[next_tag % TAG_MAX] = PENDING;
-    result_write[next_tag % TAG_MAX] = write;
     request_queue.push_back(request);
     next_tag++;
     return next_tag - 1;
@@ -479,7 +468,7 @@ module crx_top_tb;
     while (result_state[tag % TAG_MAX] == PENDING) begin
       @(posedge hclk);
       cycles++;
-      if (cycles == 8000) begin
+      if (cycles == 4000) begin
         fail($sformatf("AHB transfer %0d never completed", tag));
         finish_run();
       end
@@ -730,8 +719,6 @@ module crx_top_tb;
                          reset_edges, sym_valid, lo_freq));
       end else if (rst_n && edge_count >= 1) begin
         expected_valid = edge_count >= 13 && rx_valid_ring[(t - 8) % RING];
-        if ($realtime > 2900.0)
-          $display("TRACE t=%0.3f edge %0d rx_valid_in %b taken8 %b sym_valid %b lo_freq %h rst_n %b", $realtime, edge_count, rx_valid, rx_valid_ring[(t - 8) % RING], sym_valid, lo_freq, rst_n);
         if (follow_check && sym_valid !== expected_valid)
           fail($sformatf("edge %0d: sym_valid %b, rx_valid 8 edges before gives %b",
                          edge_count, sym_valid, expected_valid));
@@ -1033,6 +1020,9 @@ module crx_top_tb;
     expect_read(ADDR_STATUS, CAPTURE_DONE, "STATUS after the captured stream");
     wait_edge(stream_start + case_length + 40);
     reg_write(ADDR_CTRL, case_info[4]);
+    script_write(ADDR_ACQ, 32'h2);
+    script_read(ADDR_STATUS, CAPTURE_DONE);
+    script_run("REPLAY with PASSES 0");
     tag = post_write(ADDR_ACQ, 32'h2 | (passes << 8));
     ahb_wait(tag);
     if (!okay(tag))
@@ -1217,8 +1207,6 @@ module crx_top_tb;
     int found;
     int word;
     int store_words [$];
-    int capture_words [$];
-    logic [31:0] data;
     logic [31:0] status;
     logic [127:0] word0;
     bit [31:0] id_value;
@@ -1360,7 +1348,8 @@ module crx_top_tb;
     script_run("IDLE, BUSY, unselected and held transfers");
 
     // TAP STORE OVER AHB
-    store_words = '{1, 2, 4, 16, 64, 127};
+    for (int w = 0; w < 128; w++)
+      store_words.push_back(w);
     foreach (store_words[i]) begin
       word = store_words[i];
       store_model[word] = {pattern(2 * word + 1), pattern(2 * word)};
@@ -1417,6 +1406,20 @@ module crx_top_tb;
     script_read(store_address(96), 32'h6969_6969);
     script_run("SAVE and LOAD written together");
     store_command(32'h201);
+
+    // LOAD THEN SAVE
+    for (int arm = 0; arm < 4; arm++)
+      for (int tap = 0; tap < taps; tap++)
+        store_write(96 + 8 * arm + tap, {$urandom, $urandom});
+    store_command(32'h302);
+    store_command(32'h001);
+    for (int arm = 0; arm < 4; arm++)
+      for (int tap = 0; tap < taps; tap++) begin
+        word = 8 * arm + tap;
+        script_read(store_address(word), sign_extend20(store_model[96 + word][31:0]));
+        script_read(store_address(word) + 16'd4, sign_extend20(store_model[96 + word][63:32]));
+      end
+    script_run("set 0 saved after loading a random set 3");
 
     // LOADED TAPS REACH THE LANES
     store_write(32, 64'h7FF0_0000_123F_FFFF);
@@ -1480,12 +1483,14 @@ module crx_top_tb;
     else begin
       if (found > 0 && sym_log_tick[found - 1] > arm_done + 2)
         fail("symbol capture did not start at the first valid cycle after ARM");
-      capture_words = '{1, 2, 4, 8, 16, 32, 64, 128, 255};
-      foreach (capture_words[i])
-        script_read(ADDR_CAPTURE + 16'(16 * capture_words[i] + 4 * (i % 3)),
-                    sym_log_data[found + capture_words[i]][32 * (i % 3) +: 32]);
-      script_read(ADDR_CAPTURE + 16'(16 * 255 + 4), sym_log_data[found + 255][63:32]);
-      script_read(ADDR_CAPTURE + 16'(16 * 255 + 12), 32'h0);
+      for (int w = 1; w < 256; w++)
+        for (int j = 0; j < 4; j++)
+          if (j == w % 4 || w % 85 == 0) begin
+            if (j == 3)
+              script_read(ADDR_CAPTURE + 16'(16 * w + 12), 32'h0);
+            else
+              script_read(ADDR_CAPTURE + 16'(16 * w + 4 * j), sym_log_data[found + w][32 * j +: 32]);
+          end
       script_run("capture buffer against sym_data");
     end
 
@@ -1541,7 +1546,7 @@ module crx_top_tb;
     reg_write(ADDR_CTRL, 32'h3);
     set_random_source(20, 60, 1, 3);
     lo_freq_moved = 1'b0;
-    wait_clk(150);
+    wait_clk(400);
     if (!lo_freq_moved)
       fail("lo_freq never moved with the carrier loop closed");
     tag = post_read(ADDR_CTRL);
@@ -1564,10 +1569,12 @@ module crx_top_tb;
     // CORE RESET IN EACH PHASE OF A TRANSFER
     set_random_source(6, 20, 1, 2);
     transfer_length(length);
-    points = int'((length + 3) / 0.8);
+    points = 3 * (length + 3);
     row = "";
-    for (int point = 0; point < points; point++) begin
-      is_write = point % 2;
+    for (int step = 0; step < 2 * points; step++) begin
+      int point;
+      point = step / 2;
+      is_write = step % 2;
       prior_value = 32'h1100 + point;
       if (!is_write)
         reg_write(ADDR_CMA_RADIUS, prior_value);
@@ -1575,7 +1582,7 @@ module crx_top_tb;
       tag = is_write ? post_write(ADDR_CMA_RADIUS, 32'h7700 + point) : post_read(ADDR_CMA_RADIUS);
       wait_presented(tag);
       address_edge = $realtime - 0.1 + hclk_period;
-      assert_time = address_edge - hclk_period + point * 0.8 * hclk_period + 0.13;
+      assert_time = address_edge - hclk_period + point * hclk_period / 3.0 + 0.13;
       if (assert_time > $realtime)
         #(assert_time - $realtime);
       avoid_clk_edge();
@@ -1597,7 +1604,7 @@ module crx_top_tb;
       if (is_write)
         expect_read(ADDR_CMA_RADIUS, 32'd2048, "CMA_RADIUS after rst_n cut a write");
     end
-    $display("reset_core: rst_n at 0.8 hclk steps from one cycle before the address phase, reads and writes alternating");
+    $display("reset_core: rst_n at hclk/3 steps from one cycle before the address phase, a read then a write at each");
     $display("  %s (O okay, E error)", row);
 
     // TRANSFERS WHILE THE CORE IS IN RESET
@@ -1621,10 +1628,12 @@ module crx_top_tb;
 
     // FIRST ACCESS AROUND THE RELEASE
     row = "";
-    for (int k = -3; k <= 8; k++) begin
-      is_write = (k + 3) % 2 == 0;
-      value = 32'h5500 + k + 3;
-      phase = 0.15 + (k + 3) * 0.61;
+    for (int trial = 0; trial < 30; trial++) begin
+      int k;
+      k = trial / 2 - 4;
+      is_write = trial % 2 == 0;
+      value = 32'h5500 + trial;
+      phase = 0.15 + trial * 0.61;
       while (phase > 2.3)
         phase = phase - 2.15;
       tag = -1;
@@ -1663,16 +1672,16 @@ module crx_top_tb;
       if (k >= 8 && !okay(tag))
         fail($sformatf("transfer %0d hclk cycles after the release ended with ERROR", k));
     end
-    $display("reset_core: access at hclk edge k after the rst_n release, k = -3 .. 8, writes and reads alternating");
+    $display("reset_core: access at hclk edge k after the rst_n release, k = -4 .. 10, a write then a read at each");
     $display("  %s (O okay, E error)", row);
 
     // THROUGHPUT AFTER THE RESETS
     set_random_source(1, 1, 1, 0);
     wait_clk(20);
     symbols_before = sym_log_count;
-    wait_clk(100);
-    if (sym_log_count - symbols_before != 100)
-      fail($sformatf("%0d symbol cycles in 100 with rx_valid high", sym_log_count - symbols_before));
+    wait_clk(300);
+    if (sym_log_count - symbols_before != 300)
+      fail($sformatf("%0d symbol cycles in 300 with rx_valid high", sym_log_count - symbols_before));
   endtask
 
   // RUN: RESET OF THE AHB PORT
@@ -1704,9 +1713,9 @@ module crx_top_tb;
     step_value = 32'h4;
 
     // HRESETN IN EACH PHASE OF A TRANSFER
-    for (int kind = 0; kind < 2; kind++)
+    for (int kind = 0; kind < 4; kind++)
       for (int c = 0; c <= length + 1; c++) begin
-        is_write = kind == 0;
+        is_write = kind % 2 == 0;
         old_value = 32'h2000 + iteration;
         new_value = 32'h6000 + iteration;
         reg_write(ADDR_CMA_RADIUS, old_value);
@@ -1718,7 +1727,7 @@ module crx_top_tb;
           #0.05;
         end
         hresetn = 1'b0;
-        repeat (iteration % 2 == 0 ? 2 : 3) @(posedge hclk);
+        repeat (kind < 2 ? 2 : 3) @(posedge hclk);
         step_value = (step_value + 5) % 16;
         if (iteration % 4 < 2) begin
           write_tag = post_write(ADDR_STEP, step_value);
@@ -1759,9 +1768,12 @@ module crx_top_tb;
             fail("read completed before hresetn returned a wrong value");
         end
         expect_read(ADDR_STEP, step_value, "STEP written in the first cycle after hresetn");
+        reg_write(ADDR_CMA_RADIUS, 32'hA000 + iteration);
+        wait_hclk(12);
+        expect_read(ADDR_CMA_RADIUS, 32'hA000 + iteration, "CMA_RADIUS some cycles after hresetn");
         iteration++;
       end
-    $display("reset_ahb: hresetn sampled low from hclk edge c = 0 .. %0d of the transfer", length + 1);
+    $display("reset_ahb: hresetn sampled low from hclk edge c = 0 .. %0d of the transfer, 2 then 3 cycles long", length + 1);
     $display("  writes %s (C completed, L landed, D dropped)", row_write);
     $display("  reads  %s (C completed, A abandoned)", row_read);
 
@@ -1813,8 +1825,10 @@ module crx_top_tb;
     script_write(ADDR_CARRIER_GAIN, 32'h0403);
     script_run("loops closed before the sweep");
     value = 32'd2048;
-    for (int point = 0; point < points; point++) begin
-      kind = point % 3;
+    for (int iteration = 0; iteration < 3 * points; iteration++) begin
+      int point;
+      point = iteration / 3;
+      kind = iteration % 3;
 
       // RANDOM START STATE
       identity_check = 1'b0;
@@ -1825,14 +1839,13 @@ module crx_top_tb;
         3: script_write(ADDR_CARRIER_GAIN, $urandom & 32'h0000_0707);
         default: script_write(ADDR_CTRL, $urandom_range(3, 0));
       endcase
-      foreach (script[i]) $display("TRACE random write 0x%04h 0x%08h at %0.3f", script[i].address, script[i].data, $realtime);
       script_run("random start state");
       wait_clk($urandom_range(12, 2));
 
       // TRANSFER AND RESET
       prior_value = value;
       is_write = 1'($urandom);
-      value = 32'h8000 | point;
+      value = 32'h8000 | iteration;
       tag = is_write ? post_write(ADDR_CMA_RADIUS, value) : post_read(ADDR_CMA_RADIUS);
       wait_presented(tag);
       address_edge = $realtime - 0.1 + hclk_period;
@@ -1860,7 +1873,6 @@ module crx_top_tb;
                        result_done_time[tag % TAG_MAX] - assert_time));
       if (kind == 1 && result_state[tag % TAG_MAX] == DONE && result_error[tag % TAG_MAX])
         fail("transfer ended with ERROR although only hresetn was pulsed");
-      $display("TRACE iteration %0d kind %0d at %0.3f", point, kind, $realtime);
       if (!is_write && okay(tag) && result_rdata[tag % TAG_MAX] !== prior_value)
         fail($sformatf("read ended OKAY with 0x%08h, the value was 0x%08h",
                        result_rdata[tag % TAG_MAX], prior_value));
@@ -1873,7 +1885,7 @@ module crx_top_tb;
         script_read(ADDR_STATUS, 32'h0);
       end else begin
         reg_read(ADDR_CMA_RADIUS, data);
-        if (data !== prior_value && !(is_write && data === (32'h8000 | point)))
+        if (data !== prior_value && !(is_write && data === (32'h8000 | iteration)))
           fail($sformatf("CMA_RADIUS reads 0x%08h after hresetn", data));
       end
       script_write(ADDR_CMA_RADIUS, value);
@@ -1883,36 +1895,49 @@ module crx_top_tb;
       if (sym_log_count == symbols_before)
         fail("no symbols after the reset");
     end
-    $display("reset_both: assertion at clk steps over a transfer, kinds in turn (O okay, E error, A abandoned)");
+    $display("reset_both: assertion at clk steps over a transfer (O okay, E error, A abandoned)");
     $display("  rst_n   %s", rows[0]);
     $display("  hresetn %s", rows[1]);
     $display("  both    %s", rows[2]);
   endtask
 
   // RUN: GAPS
-  // One word per arm (the centre tap) is enough to see any update of that arm.
-  task automatic read_centre_taps(input int set, output logic [63:0] values [4]);
-    for (int arm = 0; arm < 4; arm++)
-      store_read(32 * set + 8 * arm + center, values[arm]);
+  task automatic read_taps(input int set, output logic [63:0] values [32]);
+    int tags [64];
+    for (int word = 0; word < 32; word++) begin
+      values[word] = 64'h0;
+      if (word % 8 < taps) begin
+        tags[2 * word] = post_read(store_address(32 * set + word));
+        tags[2 * word + 1] = post_read(store_address(32 * set + word) + 16'd4);
+      end
+    end
+    for (int word = 0; word < 32; word++)
+      if (word % 8 < taps) begin
+        ahb_wait(tags[2 * word + 1]);
+        if (!okay(tags[2 * word]) || !okay(tags[2 * word + 1]))
+          fail($sformatf("read of tap store word %0d did not end OKAY", 32 * set + word));
+        values[word] = {result_rdata[tags[2 * word + 1] % TAG_MAX], result_rdata[tags[2 * word] % TAG_MAX]};
+      end
   endtask
 
   task automatic run_gaps();
-    logic [63:0] first_set [4];
-    logic [63:0] second_set [4];
-    logic [63:0] third_set [4];
+    logic [63:0] first_set [32];
+    logic [63:0] second_set [32];
+    logic [63:0] third_set [32];
+    logic [63:0] reset_set [32];
 
     start_up(0.0);
 
     // GAPS WITH THE LOOPS OPEN
     identity_check = 1'b1;
     set_random_source(1, 6, 1, 6);
-    wait_clk(150);
+    wait_clk(500);
     set_random_source(1, 1, 1, 4);
-    wait_clk(60);
+    wait_clk(200);
     source = SOURCE_IDLE;
-    wait_clk(20);
-    set_random_source(2, 12, 1, 2);
     wait_clk(60);
+    set_random_source(2, 12, 1, 2);
+    wait_clk(200);
     identity_check = 1'b0;
 
     // LOOPS RUNNING
@@ -1921,7 +1946,7 @@ module crx_top_tb;
     reg_write(ADDR_CTRL, 32'h3);
     lo_freq_moved = 1'b0;
     set_random_source(1, 1, 1, 0);
-    wait_clk(200);
+    wait_clk(600);
     if (!lo_freq_moved)
       fail("lo_freq never moved with the carrier loop closed");
 
@@ -1932,30 +1957,31 @@ module crx_top_tb;
     lo_freq_hold_value = lo_freq;
     lo_freq_hold_check = 1'b1;
     store_command(32'h101);
-    read_centre_taps(1, first_set);
-    wait_clk(60);
+    read_taps(1, first_set);
+    wait_clk(200);
     store_command(32'h201);
-    read_centre_taps(2, second_set);
+    read_taps(2, second_set);
     if (first_set != second_set)
       fail("taps moved during a gap in rx_valid");
-    if (first_set[0] === 64'h0000_0000_0004_0000 && first_set[3] === 64'h0000_0000_0004_0000 &&
-        first_set[1] === 64'h0 && first_set[2] === 64'h0)
+    for (int word = 0; word < 32; word++)
+      reset_set[word] = word % 8 < taps ? reset_tap(word / 8, word % 8) : 64'h0;
+    if (first_set == reset_set)
       fail("taps never adapted before the gap");
 
     // SINGLE VALID CYCLES BETWEEN GAPS
     set_random_source(1, 1, 2, 8);
-    wait_clk(150);
+    wait_clk(400);
     source = SOURCE_IDLE;
     wait_clk(14);
     store_command(32'h301);
-    read_centre_taps(3, third_set);
+    read_taps(3, third_set);
     if (second_set != third_set)
       fail("taps moved on spliced windows");
     lo_freq_hold_check = 1'b0;
 
     // TRAFFIC RESUMES
     set_random_source(1, 1, 1, 0);
-    wait_clk(30);
+    wait_clk(100);
   endtask
 
   // MAIN
@@ -1967,7 +1993,7 @@ module crx_top_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    watchdog = 200000.0;
+    watchdog = 40000.0;
     fork
       begin
         #(watchdog);
