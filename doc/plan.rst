@@ -303,6 +303,8 @@ Writing SYMCAP.ARM starts a capture of the next 256 cycles in which
 ``sym_valid`` is high into words 0 to 255 of ``u_capture_mem``, with
 ``sym_data`` in bits 95:0 and 0 in bits 127:96.
 STATUS.SYMCAP_DONE is set when word 255 has been written.
+A core reset ends a capture at once: the symbol shown on ``sym_data`` in
+the cycle at whose end the core reset takes effect is not written.
 
 Tap store
 ~~~~~~~~~

@@ -1984,6 +1984,201 @@ module crx_top_tb;
     wait_clk(100);
   endtask
 
+  // RUN: SATURATION
+  task automatic run_saturation();
+    bit loaded;
+    logic [63:0] expected_taps [64];
+    logic [63:0] saved [32];
+    load_case("saturation", loaded);
+    if (!loaded)
+      return;
+    if (!file_exists({case_folder, "/saturation.taps.hex"})) begin
+      fail("case saturation has no taps file");
+      return;
+    end
+    foreach (expected_taps[i]) expected_taps[i] = '1;
+    $readmemh({case_folder, "/saturation.taps.hex"}, expected_taps);
+    start_up(0.0);
+    if (case_info[1] != taps) begin
+      fail($sformatf("saturation case was made for TAPS=%0d, the design has %0d", case_info[1], taps));
+      return;
+    end
+    apply_case_config();
+    stream_start = first_stream_edge();
+    source = SOURCE_CASE;
+    case_compare = 1'b1;
+    wait_edge(stream_start + case_length + 8);
+    case_compare = 1'b0;
+    if (case_compared != case_length || case_mismatches > 0)
+      fail($sformatf("%0d of %0d compared output lines differ from saturation.out.hex",
+                     case_mismatches, case_compared));
+
+    // taps after the stream against the model
+    store_command(32'h001);
+    read_taps(0, saved);
+    for (int arm = 0; arm < 4; arm++)
+      for (int tap = 0; tap < taps; tap++)
+        if (saved[8 * arm + tap] !== expected_taps[arm * taps + tap])
+          fail($sformatf("saved arm %0d tap %0d is 0x%016h, expected 0x%016h",
+                         arm, tap, saved[8 * arm + tap], expected_taps[arm * taps + tap]));
+    $display("saturation: %0d lines compared, %0d with sym_valid", case_compared, case_valid_cycles);
+  endtask
+
+  // FILTER REFERENCE
+  int old_real [4][8];
+  int old_imaginary [4][8];
+  int new_real [4][8];
+  int new_imaginary [4][8];
+  bit set_check = 1'b0;
+  int set_mixed = 0;
+  bit [3:0] combination_seen [2];
+  int set_checked = 0;
+
+  function automatic int saturate(input int value, input int bits);
+    int high;
+    high = (1 << (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  function automatic int round_shift(input int value, input int shift);
+    return (value + (1 << (shift - 1))) >>> shift;
+  endfunction
+
+  // Soft symbol of lane k, polarization p, with the carrier loop open. Bit 0
+  // of the combination picks the new taps of the arm on wx, bit 1 that on wy.
+  function automatic logic [11:0] filter_symbol(input int p, input int k, input int combination,
+                                                input logic [191:0] current,
+                                                input logic [191:0] previous);
+    int sum_real;
+    int sum_imaginary;
+    int index;
+    int arm;
+    int tap_real;
+    int tap_imaginary;
+    int sample_real;
+    int sample_imaginary;
+    int y_real;
+    int y_imaginary;
+    logic [5:0] soft_i;
+    logic [5:0] soft_q;
+    sum_real = 0;
+    sum_imaginary = 0;
+    for (int side = 0; side < 2; side++) begin
+      arm = 2 * p + side;
+      for (int i = 0; i < taps; i++) begin
+        index = 2 * k + 10 - taps + i;
+        tap_real = combination[side] ? new_real[arm][i] : old_real[arm][i];
+        tap_imaginary = combination[side] ? new_imaginary[arm][i] : old_imaginary[arm][i];
+        sample_real = int'($signed(window_sample(current, previous, 2 * side, index)));
+        sample_imaginary = int'($signed(window_sample(current, previous, 2 * side + 1, index)));
+        sum_real += tap_real * sample_real - tap_imaginary * sample_imaginary;
+        sum_imaginary += tap_real * sample_imaginary + tap_imaginary * sample_real;
+      end
+    end
+    y_real = saturate(round_shift(sum_real, 7), 8);
+    y_imaginary = saturate(round_shift(sum_imaginary, 7), 8);
+    soft_i = 6'(saturate(round_shift(256 * y_real, 9), 6));
+    soft_q = 6'(saturate(round_shift(256 * y_imaginary, 9), 6));
+    return {soft_q, soft_i};
+  endfunction
+
+  // Every symbol cycle must match the old or the new taps of each arm, never a part of a set.
+  always @(negedge clk) begin
+    longint t;
+    logic [191:0] current;
+    logic [191:0] previous;
+    bit matched;
+    bit [3:0] found;
+    t = clk_tick;
+    if (set_check && sym_valid === 1'b1) begin
+      current = rx_data_ring[(t - 8) % RING];
+      previous = rx_data_ring[(t - 9) % RING];
+      for (int p = 0; p < 2; p++) begin
+        found = '0;
+        for (int combination = 0; combination < 4; combination++) begin
+          matched = 1'b1;
+          for (int k = 0; k < 4; k++)
+            if (sym_data[48*p+12*k +: 12] !== filter_symbol(p, k, combination, current, previous))
+              matched = 1'b0;
+          found[combination] = matched;
+        end
+        combination_seen[p] |= found;
+        set_checked++;
+        if (found == 0) begin
+          set_mixed++;
+          if (set_mixed <= 8)
+            fail($sformatf("edge %0d polarization %0d: sym_data 0x%012h matches neither the old nor the new taps",
+                           edge_count, p, sym_data[48*p +: 48]));
+        end
+      end
+    end
+  end
+
+  // RUN: LOAD DURING TRAFFIC
+  task automatic run_load_live();
+    logic [63:0] word;
+    start_up(0.0);
+
+    // REFERENCE SETS
+    foreach (old_real[arm, i]) begin
+      old_real[arm][i] = (arm == 0 || arm == 3) && i == center ? 256 : 0;
+      old_imaginary[arm][i] = 0;
+      new_real[arm][i] = 0;
+      new_imaginary[arm][i] = 0;
+    end
+    for (int i = 0; i < taps; i++)
+      if (i != center) begin
+        new_real[0][i] = i % 2 ? 384 : 511;
+        new_imaginary[0][i] = i % 2 ? 97 : -203;
+        new_real[3][i] = i % 2 ? -512 : -389;
+        new_imaginary[3][i] = i % 2 ? 300 : 171;
+      end
+    new_imaginary[1][center] = 64;
+    new_real[2][taps - 1] = -128;
+
+    // Low accumulator bits are set to show that only bits 19:10 reach the lanes.
+    for (int arm = 0; arm < 4; arm++)
+      for (int i = 0; i < taps; i++) begin
+        word[31:0] = sign_extend20(32'(new_real[arm][i] * 1024 + (arm * 37 + i * 101) % 1024));
+        word[63:32] = sign_extend20(32'(new_imaginary[arm][i] * 1024 + (arm * 53 + i * 211) % 1024));
+        store_write(64 + 8 * arm + i, word);
+      end
+
+    // LOAD WHILE SYMBOLS FLOW
+    set_random_source(1, 1, 1, 0);
+    wait_clk(30);
+    combination_seen[0] = '0;
+    combination_seen[1] = '0;
+    set_check = 1'b1;
+    wait_clk(40);
+    store_command(32'h202);
+    wait_clk(40);
+    set_check = 1'b0;
+    for (int p = 0; p < 2; p++)
+      if (!combination_seen[p][0] || !combination_seen[p][3])
+        fail($sformatf("polarization %0d never showed both the old and the new tap set (seen 0b%04b)",
+                       p, combination_seen[p]));
+
+    // LOADED SET STAYS
+    set_check = 1'b1;
+    for (int arm = 0; arm < 4; arm++)
+      for (int i = 0; i < taps; i++) begin
+        old_real[arm][i] = new_real[arm][i];
+        old_imaginary[arm][i] = new_imaginary[arm][i];
+      end
+    combination_seen[0] = '0;
+    combination_seen[1] = '0;
+    wait_clk(200);
+    set_check = 1'b0;
+    if (combination_seen[0] == 0 || combination_seen[1] == 0)
+      fail("no symbols checked against the loaded set");
+    $display("load_live: %0d polarization cycles checked against the tap sets", set_checked);
+  endtask
+
   // MAIN
   initial begin
     real watchdog;
@@ -2011,6 +2206,8 @@ module crx_top_tb;
       "reset_ahb": run_reset_ahb();
       "reset_both": run_reset_both();
       "gaps": run_gaps();
+      "saturation": run_saturation();
+      "load_live": run_load_live();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(20);

@@ -251,6 +251,36 @@ def acquire(folder, taps):
           f"   last replay pass {modulus_error(replayed[-block:], RADIUS):.3f}")
 
 
+def saturation(folder, taps):
+    lines = 600
+    rng = np.random.default_rng(4403)
+    data = rng.integers(-32, 31, size=(lines, crx.CONVERTERS, crx.SAMPLES), endpoint=True)
+    valid = np.ones(lines, dtype=bool)
+    # R above every |y|^2 keeps d positive, so the taps grow until y and e saturate.
+    writes = [(crx.RADIUS_ADDR, 0xFFFF), (crx.STEP_ADDR, 6), (crx.CTRL_ADDR, crx.ADAPT)]
+
+    model = crx.CrxModel(taps)
+    model.trace = []
+    ports = run_stream(model, writes, valid, data)
+    write_case(folder, "saturation", taps, writes, valid, data, ports)
+
+    for _ in range(SAVE_MARGIN):
+        model.clock(0, data[-1])
+    if model.in_flight():
+        raise RuntimeError("gradients still in flight at the save")
+    model.write(crx.TAPSTORE_ADDR, crx.TAPSTORE_SAVE)
+    while model.status() & crx.STATUS_STORE_BUSY:
+        model.clock(0, data[-1])
+    write_hex(folder / "saturation.taps.hex", 16, model.tap_words(0))
+
+    live = [window for window in model.trace if window.live and window.valid]
+    y = np.stack([window.y for window in live])
+    error = np.stack([window.error for window in live])
+    print("saturation")
+    print(f"  y saturated   {np.count_nonzero((y == 127) | (y == -128))} of {y.size} parts")
+    print(f"  e saturated   {np.count_nonzero(error == 2047)} high, {np.count_nonzero(error == -2048)} low, of {error.size} parts")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
@@ -262,6 +292,7 @@ def main():
     print(f"TAPS {taps}")
     workload(arguments.out, taps)
     acquire(arguments.out, taps)
+    saturation(arguments.out, taps)
 
 
 if __name__ == "__main__":
