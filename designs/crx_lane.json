@@ -7,6 +7,7 @@
     "rtl/crx_csa_tree.v",
     "rtl/crx_booth_encoder.v",
     "rtl/crx_booth_selector.v",
+    "rtl/crx_booth_pair_selector.v",
     "rtl/crx_prefix_adder.v",
     "rtl/crx_lane_filter.v",
     "rtl/crx_lane_cma.v",

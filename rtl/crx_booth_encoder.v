@@ -1,18 +1,20 @@
-// Radix-4 Booth digits of a 6-bit two's complement sample.
-module crx_booth_encoder (
-  input  wire [5:0] sample,
-  output wire [2:0] one,        // digit j is +1 or -1
-  output wire [2:0] two,        // digit j is +2 or -2
-  output wire [2:0] negative    // digit j is negative, or zero from a set sign bit
+// Radix-4 Booth digits of a two's complement multiplier.
+module crx_booth_encoder #(
+  parameter integer WIDTH = 6                 // even
+) (
+  input  wire [WIDTH-1:0]   sample,
+  output wire [WIDTH/2-1:0] one,              // digit j is +1 or -1
+  output wire [WIDTH/2-1:0] two,              // digit j is +2 or -2
+  output wire [WIDTH/2-1:0] negative          // digit j is negative, or zero from a set sign bit
 );
 
-  wire [6:0] extended;
+  wire [WIDTH:0] extended;
 
   assign extended = {sample, 1'b0};
 
   genvar digit;
   generate
-    for (digit = 0; digit < 3; digit = digit + 1) begin : booth_digit
+    for (digit = 0; digit < WIDTH / 2; digit = digit + 1) begin : booth_digit
       wire [2:0] window;
 
       assign window = extended[2*digit +: 3];

@@ -2,9 +2,11 @@
 module crx_csa_tree #(
   parameter integer WIDTH = 21,
   parameter integer ROWS  = 81,
-  parameter integer CUT   = 6        // rows held in the carry-save register
+  parameter integer CUT   = 6        // rows held in the carry-save register, 0 for none
 ) (
-  input  wire                    clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire                    clk,         // unused without a register
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [ROWS*WIDTH-1:0]   rows,        // row r at bits WIDTH r and up
   output wire [WIDTH-1:0]        sum_row,
   output wire [WIDTH-1:0]        carry_row
@@ -47,8 +49,8 @@ module crx_csa_tree #(
     end
   endfunction
 
-  localparam integer CUT_STAGE = levels_to(ROWS, CUT);
-  localparam integer LAST_STAGE = CUT_STAGE + 1 + levels_to(compressed_times(ROWS, CUT_STAGE), 2);
+  localparam integer CUT_STAGE = (CUT >= 2) ? levels_to(ROWS, CUT) : -1;
+  localparam integer LAST_STAGE = (CUT >= 2) ? CUT_STAGE + 1 + levels_to(compressed_times(ROWS, CUT_STAGE), 2) : levels_to(ROWS, 2);
 
   // Rows at a stage; the step at the cut is the register.
   function integer rows_at;
@@ -73,7 +75,7 @@ module crx_csa_tree #(
     end
   endfunction
 
-  localparam integer CUT_ROWS = rows_at(CUT_STAGE);
+  localparam integer CUT_ROWS = (CUT >= 2) ? rows_at(CUT_STAGE) : 1;
 
   wire [WIDTH-1:0] row [0:first_row(LAST_STAGE + 1)-1];
 

@@ -173,7 +173,6 @@ module crx_lane (
     .clk           (clk),
     .radius        (radius_q),
     .symbol        (symbol),
-    .symbol_delayed({eq_y, eq_x}),
     .error         (error)
   );
 

@@ -125,6 +125,9 @@ module crx_lane_filter (
         end
       end
 
+      // One tree for all products of the part, as in "Optimized MAC Unit using
+      // Binary Carry Select Adder and Counter-Based Modular Wallace Tree
+      // Multiplier", Section III
       crx_csa_tree #(
         .WIDTH(COLUMNS),
         .ROWS (ROWS),
