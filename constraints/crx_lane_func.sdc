@@ -1,0 +1,33 @@
+# CLOCK
+set period 909
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27.3 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The sample SRAM has a typical view only, so it carries twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# FUNCTIONAL MODE
+# scan_en is static low outside shift, and its tree to every scan flop is
+# timed in the shift mode instead.
+set_case_analysis 0 [get_ports scan_en]
+
+# LOADS AND DRIVERS
+set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+# LANE EDGE
+# Every lane port is registered on both sides. The top side takes 60% of the
+# period for its wire across the strips, which leaves 40% inside the lane.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set outside_share [expr {0.6 * $period}]
+set_input_delay {*}$core -max $outside_share $data_inputs
+set_input_delay {*}$core -min 0 $data_inputs
+set_output_delay {*}$core -max $outside_share [all_outputs]
+set_output_delay {*}$core -min 0 [all_outputs]

@@ -1,0 +1,62 @@
+# SYNTHESIS
+set top_module crx_lane
+set clock_period_ps 909
+set synth_vts {LVT RVT}
+set dff_vt LVT
+# The area script of ABC maps for delay as well, with a third fewer cells than
+# the speed script, and Booth encoding shortens the multiplier trees.
+set abc_script abc_area.script
+set synth_args {-booth}
+set black_boxes {fakeram_256x64}
+set hardened_blocks {}
+set block_macros {}
+set sync_modules {}
+set cell_estimate 25000
+set cell_tolerance_pct 20
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area, grown by what scan,
+# buffering and repair add up to detailed placement, at the target
+# utilization.
+set target_utilization_pct 48
+set placed_growth 1.08
+set aspect 2.3                ;# height over width, for a top near 1.6:1
+set core_margin 1.08
+
+# MACROS
+set macro_halo 2.16
+set macro_row_halo {2.16 1.08}
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_sides {
+  south {clk rst_n win_* rpl_* scan_en test_mode scan_in* scan_out*}
+  north {eq_* grad_* tap_* cfg_*}
+}
+set pin_spans {}
+set pin_min_distance 2        ;# tracks
+
+# POWER
+set grid_top_layer M6
+set rail_width 0.018
+# The M5 offset keeps every strap clear of the SRAM rail ends, where a strap
+# that overlaps a rail only in part gets no via.
+set m5_strap {0.12 0.072 5.4 0.600}   ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {}
+set v6_cut_pitch {}
+
+# SCAN
+set sync_stages 2
+set scan_chains {clk 4}
+
+# PLACEMENT
+set place_threads 8
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M6
+set slvt_limit_pct 25
+set allow_slvt 1              ;# repair may swap to SLVT where placed timing needs it
+set max_displacement {500 100}   ;# sites, rows
+set setup_repair_args {-setup_margin 10}

@@ -1,0 +1,63 @@
+# SYNTHESIS
+set top_module crx_top
+set clock_period_ps 909
+set synth_vts {LVT RVT}
+set dff_vt LVT
+set abc_script abc_area.script
+set synth_args {-booth}
+set black_boxes {fakeram_256x128 fakeram7_128x64}
+set hardened_blocks {crx_lane}
+set block_macros {fakeram_256x64}    ;# read only so that the lane sources elaborate
+set sync_modules {crx_sync crx_reset_sync}
+set cell_estimate 14000
+set cell_tolerance_pct 20
+
+# FLOORPLAN
+set core_margin 1.08
+set south_strip 18.0          ;# rx registers and the window buses
+set north_strip 28.0          ;# gradient return and tap broadcast
+set east_strip 30.0           ;# carrier recovery and two SRAMs
+set channel 5.0               ;# between lanes, and before the east strip
+set max_channel 10.0
+set aspect_range {1.5 1.7}
+
+# MACROS
+set macro_halo 2.16
+set macro_row_halo {2.16 1.08}
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_sides {
+  west {rx_*}
+  east {sym_* lo_freq*}
+  north {hclk hresetn ahb_*}
+  south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+# Samples enter beside the south strip, where their registers stand.
+set pin_spans {west {1.08 19.08}}
+set pin_min_distance 1        ;# tracks, so that 193 sample pins fit beside the strip
+
+# POWER
+set grid_top_layer M7
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.600}   ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.096 10.8 2.7}
+set v6_cut_pitch {0.078 0.078}
+
+# SCAN
+set sync_stages 2
+set scan_chains {clk 3 hclk 1}
+
+# PLACEMENT
+set place_threads 8
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M7
+set slvt_limit_pct 25
+set allow_slvt 1              ;# repair may swap to SLVT where placed timing needs it
+# Repair buffers on nets that cross a lane start over the lane, up to 80 um
+# from the nearest row.
+set max_displacement {1500 400}  ;# sites, rows
+set setup_repair_args {-setup_margin 10}

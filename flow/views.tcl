@@ -1,0 +1,13 @@
+source flow/common.tcl
+read_db $build/place.odb
+read_timing func
+estimate_parasitics -placement
+
+# TIMING VIEW
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $build/${top_module}_$corner.lib
+
+# ABSTRACT
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
+}

@@ -1,0 +1,33 @@
+include = "signoff/crx_lane.limits.toml"
+design = "designs/crx_lane.json"
+
+[files]
+synth = "build/crx_lane/synth.v"
+odb = "build/crx_lane/final.odb"
+gds = "build/crx_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crx_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crx_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# Macros of the rest of the top, which the testbench builds around the lane
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan flops replace the plain flops after floorplan and are stitched after global placement; the RTL declares the scan ports and ties the outputs low"
