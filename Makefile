@@ -93,7 +93,7 @@ count-cells:
 	python3 scripts/count_cells.py $(LEVELS)
 
 # Each own check must fail on a copy of its settings with one target broken.
-check-selftest:
+check-selftest: check-reset-selftest
 	@mkdir -p build/flowtest/selftest
 	sed 's/^set target_utilization_pct .*/set target_utilization_pct 60/' flow/settings/crx_lane.tcl > build/flowtest/selftest/crx_lane.tcl
 	@if LEVEL=crx_lane BUILD=build/crx_lane SETTINGS=build/flowtest/selftest/crx_lane.tcl \
@@ -124,8 +124,8 @@ clean:
 # The README's test command: the function checks of both levels, the lane
 # through placement, early sign-off of both levels and the project's own
 # checks. Each signoff run gets its own folder, since a run empties it.
-.PHONY: ci ci-function ci-top-synth fourstate
-ci: ci-function fourstate ci-flow ci-top-synth early check-selftest
+.PHONY: ci ci-function ci-top-synth fourstate check-reset check-reset-selftest
+ci: ci-function fourstate check-reset ci-flow ci-top-synth early check-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/crx_lane.toml --only lock,design,bench,mutants --out build/signoff/crx_lane.function -j 8
@@ -136,3 +136,17 @@ fourstate:
 
 ci-top-synth:
 	$(MAKE) LEVEL=crx_top synth
+
+check-reset:
+	sh scripts/check_reset_path.sh
+
+# The reset path check must fail on a copy of the RTL whose core reset skips
+# the two plain flops.
+check-reset-selftest:
+	rm -rf build/checks/bad_rtl
+	mkdir -p build/checks/bad_rtl
+	cp rtl/*.v rtl/*.vh build/checks/bad_rtl/
+	sed -i 's/core_reset <= ~reset_pipe_n;/core_reset <= ~reset_sync_n;/' build/checks/bad_rtl/crx_top.v
+	@if sh scripts/check_reset_path.sh build/checks/bad_rtl; then \
+	  echo "check_reset_path passed a core reset taken straight from the synchronizer"; exit 1; \
+	else echo "check_reset_path failed as it must"; fi

@@ -156,8 +156,10 @@ Second review
      - The synchronizer output passes two plain clk flops before any logic or
        clock gate uses it, so the core reset also asserts on a clock edge.
        They are part of the minimum reset length.
-     - Sign-off ``crossings`` (reset scheme: the raw reset reaches only the
-       synchronizer) and setup and hold of the reset tree in ``timing``.
+     - ``make check-reset`` in CI (``scripts/check_reset_path.sh``): the
+       synchronizer output and the first flop each feed exactly one plain
+       flop, seen to fail on a copy that skips them. Later, sign-off
+       ``crossings`` (the raw reset reaches only the synchronizer).
    * - S3
      - A core reset clears the acknowledge to the value of a pending request,
        and an hclk edge that sees the new acknowledge before the reset copy

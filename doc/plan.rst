@@ -349,10 +349,10 @@ window enters the lane.
      - CMA error e register; window delay line stage 4
      - lane
    * - 5
-     - e times conjugate window sample, one arm
+     - e times conjugate window sample, one arm, in carry-save form
      - lane
    * - 6
-     - gradient output register
+     - final add and rounding, gradient output register
      - lane
    * - 7
      - gradient input register
@@ -372,8 +372,8 @@ window enters the lane.
 
 The loop is 11 cycles against the bound of 16.
 In register terms, with the window loaded into the lane input register at
-edge m0: y at m0+2, the squares at m0+3, e at m0+4, the gradient at m0+5 and
-on ``grad_`` at m0+6, the top's gradient input register at m0+7, G at m0+8,
+edge m0: y at m0+2, the squares at m0+3, e at m0+4, the gradient products at m0+5
+(in carry-save form) and the gradient on ``grad_`` at m0+6, the top's gradient input register at m0+7, G at m0+8,
 the accumulators and the broadcast register at m0+9 from G[m0+8], the lane's
 tap input register at m0+10 and its tap registers at m0+11.
 The filter at edge m+1 uses the tap registers held after edge m.

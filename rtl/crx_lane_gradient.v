@@ -67,7 +67,8 @@ module crx_lane_gradient (
     end
   end
 
-  // Booth digits of stage 3, sample s = TAPS part + i of the arm window
+  // STAGE 4 DIGITS
+  // Sample s of the arm window is Re w[s] below TAPS and Im w[s - TAPS] above.
   wire [30*TAPS-1:0] digits_next;
   wire               select_ex;
   wire               select_ey;
