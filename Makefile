@@ -107,13 +107,16 @@ check-selftest: check-reset-selftest
 
 early:
 	@for level in $(LEVELS); do \
-	  database=$$(ls build/$$level/place.odb build/$$level/global_place.odb build/$$level/synth.v 2>/dev/null | head -n 1); \
+	  for database in build/$$level/place.odb build/$$level/global_place.odb build/$$level/synth.v; do \
+	    [ -f $$database ] && break; \
+	  done; \
 	  echo "$$level: early sign-off on $$database"; \
 	  $(SIGNOFF) run signoff/$$level.toml --early $$database --out build/signoff/$$level.early || exit 1; \
 	done
 
+# The lane views let the early run of the top time the paths through the lanes.
 ci-flow:
-	$(MAKE) LEVEL=crx_lane place
+	$(MAKE) LEVEL=crx_lane views
 	$(MAKE) crx_lane-check-floorplan
 	python3 scripts/count_cells.py crx_lane
 

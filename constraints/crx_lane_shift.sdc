@@ -18,7 +18,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # LOADS AND DRIVERS
 set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # LANE EDGE

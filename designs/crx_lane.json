@@ -59,7 +59,7 @@
   "model": "model/crx_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/crx_lane.tcl", "sdc": ["constraints/crx_lane_func.sdc", "constraints/crx_lane_shift.sdc"]},
+  "flow": {"config": "flow/settings/crx_lane.tcl", "sdc": ["constraints/crx_lane_func.sdc"]},
   "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Optimized MAC Unit using Binary Carry Select Adder and Counter-Based Modular Wallace Tree Multiplier"]}
 }

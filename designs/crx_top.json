@@ -60,7 +60,7 @@
   "model": "model/crx_model.py",
   "macros": ["crx_lane", "fakeram_256x64", "fakeram_256x128", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/crx_top.tcl", "sdc": ["constraints/crx_top_func.sdc", "constraints/crx_top_shift.sdc"]},
+  "flow": {"config": "flow/settings/crx_top.tcl", "sdc": ["constraints/crx_top_func.sdc"]},
   "goal": {"figure": "core_area_um2", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Optimized MAC Unit using Binary Carry Select Adder and Counter-Based Modular Wallace Tree Multiplier"]}
 }

@@ -6,7 +6,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -max_utilization 70
+repair_design -max_utilization $repair_max_utilization
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement
@@ -17,8 +17,8 @@ check_placement -verbose
 # The first pass works on the total negative slack, the second on the worst
 # paths alone.
 estimate_parasitics -placement
-repair_timing -setup -max_utilization 70 {*}$setup_repair_args
-repair_timing -setup -max_utilization 70 -repair_tns 0 -max_passes 200 {*}$setup_repair_args
+repair_timing -setup -max_utilization $repair_max_utilization {*}$setup_repair_args
+repair_timing -setup -max_utilization $repair_max_utilization -repair_tns 0 -max_passes 200 {*}$setup_repair_args
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

@@ -14,6 +14,24 @@ sdc = ["constraints/crx_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/crx_lane_shift.sdc"]
 
+# Lane edge budgets: every lane port is registered on both sides, and the
+# top keeps 60% of the period for its side of each crossing.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5454]
+output_ns = [0.0, 0.5454]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]

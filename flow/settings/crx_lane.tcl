@@ -19,7 +19,7 @@ set cell_tolerance_pct 20
 # buffering and repair add up to detailed placement, at the target
 # utilization.
 set target_utilization_pct 48
-set placed_growth 1.08
+set placed_growth 1.12
 set aspect 2.3                ;# height over width, for a top near 1.6:1
 set core_margin 1.08
 
@@ -59,4 +59,5 @@ set max_routing_layer M6
 set slvt_limit_pct 25
 set allow_slvt 1              ;# repair may swap to SLVT where placed timing needs it
 set max_displacement {500 100}   ;# sites, rows
+set repair_max_utilization 70
 set setup_repair_args {-setup_margin 10}

@@ -16,14 +16,16 @@ set cell_tolerance_pct 20
 set core_margin 1.08
 set south_strip 18.0          ;# rx registers and the window buses
 set north_strip 28.0          ;# gradient return and tap broadcast
-set east_strip 30.0           ;# carrier recovery and two SRAMs
+set east_strip 36.0           ;# carrier recovery and two SRAMs, widened for the carrier's placed area
 set channel 5.0               ;# between lanes, and before the east strip
 set max_channel 10.0
 set aspect_range {1.5 1.7}
 
 # MACROS
 set macro_halo 2.16
-set macro_row_halo {2.16 1.08}
+# Rows stop 2.7 um short of each lane, so the 5 um channels between lanes
+# hold no rows. Logic placed there strung the carrier paths across the lane row.
+set macro_row_halo {2.7 1.08}
 
 # PINS
 set pin_layer_vertical M5
@@ -60,4 +62,6 @@ set allow_slvt 1              ;# repair may swap to SLVT where placed timing nee
 # Repair buffers on nets that cross a lane start over the lane, up to 80 um
 # from the nearest row.
 set max_displacement {1500 400}  ;# sites, rows
+# The lanes fill three quarters of the core, which the resizer counts as used.
+set repair_max_utilization 90
 set setup_repair_args {-setup_margin 10}
