@@ -75,7 +75,7 @@ place: global_place
 
 views: place
 	$(call stage,views,$(BUILD)/place.sum flow/common.tcl flow/views.tcl constraints/$(LEVEL)_func.sdc,VIEWS,\
-	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(BUILD)/$(LEVEL).lef)
+	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=tt $(OPENROAD) flow/views.tcl && VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(BUILD)/$(LEVEL).lef)
 
 crx_lane-%:
 	$(MAKE) LEVEL=crx_lane $*
@@ -87,7 +87,7 @@ crx_top-%:
 check-floorplan: $(addsuffix -check-floorplan,$(LEVELS))
 
 %-check-floorplan:
-	LEVEL=$* BUILD=build/$* $(OPENROAD) scripts/check_floorplan.tcl
+	LEVEL=$* BUILD=build/$* SETTINGS=flow/settings/$*.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 count-cells:
 	python3 scripts/count_cells.py $(LEVELS)

@@ -38,10 +38,12 @@ set_output_delay {*}$core -max 500 [get_ports lo_freq*]
 set_output_delay {*}$core -min 0 [get_ports lo_freq*]
 
 # AHB-LITE
-set_input_delay {*}$bus -max 1250 [get_ports {ahb_* hresetn}]
-set_input_delay {*}$bus -min 0 [get_ports {ahb_* hresetn}]
-set_output_delay {*}$bus -max 1250 [get_ports ahb_*]
-set_output_delay {*}$bus -min 0 [get_ports ahb_*]
+set bus_inputs [get_ports -filter "direction == input" {ahb_* hresetn}]
+set bus_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$bus -max 1250 $bus_inputs
+set_input_delay {*}$bus -min 0 $bus_inputs
+set_output_delay {*}$bus -max 1250 $bus_outputs
+set_output_delay {*}$bus -min 0 $bus_outputs
 
 # TEST PORTS
 # Chain 19 is the top hclk chain, every other chain runs on clk.

@@ -67,7 +67,7 @@ source $platform/liberty_suppressions.tcl
 # arrivals leak into the first one's arcs.
 set corners {ss SS ff FF}
 if {[info exists ::env(VIEW_CORNER)]} {
-  set corners [list $::env(VIEW_CORNER) [dict get $corners $::env(VIEW_CORNER)]]
+  set corners [list $::env(VIEW_CORNER) [dict get {ss SS tt TT ff FF} $::env(VIEW_CORNER)]]
 }
 define_corners {*}[dict keys $corners]
 foreach {corner tag} $corners {

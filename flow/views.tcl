@@ -1,11 +1,18 @@
 source flow/common.tcl
 read_db $build/place.odb
+
+# VIEW CONSTRAINTS
+# The clock port keeps no driver here, because the model would count that
+# driver's delay into every arc and the top would count it again.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set ports [lsearch -inline -all -not -exact [lindex $args end] [get_ports clk]]
+  if {[llength $ports]} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
 read_timing func
 estimate_parasitics -placement
-
-# An ideal clock port keeps the driver's delay out of every arc of the view,
-# where the top would count it a second time.
-set_drive 0 [get_ports clk]
 
 # TIMING VIEW
 set corner $::env(VIEW_CORNER)

@@ -14,11 +14,31 @@ sdc = ["constraints/crx_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/crx_top_shift.sdc"]
 
+# Budgets that the locked limits leave open: the AHB reset as the AHB
+# inputs, the test ports at a quarter period, and every port in shift no
+# looser than in func.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2273]
+output_ns = [0.0, 0.2273]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.41]
+
 [[macro]]
 name = "crx_lane"
 lef = "build/crx_lane/crx_lane.lef"
 gds = "build/crx_lane/final.gds"
-lib = { slow = "build/crx_lane/crx_lane_ss.lib", fast = "build/crx_lane/crx_lane_ff.lib" }
+lib = { slow = "build/crx_lane/crx_lane_ss.lib", typical = "build/crx_lane/crx_lane_tt.lib", fast = "build/crx_lane/crx_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

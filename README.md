@@ -14,10 +14,10 @@ symbol capture, tap store and an AHB-Lite register interface.
 ![Placed lane partition](runs/pictures/crx_lane_place.png)
 
 **Status: not signed off.**
-The design is at trial-netlist stage: RTL, testbench, constraints and the
-flow through placement exist, and placed timing at SS does not yet meet
-the clock (see the table).
-Routing, GDS and full sign-off have not been run.
+The design is at trial-netlist stage: specification, RTL, testbench,
+reference model, constraints and the flow through placement exist.
+The lane meets the clock at placement; the top does not yet.
+Clock trees, routing, GDS and the full sign-off have not been run.
 
 ## Targets and measured results
 
@@ -26,15 +26,17 @@ Routing, GDS and full sign-off have not been run.
 | symbols per polarization per cycle | 4 | 4.0 | bench `test=workload` |
 | tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` |
 | carrier loop | at most 9 cycles | 7 | bench `test=carrier_loop` |
-| taps per arm | 3 to 7, lane nearest 25,000 cells | 3 (lane 28,387 cells at 3, 43,112 at 5) | runs/001-first-synthesis.rst |
-| core clock | 909 ps at SS, 0.63 V | see runs table | runs/README.rst |
-| partition utilization | 48% | see runs table | runs/README.rst |
-| SLVT share | at most 25% of cells | see runs table | runs/README.rst |
-| top cells of its own | about 14,000 | about 22,900 after mapping | runs/001-first-synthesis.rst |
-| mutants caught | sign-off bars | bars met, survivors listed | `make ci-function` |
+| taps per arm | 3 to 7, lane nearest 25,000 cells | 3 (first synthesis: 28,387 cells at 3, 43,112 at 5) | runs/001 |
+| lane setup at SS, 909 ps | WNS no worse than -45 ps at placement | +6.6 ps (placement estimate) | runs/005 |
+| top setup at SS, 909 ps | WNS no worse than -45 ps at placement | -133.2 ps, not met | runs/006 |
+| partition utilization | 48% | 48% | runs/005 |
+| top cells of its own | about 14,000 | about 22,900 after mapping | runs/001 |
+| mutants caught | sign-off bars | bars met at both levels, survivors listed | runs/007 |
+| reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` |
 
-Figures not in this table (IR drop, hold at FF, DRC, LVS, power) have not
-been measured yet.
+Hold, IR drop, clock skew, DRC, LVS and power have not been measured.
+Every timing figure above is from placement with ideal clocks, not from
+sign-off.
 
 ## Layout of the repository
 
