@@ -10,6 +10,7 @@ SHELL := /bin/bash
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_splash -exit
 SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
 
 design_key = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN) $(1))
 VERILOG_FILES = $(call design_key,files)
@@ -43,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place views early check-floorplan count-cells check-selftest ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route route final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
 
 # FLOW STAGES
 synth:
@@ -53,7 +54,7 @@ synth:
 ifeq ($(LEVEL),crx_top)
 BLOCK_VIEWS := build/crx_lane/views.sum
 floorplan: synth
-	$(MAKE) LEVEL=crx_lane BUILD=build/crx_lane DESIGN=designs/crx_lane.json views
+	$(MAKE) LEVEL=crx_lane BUILD=build/crx_lane DESIGN=designs/crx_lane.json views gds
 else
 BLOCK_VIEWS :=
 floorplan: synth
@@ -73,8 +74,56 @@ place: global_place
 	$(call stage,place,$(BUILD)/global_place.sum flow/common.tcl flow/place.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT,\
 	  $(OPENROAD) flow/place.tcl,$(BUILD)/place.odb)
 
-views: place
-	$(call stage,views,$(BUILD)/place.sum flow/common.tcl flow/views.tcl constraints/$(LEVEL)_func.sdc,VIEWS,\
+cts: place
+	$(call stage,cts,$(BUILD)/place.sum flow/common.tcl flow/cts.tcl flow/clock_balance.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE,\
+	  $(OPENROAD) flow/cts.tcl,$(BUILD)/cts.odb)
+
+global_route: cts
+	$(call stage,global_route,$(BUILD)/cts.sum flow/common.tcl flow/global_route.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE|ROUTING,\
+	  $(OPENROAD) flow/global_route.tcl,$(BUILD)/global_route.odb)
+
+route: global_route
+	$(call stage,route,$(BUILD)/global_route.sum flow/common.tcl flow/detail_route.tcl,ROUTING|DETAILED ROUTING,\
+	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/route.odb)
+
+final: route
+	$(call stage,final,$(BUILD)/route.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
+	  $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
+
+# GDS
+# The standard cells and the lane come from their GDS. The SRAMs have
+# abstracts only, so their cells stay empty.
+TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS = $(foreach macro,$(call setting,black_boxes),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+BLOCK_LEFS = $(foreach block,$(call setting,hardened_blocks),build/$(block)/$(block).lef)
+BLOCK_GDS = $(foreach block,$(call setting,hardened_blocks),build/$(block)/final.gds)
+setting = $(shell tclsh <<< 'source $(SETTINGS); puts [set $(1)]')
+
+gds: final
+	$(call stage,gds,$(BUILD)/final.sum $(BLOCK_GDS),GDS,\
+	  cp $(TECH_LEF) $(BUILD)/klayout_tech.lef && \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	    --lef-files $(BUILD)/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(call setting,top_module) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/final.gds \
+	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/final.gds)
+
+# LAYOUT PICTURE
+PICTURE_STAGE ?= final
+picture:
+	BUILD=$(BUILD) STAGE=$(PICTURE_STAGE) $(OPENROAD) flow/picture.tcl
+	python3 scripts/layout_picture.py $(BUILD)/reports/$(PICTURE_STAGE)_instances.tsv runs/pictures/$(LEVEL)_$(PICTURE_STAGE).png
+
+# Each timing view is written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock arrivals.
+# CI writes them from the placed lane for the early runs (VIEW_SOURCE=place).
+VIEW_SOURCE ?= final
+export VIEW_SOURCE
+views: $(VIEW_SOURCE)
+	$(call stage,views,$(BUILD)/$(VIEW_SOURCE).sum flow/common.tcl flow/views.tcl constraints/$(LEVEL)_func.sdc,VIEWS,\
 	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=tt $(OPENROAD) flow/views.tcl && VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(BUILD)/$(LEVEL).lef)
 
 crx_lane-%:
@@ -92,18 +141,162 @@ check-floorplan: $(addsuffix -check-floorplan,$(LEVELS))
 count-cells:
 	python3 scripts/count_cells.py $(LEVELS)
 
-# Each own check must fail on a copy of its settings with one target broken.
+# FLOORPLAN SELF-TEST
+# Each target of check_floorplan must fail once on a bad input: a copy of the
+# settings with the target broken, or a copy of the placed database that
+# floorplan_fault.tcl alters. A case holds only when the log has a FAIL line
+# that names the target and that the check of the unaltered database lacks.
+# The outline and the channels exist at the top alone, whose placed database
+# CI does not build, so those two cases run wherever it exists.
+SELFTEST := build/flowtest/selftest
+
+# Arguments: case, level, extra environment of the check, FAIL pattern
+define floorplan_case
+	@if env LEVEL=$(2) BUILD=build/$(2) SETTINGS=flow/settings/$(2).tcl $(3) $(OPENROAD) scripts/check_floorplan.tcl > $(SELFTEST)/$(1).log 2>&1; then \
+	  echo "check_floorplan passed $(1)"; exit 1; \
+	fi; \
+	if grep -E '^FAIL: $(4)' $(SELFTEST)/$(1).log | grep -v -x -F -f $(SELFTEST)/$(2)_good.fail; then \
+	  echo "check_floorplan failed $(1) as it must"; \
+	else \
+	  echo "check_floorplan failed $(1) without naming its target"; tail -n 5 $(SELFTEST)/$(1).log; exit 1; \
+	fi
+endef
+
+# Arguments: case, level, target setting, broken value, FAIL pattern
+define settings_case
+	@sed 's/^set $(3) .*/set $(3) $(4)/' flow/settings/$(2).tcl > $(SELFTEST)/$(1).tcl
+	@grep -q '^set $(3) $(4)$$' $(SELFTEST)/$(1).tcl || { echo "no setting $(3) in flow/settings/$(2).tcl"; exit 1; }
+	$(call floorplan_case,$(1),$(2),SETTINGS=$(SELFTEST)/$(1).tcl,$(5))
+endef
+
+# Arguments: case, level, fault, FAIL pattern
+define database_case
+	@LEVEL=$(2) FAULT=$(3) DB=build/$(2)/place.odb OUT=$(SELFTEST)/$(1).odb \
+	  $(OPENROAD) scripts/floorplan_fault.tcl > $(SELFTEST)/$(1).fault.log 2>&1 || \
+	  { echo "floorplan_fault could not make $(1)"; tail -n 5 $(SELFTEST)/$(1).fault.log; exit 1; }
+	$(call floorplan_case,$(1),$(2),DB=$(SELFTEST)/$(1).odb,$(4))
+endef
+
+# Arguments: level
+define floorplan_baseline
+	@mkdir -p $(SELFTEST)
+	@LEVEL=$(1) BUILD=build/$(1) SETTINGS=flow/settings/$(1).tcl $(OPENROAD) scripts/check_floorplan.tcl > $(SELFTEST)/$(1)_good.log 2>&1; \
+	grep '^FAIL' $(SELFTEST)/$(1)_good.log > $(SELFTEST)/$(1)_good.fail; \
+	grep -q '^check_floorplan' $(SELFTEST)/$(1)_good.log || { tail -n 5 $(SELFTEST)/$(1)_good.log; exit 1; }
+endef
+
 check-selftest: check-reset-selftest
-	@mkdir -p build/flowtest/selftest
-	sed 's/^set target_utilization_pct .*/set target_utilization_pct 60/' flow/settings/crx_lane.tcl > build/flowtest/selftest/crx_lane.tcl
-	@if LEVEL=crx_lane BUILD=build/crx_lane SETTINGS=build/flowtest/selftest/crx_lane.tcl \
-	    $(OPENROAD) scripts/check_floorplan.tcl > build/flowtest/selftest/check_floorplan.log 2>&1; then \
-	  echo "check_floorplan passed a utilization target of 60%"; exit 1; \
-	else grep FAIL build/flowtest/selftest/check_floorplan.log; echo "check_floorplan failed as it must"; fi
-	sed 's/^set cell_estimate .*/set cell_estimate 12000/' flow/settings/crx_lane.tcl > build/flowtest/selftest/crx_lane.tcl
-	@if python3 scripts/count_cells.py --settings build/flowtest/selftest/crx_lane.tcl crx_lane > build/flowtest/selftest/count_cells.log 2>&1; then \
+	@rm -rf $(SELFTEST)
+	$(call floorplan_baseline,crx_lane)
+	$(call settings_case,lane_utilization,crx_lane,target_utilization_pct,60,utilization .* from 60%)
+	$(call database_case,lane_pin_side,crx_lane,pin_side,pin win_data\[0\] is on the north edge)
+	$(call database_case,lane_clock_pin,crx_lane,clock_pin,clk pin is not at the centre)
+	$(call database_case,lane_orientation,crx_lane,orientation,.* faces its pins east into .* against the core edge)
+	$(call database_case,lane_keep_out,crx_lane,keep_out,[0-9]+ cells inside the keep-out of)
+	$(call database_case,lane_chain,crx_lane,chain,chain from scan_in.* reaches no scan output)
+	$(call database_case,lane_slvt,crx_lane,slvt,SLVT is .* of)
+	$(call settings_case,lane_signal_layer,crx_lane,max_routing_layer,M7,the flow routes up to M7)
+	$(call settings_case,lane_supply_layer,crx_lane,grid_top_layer,M7,the grid reaches M7)
+	$(call database_case,lane_pin_layer,crx_lane,pin_layer,pin win_data\[0\] lies on M7)
+	@if [ -f build/crx_top/place.odb ]; then $(MAKE) --no-print-directory check-selftest-top; \
+	else echo "check_floorplan outline and channel cases not run: build/crx_top/place.odb is missing"; fi
+	sed 's/^set cell_estimate .*/set cell_estimate 12000/' flow/settings/crx_lane.tcl > $(SELFTEST)/count_cells.tcl
+	@if python3 scripts/count_cells.py --settings $(SELFTEST)/count_cells.tcl crx_lane > $(SELFTEST)/count_cells.log 2>&1; then \
 	  echo "count_cells passed an estimate of 12,000 cells"; exit 1; \
-	else grep FAIL build/flowtest/selftest/count_cells.log; echo "count_cells failed as it must"; fi
+	elif grep 'FAIL crx_lane: .* from the estimate of 12000' $(SELFTEST)/count_cells.log; then echo "count_cells failed as it must"; \
+	else tail -n 5 $(SELFTEST)/count_cells.log; exit 1; fi
+
+.PHONY: check-selftest-top
+check-selftest-top:
+	$(call floorplan_baseline,crx_top)
+	$(call database_case,top_outline,crx_top,outline,outline .* outside)
+	$(call database_case,top_channel,crx_top,channel,channel of 12.00 um between lanes)
+
+# FLAT TIMING
+# The final netlists of both levels linked flat, each lane copy with its own
+# SPEF. CORNER in a SPEF path stands for the session's corner. Two sessions
+# of two threads run at a time, and negative slack is recorded, not failed.
+FLAT_OUT ?= build/flat
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_CLOCKS ?= propagated
+FLAT_JOBS ?= 2
+FLAT_LANE_NETLIST ?= build/signoff/crx_lane/layout/final.v
+FLAT_TOP_NETLIST ?= build/signoff/crx_top/layout/final.v
+FLAT_LANE_SPEF ?= build/signoff/crx_lane/parasitics/CORNER.spef
+FLAT_TOP_SPEF ?= build/signoff/crx_top/parasitics/CORNER.spef
+FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@echo $(FLAT_SESSIONS) | tr ' ' '\n' | xargs -P $(FLAT_JOBS) -I SESSION sh -c ' \
+	  corner=$${1%_*}; mode=$${1#*_}; stem=$(FLAT_OUT)/flat_$$1; \
+	  rm -f $$stem.rpt $$stem.summary $$stem.status; \
+	  start=$$(date +%s); \
+	  CORNER=$$corner MODE=$$mode CLOCKS=$(FLAT_CLOCKS) OUT=$(FLAT_OUT) \
+	  LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  LANE_SPEF=$$(echo $(FLAT_LANE_SPEF) | sed "s/CORNER/$$corner/g") \
+	  TOP_SPEF=$$(echo $(FLAT_TOP_SPEF) | sed "s/CORNER/$$corner/g") \
+	  sta -no_splash -exit -threads 2 scripts/flat_timing.tcl > $$stem.log 2>&1; \
+	  status=$$?; echo $$status > $$stem.status; \
+	  echo "flat $$corner $$mode: session ended with status $$status in $$(( $$(date +%s) - start )) s, log in $$stem.log"' sh SESSION
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  stem=$(FLAT_OUT)/flat_$$session; \
+	  cat $$stem.summary 2>/dev/null; \
+	  if [ "$$(cat $$stem.status 2>/dev/null)" != 0 ] || [ ! -s $$stem.rpt ] || [ ! -s $$stem.summary ]; then \
+	    echo "flat $$session: FAILED"; \
+	    grep -h -E "FLAT ERROR|^Error" $$stem.log | head -n 20; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# SCAN SHIFT
+# The top links the lane netlist into its four lanes and shifts all 20 chains.
+SCAN_LANE_NETLIST ?= build/signoff/crx_lane/layout/final.v
+SCAN_TOP_NETLIST ?= build/signoff/crx_top/layout/final.v
+.PHONY: scan-shift scan-shift-crx_lane scan-shift-crx_top scan-shift-selftest scan-netlists
+
+scan-shift: scan-shift-crx_lane scan-shift-crx_top
+
+scan-shift-crx_lane:
+	python3 scripts/scan_shift.py check crx_lane $(SCAN_LANE_NETLIST) --out build/scan/crx_lane/shift
+
+scan-shift-crx_top:
+	python3 scripts/scan_shift.py check crx_top $(SCAN_TOP_NETLIST) --lane $(SCAN_LANE_NETLIST) --out build/scan/crx_top/shift
+
+# Netlists of the placed databases, for a shift run before sign-off:
+# make scan-shift SCAN_LANE_NETLIST=build/scan/crx_lane/place.v SCAN_TOP_NETLIST=build/scan/crx_top/place.v
+SCAN_LEVELS ?= $(LEVELS)
+scan-netlists:
+	@for level in $(SCAN_LEVELS); do \
+	  mkdir -p build/scan/$$level; \
+	  cp build/$$level/place.odb build/scan/$$level/place.odb || exit 1; \
+	  if ! LEVEL=$$level DB=build/scan/$$level/place.odb NETLIST=build/scan/$$level/place.v \
+	      $(OPENROAD) scripts/scan_shift.tcl > build/scan/$$level/netlist.log 2>&1; then \
+	    tail -n 20 build/scan/$$level/netlist.log; exit 1; \
+	  fi; \
+	  echo "$$level: build/scan/$$level/place.v written"; \
+	done
+
+# The shift check must fail on a lane netlist with the SI nets of two flops
+# of one chain swapped, and on one with a flop's SE tied low, which only the
+# simulation can see.
+scan-shift-selftest:
+	@mkdir -p build/scan/selftest
+	python3 scripts/scan_shift.py corrupt swap crx_lane $(SCAN_LANE_NETLIST) build/scan/selftest/swap.v
+	@if python3 scripts/scan_shift.py check crx_lane build/scan/selftest/swap.v --out build/scan/selftest/swap \
+	    > build/scan/selftest/swap.log 2>&1; then \
+	  echo "scan_shift passed a chain with two SI nets swapped"; exit 1; \
+	elif grep 'on no chain' build/scan/selftest/swap.log; then echo "scan_shift failed as it must"; \
+	else tail -n 20 build/scan/selftest/swap.log; exit 1; fi
+	python3 scripts/scan_shift.py corrupt enable crx_lane $(SCAN_LANE_NETLIST) build/scan/selftest/enable.v
+	@if python3 scripts/scan_shift.py check crx_lane build/scan/selftest/enable.v --out build/scan/selftest/enable \
+	    > build/scan/selftest/enable.log 2>&1; then \
+	  echo "scan_shift passed a chain with a flop's SE tied low"; exit 1; \
+	elif grep '^FAIL chain 0: flush' build/scan/selftest/enable.log; then echo "scan_shift failed as it must"; \
+	else tail -n 20 build/scan/selftest/enable.log; exit 1; fi
 
 early:
 	@for level in $(LEVELS); do \
@@ -116,7 +309,7 @@ early:
 
 # The lane views let the early run of the top time the paths through the lanes.
 ci-flow:
-	$(MAKE) LEVEL=crx_lane views
+	$(MAKE) LEVEL=crx_lane VIEW_SOURCE=place views
 	$(MAKE) crx_lane-check-floorplan
 	python3 scripts/count_cells.py crx_lane
 
@@ -127,12 +320,17 @@ clean:
 # The README's test command: the function checks of both levels, the lane
 # through placement, early sign-off of both levels and the project's own
 # checks. Each signoff run gets its own folder, since a run empties it.
-.PHONY: ci ci-function ci-top-synth fourstate check-reset check-reset-selftest
-ci: ci-function fourstate check-reset ci-flow ci-top-synth early check-selftest
+.PHONY: ci ci-scan ci-function ci-top-synth fourstate check-reset check-reset-selftest
+ci: ci-function fourstate check-reset ci-flow ci-top-synth early check-selftest ci-scan
+
+# Shift through the placed lane's chains, and the check's self-test.
+ci-scan:
+	$(MAKE) scan-netlists SCAN_LEVELS=crx_lane
+	$(MAKE) scan-shift-crx_lane scan-shift-selftest SCAN_LANE_NETLIST=build/scan/crx_lane/place.v
 
 ci-function:
-	$(SIGNOFF) run signoff/crx_lane.toml --only lock,design,bench,mutants --out build/signoff/crx_lane.function -j 8
-	$(SIGNOFF) run signoff/crx_top.toml --only lock,design,bench,mutants --out build/signoff/crx_top.function -j 8
+	$(SIGNOFF) run signoff/crx_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/crx_lane.function -j 8
+	$(SIGNOFF) run signoff/crx_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/crx_top.function -j 8
 
 fourstate:
 	sh scripts/fourstate.sh
@@ -153,3 +351,52 @@ check-reset-selftest:
 	@if sh scripts/check_reset_path.sh build/checks/bad_rtl; then \
 	  echo "check_reset_path passed a core reset taken straight from the synchronizer"; exit 1; \
 	else echo "check_reset_path failed as it must"; fi
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks on the final databases. A failing check does not stop
+# the rest, and the target fails at the end if any failed.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-run own-checks handoff
+
+signoff:
+	$(MAKE) LEVEL=crx_lane views gds
+	$(MAKE) LEVEL=crx_top gds
+	$(MAKE) signoff-run own-checks
+
+signoff-run:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) \
+	    > build/signoff/$$level.log 2>&1 || failed=1; \
+	  tail -n 1 build/signoff/$$level.log; \
+	done; \
+	exit $$failed
+
+own-checks:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  DB=build/$$level/final.odb $(MAKE) --no-print-directory $$level-check-floorplan || failed=1; \
+	  for corner in ss ff; do \
+	    DB=build/$$level/final.odb SPEF=build/$$level/final.spef VIEW_CORNER=$$corner LEVEL=$$level BUILD=build/$$level \
+	      $(OPENROAD) scripts/clock_report.tcl > build/$$level/reports/clock_$$corner.txt 2>&1 || failed=1; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory count-cells || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory fourstate check-reset || failed=1; \
+	exit $$failed
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, SPEF and SDC of each level.
+handoff:
+	$(MAKE) LEVEL=crx_top views
+	@for level in $(LEVELS); do \
+	  out=build/handoff/$$level; mkdir -p $$out; \
+	  for file in final.gds final.v final.spef final.sdc $$level.lef $${level}_ss.lib $${level}_tt.lib $${level}_ff.lib; do \
+	    cp build/$$level/$$file $$out/ || exit 1; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
+	  echo "$$level: views in $$out"; \
+	done

@@ -73,7 +73,8 @@ First review
      - medium
      - The hclk domain uses ``hresetn`` directly as its synchronous reset.
      - Bench ``test=reset_ahb``: a write and a read in the first hclk cycle
-       after ``hresetn`` rises.
+       after ``hresetn`` rises, and a tap store read taken there while the
+       request cut by the pulse still waits in the core.
    * - R7
      - Replaying a block with a frequency offset kicks the frequency
        integrator at every wrap and sends repeated symbols to the FEC.
@@ -170,7 +171,8 @@ Second review
        reset reaches the acknowledge flop one clk edge after its own
        synchronizer source changes.
      - Bench ``test=reset_core``: the core reset swept over each cycle of a
-       transfer gives ERROR, never OKAY with a lost write.
+       transfer, and over the 9.4 ns before its address phase, gives ERROR,
+       never OKAY with a lost write.
    * - S4
      - An ERROR response promised for a transfer that ``hresetn`` aborts
        breaks AHB-Lite during reset, or fails the master's next transfer.

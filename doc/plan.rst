@@ -488,6 +488,23 @@ so that the synchronous reset reaches every gated flop.
 They gate the lane tap registers per arm, the top tap accumulators per arm,
 the register file, the capture paths and the tap store path.
 
+Clock trees
+~~~~~~~~~~~
+
+- The lane builds its own tree from its clock pin, with levels balanced so
+  that the branches behind the four tap clock gates meet the free branches.
+  Its flops lie within about 30 ps of each other at every corner.
+- The SRAM clock pins are taken off the clock net before the tree is built
+  and hung on the nearest register leaf afterwards, so that an SRAM is
+  clocked with the flops around it and not on a separate macro tree.
+- The top's tree treats each lane's clock pin as a sink with the insertion
+  delay of the lane's timing view, so the lane flops and the top flops are
+  clocked together. The strips around the lane row leave the H-tree's
+  branches unequal, so after the tree is built every early register leaf
+  gets delay buffers ahead of its driver until it is within 15 ps of the
+  90th percentile of all leaves (``flow/clock_balance.tcl``).
+- The hclk tree is small and is left as built.
+
 Resets
 ------
 

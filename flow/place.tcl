@@ -5,8 +5,18 @@ set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # REPAIR
+# Case analysis hides the test controls from electrical repair, which would
+# leave the scan enable net to every scan flop unbuffered. It is lifted for
+# port buffering and repair_design alone.
 estimate_parasitics -placement
+foreach port $case_held_ports {
+  unset_case_analysis [get_ports $port]
+}
+buffer_ports -inputs -outputs
 repair_design -max_utilization $repair_max_utilization
+foreach port $case_held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $build/place.odb
+read_db $build/$::env(VIEW_SOURCE).odb
 
 # VIEW CONSTRAINTS
 # The clock port keeps no driver here, because the model would count that
@@ -11,8 +11,15 @@ proc set_driving_cell {args} {
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
   }
 }
-read_timing func
-estimate_parasitics -placement
+if {$::env(VIEW_SOURCE) eq "place"} {
+  read_timing func
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_timing func
+  set_propagated_clock [all_clocks]
+  read_spef $build/final.spef
+}
 
 # TIMING VIEW
 set corner $::env(VIEW_CORNER)

@@ -23,9 +23,10 @@ Survivors in the CI run of commit 19adc5a, with our reading of each:
        is already set and the acknowledge already equals the request
    * - top
      - ``crx_capture.v:62``, capture memory enable stuck at 1
-     - writes the symbol of the cycle in which a core reset takes effect;
-       the specification now says that symbol is not written, and a test
-       of it is still to be written
+     - writes the symbol of the cycle in which a core reset takes effect,
+       which the specification says is not written. Caught by
+       ``test=regs`` since the coverage run (record 009), which ends a
+       capture with a core reset and reads the next word back
    * - top and lane
      - ``crx_lane_gradient.v:50`` and ``:51``, gradient valid flags forced
        high
@@ -45,8 +46,10 @@ Survivors in the CI run of commit 19adc5a, with our reading of each:
    * - lane
      - ``crx_prefix_adder.v:45``, a group propagate bit inverted in the CMA
        error adder
-     - new in this draw after the lane rework, not yet analysed; it needs
-       a test or a reason
+     - changes Re ey, mostly by 4, for 8,188 of the 21.0 million reachable
+       pairs of Re y and d, none of which the first three cases reach.
+       Caught by ``test=saturation`` since the coverage run (record 009),
+       whose second case starts every lane on such a pair
 
 The readings of "no effect" come from reading the RTL and the bench, not
 from a proof.

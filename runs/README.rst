@@ -3,9 +3,12 @@ Runs
 
 Every run that decided something is listed here, failed ones too.
 Times are in ps at SS (0.63 V, 100 C) with 5% derates and 27.3 ps of setup
-uncertainty, from the flow's own report after the stage named.
-Hold is before clock tree synthesis and hold repair, with ideal clocks.
-Routing has not been run yet, so overflow and DRC counts are empty.
+uncertainty, from the flow's own report after the stage named, or from
+sign-off where the stage says so.
+Hold up to placement is with ideal clocks; after the clock tree it is the
+worst of SS and FF.
+Overflow is that of global routing, and DRC counts are the router's and
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +157,55 @@ Routing has not been run yet, so overflow and DRC counts are empty.
      - 40,194
      - 46,903
      - 75%
+   * - :doc:`008-top-placement-closed`
+     - lane
+     - 3
+     - detailed placement
+     - +4.1
+     - 0
+     - -9.5
+     -
+     -
+     - 25,652
+     - 4,648
+     - 48%
+   * - :doc:`008-top-placement-closed`
+     - top
+     - 3
+     - detailed placement
+     - +4.9
+     - 0
+     - -11.4
+     -
+     -
+     - 37,101
+     - 46,864
+     - 73%
+   * - :doc:`010-lane-signoff`
+     - lane
+     - 3
+     - sign-off, first run (FAIL: port buffers, unread test_mode)
+     - +8.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 25,456
+     - 3,334
+     - 49.5%
+   * - :doc:`010-lane-signoff`
+     - lane
+     - 3
+     - sign-off, SIGNOFF PASS
+     - +10.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 25,552
+     - 3,325
+     - 49.5%
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
-(1,404 um2); utilization is over the core.
+(1,404 um2); sign-off counts cells and cell area without fillers, decaps,
+taps or SRAMs. Utilization is over the core, with taps and SRAMs.

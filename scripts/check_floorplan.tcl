@@ -94,6 +94,9 @@ foreach inst $macros {
   }
 }
 set lanes [lsort -integer -index 0 $lanes]
+if {[llength $hardened_blocks] && [llength $lanes] < 2} {
+  fail "channels: [llength $lanes] instances of $hardened_blocks, so no channel to measure"
+}
 for {set index 1} {$index < [llength $lanes]} {incr index} {
   set west [[lindex $lanes $index-1 1] getBBox]
   set east [[lindex $lanes $index 1] getBBox]
@@ -266,7 +269,7 @@ foreach bterm [$block getBTerms] {
   dict incr found [lindex $clocks 0]
   puts [format "info: chain %s to %s on %s, %d flops" [$bterm getName] $end [lindex $clocks 0] [llength $flops]]
 }
-if {$found ne $expected} {
+if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
   fail "chains per clock are {$found}, not {$expected}"
 } else {
   pass "chains per clock {$found}"

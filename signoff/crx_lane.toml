@@ -49,3 +49,8 @@ model = ["rtl/models/fakeram7_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan flops replace the plain flops after floorplan and are stitched after global placement; the RTL declares the scan ports and ties the outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchronizer to bypass, and declares test_mode only so that every partition carries the same test ports"

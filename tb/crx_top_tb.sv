@@ -1212,6 +1212,9 @@ module crx_top_tb;
     bit [31:0] id_value;
     longint arm_accept;
     longint arm_done;
+    int first;
+    int last;
+    int written;
 
     start_up(0.0);
     id_value = {24'h435258, 8'(taps)};
@@ -1499,6 +1502,38 @@ module crx_top_tb;
     script_read(ADDR_STATUS, SYMCAP_BUSY);
     script_add(1'b0, ADDR_CAPTURE + 16'd16, 3'd2, 32'h0, 1'b1);
     script_run("new ARM after a finished capture");
+
+    // CORE RESET ENDS A CAPTURE
+    // With rx_valid held high, the last symbol before sym_valid falls is the
+    // one of the cycle at whose end the core reset takes effect, and its word
+    // must keep the symbol of the previous capture.
+    if (found < 0 || found + 255 >= sym_log_count)
+      return;
+    first = sym_log_count;
+    set_random_source(1, 1, 1, 0);
+    wait_clk(120);
+    core_pulse_length = minimum_core_reset();
+    avoid_clk_edge();
+    core_pulse_request = 1'b1;
+    wait_resets_done();
+    source = SOURCE_IDLE;
+    wait_edge(24);
+    last = first;
+    while (last + 1 < sym_log_count && sym_log_tick[last + 1] == sym_log_tick[last] + 1)
+      last++;
+    written = last - first;
+    $display("regs: core reset after %0d captured symbol cycles", written);
+    if (sym_log_count >= LOG_MAX || written < 64 || written > 250) begin
+      fail($sformatf("%0d symbol cycles before the core reset, expected about 110", written));
+      return;
+    end
+    script_read(ADDR_STATUS, 32'h0);
+    for (int w = 0; w < written; w++)
+      script_read(ADDR_CAPTURE + 16'(16 * w + 4 * (w % 3)), sym_log_data[first + w][32 * (w % 3) +: 32]);
+    for (int w = written; w < written + 2; w++)
+      for (int j = 0; j < 4; j++)
+        script_read(ADDR_CAPTURE + 16'(16 * w + 4 * j), j == 3 ? 32'h0 : sym_log_data[found + w][32 * j +: 32]);
+    script_run("capture buffer after a core reset ended the capture");
   endtask
 
   task automatic wait_resets_done();
@@ -1626,6 +1661,42 @@ module crx_top_tb;
     script_read(store_address(7) + 16'd4, 32'h0123_4567);
     script_run("after the transfers refused in reset");
 
+    // RESET JUST BEFORE THE ADDRESS PHASE
+    // rst_n falls 9.4 ns to 2.75 ns before the edge that takes the transfer, so
+    // the core reset reaches the hclk side before, at or after that edge.
+    row = "";
+    for (int step = 0; step < 40; step++) begin
+      real edge_time;
+      real lead;
+      longint edge_tick;
+      lead = 9.4 - (step / 2) * 0.35;
+      is_write = step % 2;
+      wait_bus_idle();
+      @(posedge hclk);
+      edge_time = $realtime;
+      #0.05;
+      edge_tick = hclk_tick;
+      #(4.0 * hclk_period - lead - 0.05);
+      avoid_clk_edge();
+      core_pulse_length = minimum_core_reset();
+      core_pulse_request = 1'b1;
+      #(edge_time + 3.0 * hclk_period + 0.05 - $realtime);
+      tag = is_write ? post_write(ADDR_CMA_RADIUS, 32'h3300 + step) : post_read(ADDR_CMA_RADIUS);
+      ahb_wait(tag);
+      wait_resets_done();
+      row = {row, okay(tag) ? "O" : "E"};
+      if (result_accept_hclk[tag % TAG_MAX] != edge_tick + 4)
+        fail($sformatf("transfer taken %0d hclk edges after the alignment edge, not 4",
+                       result_accept_hclk[tag % TAG_MAX] - edge_tick));
+      if (okay(tag))
+        fail($sformatf("transfer taken %0.2f ns after rst_n fell ended OKAY", lead));
+      wait_edge(24);
+      if (is_write)
+        expect_read(ADDR_CMA_RADIUS, 32'd2048, "CMA_RADIUS after a write refused in reset");
+    end
+    $display("reset_core: rst_n 9.4 ns to 2.75 ns before the address phase in 0.35 ns steps, a read then a write at each");
+    $display("  %s (O okay, E error)", row);
+
     // FIRST ACCESS AROUND THE RELEASE
     row = "";
     for (int trial = 0; trial < 30; trial++) begin
@@ -1691,6 +1762,8 @@ module crx_top_tb;
     int write_tag;
     int read_tag;
     int first_tag;
+    int save_tag;
+    int held_tag;
     int iteration;
     bit is_write;
     bit completed;
@@ -1785,6 +1858,43 @@ module crx_top_tb;
     script_read(ADDR_CTRL, 32'h0);
     script_read(ADDR_CARRIER_GAIN, 32'h305);
     script_run("registers after the hresetn pulses");
+
+    // TRANSFER BEHIND A REQUEST STILL IN THE CORE
+    // The save cut by the first pulse holds the store read cut by the second
+    // one on clk, so the read taken after the second pulse waits for it.
+    store_write(32 + center, 64'h1111_2222_3333_4444);
+    wait_bus_idle();
+    save_tag = post_write(ADDR_TAPSTORE, 32'h101);
+    wait_presented(save_tag);
+    repeat (2) @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    held_tag = post_read(store_address(32 + center) + 16'd4);
+    #0.05;
+    hresetn = 1'b1;
+    wait_presented(held_tag);
+    repeat (2) @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    tag = post_read(store_address(32 + center));
+    #0.05;
+    hresetn = 1'b1;
+    release_tick = hclk_tick;
+    ahb_wait(tag);
+    if (result_state[save_tag % TAG_MAX] != ABANDONED || result_state[held_tag % TAG_MAX] != ABANDONED)
+      fail("save or store read in flight at hresetn was not abandoned");
+    if (result_accept_hclk[tag % TAG_MAX] != release_tick + 1)
+      fail("the store read queued during hresetn was not taken in the first cycle after it");
+    if (!okay(tag) || result_rdata[tag % TAG_MAX] !== 32'h0004_0000)
+      fail($sformatf("store read behind a pending request read 0x%08h, expected the saved 0x00040000",
+                     result_rdata[tag % TAG_MAX]));
+    $display("reset_ahb: store read behind a pending request took %0d hclk cycles in its data phase",
+             result_done_hclk[tag % TAG_MAX] - result_accept_hclk[tag % TAG_MAX]);
+    script_read(ADDR_STATUS, 32'h0);
+    script_read(store_address(32 + center) + 16'd4, 32'h0);
+    script_run("tap store after the save cut by hresetn");
 
     // HRESETN ON AN IDLE BUS
     wait_bus_idle();
@@ -1985,33 +2095,38 @@ module crx_top_tb;
   endtask
 
   // RUN: SATURATION
-  task automatic run_saturation();
+  // Each case starts from reset, and the taps saved after its stream must equal the model's.
+  task automatic check_adapt_case(input string name);
     bit loaded;
     logic [63:0] expected_taps [64];
     logic [63:0] saved [32];
-    load_case("saturation", loaded);
+    load_case(name, loaded);
     if (!loaded)
       return;
-    if (!file_exists({case_folder, "/saturation.taps.hex"})) begin
-      fail("case saturation has no taps file");
+    if (!file_exists({case_folder, "/", name, ".taps.hex"})) begin
+      fail($sformatf("case %s has no taps file", name));
       return;
     end
     foreach (expected_taps[i]) expected_taps[i] = '1;
-    $readmemh({case_folder, "/saturation.taps.hex"}, expected_taps);
+    $readmemh({case_folder, "/", name, ".taps.hex"}, expected_taps);
     start_up(0.0);
     if (case_info[1] != taps) begin
-      fail($sformatf("saturation case was made for TAPS=%0d, the design has %0d", case_info[1], taps));
+      fail($sformatf("%s case was made for TAPS=%0d, the design has %0d", name, case_info[1], taps));
       return;
     end
+    case_compared = 0;
+    case_valid_cycles = 0;
+    case_mismatches = 0;
     apply_case_config();
     stream_start = first_stream_edge();
     source = SOURCE_CASE;
     case_compare = 1'b1;
     wait_edge(stream_start + case_length + 8);
     case_compare = 1'b0;
+    source = SOURCE_IDLE;
     if (case_compared != case_length || case_mismatches > 0)
-      fail($sformatf("%0d of %0d compared output lines differ from saturation.out.hex",
-                     case_mismatches, case_compared));
+      fail($sformatf("%0d of %0d compared output lines differ from %s.out.hex",
+                     case_mismatches, case_compared, name));
 
     // taps after the stream against the model
     store_command(32'h001);
@@ -2019,9 +2134,14 @@ module crx_top_tb;
     for (int arm = 0; arm < 4; arm++)
       for (int tap = 0; tap < taps; tap++)
         if (saved[8 * arm + tap] !== expected_taps[arm * taps + tap])
-          fail($sformatf("saved arm %0d tap %0d is 0x%016h, expected 0x%016h",
-                         arm, tap, saved[8 * arm + tap], expected_taps[arm * taps + tap]));
-    $display("saturation: %0d lines compared, %0d with sym_valid", case_compared, case_valid_cycles);
+          fail($sformatf("%s: saved arm %0d tap %0d is 0x%016h, expected 0x%016h",
+                         name, arm, tap, saved[8 * arm + tap], expected_taps[arm * taps + tap]));
+    $display("%s: %0d lines compared, %0d with sym_valid", name, case_compared, case_valid_cycles);
+  endtask
+
+  task automatic run_saturation();
+    check_adapt_case("saturation");
+    check_adapt_case("limits");
   endtask
 
   // FILTER REFERENCE

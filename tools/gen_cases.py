@@ -263,15 +263,7 @@ def saturation(folder, taps):
     model.trace = []
     ports = run_stream(model, writes, valid, data)
     write_case(folder, "saturation", taps, writes, valid, data, ports)
-
-    for _ in range(SAVE_MARGIN):
-        model.clock(0, data[-1])
-    if model.in_flight():
-        raise RuntimeError("gradients still in flight at the save")
-    model.write(crx.TAPSTORE_ADDR, crx.TAPSTORE_SAVE)
-    while model.status() & crx.STATUS_STORE_BUSY:
-        model.clock(0, data[-1])
-    write_hex(folder / "saturation.taps.hex", 16, model.tap_words(0))
+    write_hex(folder / "saturation.taps.hex", 16, save_taps(model, data))
 
     live = [window for window in model.trace if window.live and window.valid]
     y = np.stack([window.y for window in live])
@@ -279,6 +271,47 @@ def saturation(folder, taps):
     print("saturation")
     print(f"  y saturated   {np.count_nonzero((y == 127) | (y == -128))} of {y.size} parts")
     print(f"  e saturated   {np.count_nonzero(error == 2047)} high, {np.count_nonzero(error == -2048)} low, of {error.size} parts")
+
+
+def save_taps(model, data):
+    for _ in range(SAVE_MARGIN):
+        model.clock(0, data[-1])
+    if model.in_flight():
+        raise RuntimeError("gradients still in flight at the save")
+    model.write(crx.TAPSTORE_ADDR, crx.TAPSTORE_SAVE)
+    while model.status() & crx.STATUS_STORE_BUSY:
+        model.clock(0, data[-1])
+    return model.tap_words(0)
+
+
+def limits(folder, taps):
+    lines = 200
+    data = np.zeros((lines, crx.CONVERTERS, crx.SAMPLES), dtype=np.int64)
+    data[:, 0], data[:, 1] = -20, 7
+    data[:, 2], data[:, 3] = 13, -9
+    valid = np.ones(lines, dtype=bool)
+    # With the reset taps these samples and R give every lane yy = (26, -18)
+    # and d = 448. That pair sets a carry pattern across bits 4 to 11 of the
+    # adder of Re ey which only about one (Re y, d) pair in 2,500 gives, and
+    # which the other cases never reach. Both carrier gains at 15 drive the
+    # proportional path and the frequency integrator into saturation.
+    writes = [(crx.RADIUS_ADDR, 1448), (crx.STEP_ADDR, 4), (crx.GAIN_ADDR, 15 | (15 << 8)),
+              (crx.CTRL_ADDR, crx.ADAPT | crx.CARRIER)]
+
+    model = crx.CrxModel(taps)
+    model.trace = []
+    ports = run_stream(model, writes, valid, data)
+    write_case(folder, "limits", taps, writes, valid, data, ports)
+    write_hex(folder / "limits.taps.hex", 16, save_taps(model, data))
+
+    frequency = np.array([port.lo_freq for port in ports])
+    frequency = np.where(frequency > 32767, frequency - 65536, frequency)
+    live = [window for window in model.trace if window.live and window.valid]
+    error = np.stack([window.error for window in live])
+    print("limits")
+    print(f"  lo_freq at +32767 in {np.count_nonzero(frequency == 32767)} cycles,"
+          f" at -32768 in {np.count_nonzero(frequency == -32768)}, of {lines}")
+    print(f"  lane 0 Re ey   first {error[0, 1, 0, 0]}   last {error[-1, 1, 0, 0]}")
 
 
 def main():
@@ -293,6 +326,7 @@ def main():
     workload(arguments.out, taps)
     acquire(arguments.out, taps)
     saturation(arguments.out, taps)
+    limits(arguments.out, taps)
 
 
 if __name__ == "__main__":

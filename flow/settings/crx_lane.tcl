@@ -3,7 +3,7 @@ set top_module crx_lane
 set clock_period_ps 909
 set synth_vts {LVT RVT}
 set dff_vt LVT
-# The area script of ABC maps for delay as well, with a third fewer cells than
+# The area script of ABC maps for delay as well, with a fifth fewer cells than
 # the speed script, and Booth encoding shortens the multiplier trees.
 set abc_script abc_area.script
 set synth_args {-booth}
@@ -59,5 +59,23 @@ set max_routing_layer M6
 set slvt_limit_pct 25
 set allow_slvt 1              ;# repair may swap to SLVT where placed timing needs it
 set max_displacement {500 100}   ;# sites, rows
+set case_held_ports {scan_en}    ;# held at 0 in the functional SDC
 set repair_max_utilization 70
 set setup_repair_args {-setup_margin 10}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_routing_layers M4-M6
+set clock_balance_clocks {}    ;# the lane's own tree is within 30 ps
+set hold_margin_ps 10
+set max_hold_buffer_pct 20
+
+# ROUTING
+set route_threads 8
+set layer_adjustment 0.25
+
+# DETAILED ROUTING
+set detail_route_iterations 64
+# Every gap needs a filler of its neighbours' threshold implant.
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

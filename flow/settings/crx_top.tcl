@@ -62,6 +62,28 @@ set allow_slvt 1              ;# repair may swap to SLVT where placed timing nee
 # Repair buffers on nets that cross a lane start over the lane, up to 80 um
 # from the nearest row.
 set max_displacement {1500 400}  ;# sites, rows
+set case_held_ports {scan_en test_mode}    ;# held at 0 in the functional SDC
 # The lanes fill three quarters of the core, which the resizer counts as used.
 set repair_max_utilization 90
 set setup_repair_args {-setup_margin 10}
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_routing_layers M4-M7
+set clock_balance_clocks {clk}
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance_ps 15
+set clock_balance_percentile 90
+set clock_balance_rounds 8
+set hold_margin_ps 10
+set max_hold_buffer_pct 20
+
+# ROUTING
+set route_threads 8
+set layer_adjustment 0.25
+
+# DETAILED ROUTING
+set detail_route_iterations 64
+# Every gap needs a filler of its neighbours' threshold implant.
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

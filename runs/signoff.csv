@@ -1,0 +1,16 @@
+name,figure,value
+crx_lane,bench_carrier_loop_cycles,7
+crx_lane,bench_pol_symbols_per_cycle,4
+crx_lane,bench_tap_loop_cycles,11
+crx_lane,cell_area_um2,3325.45
+crx_lane,core_area_um2,9657.79
+crx_lane,die_area_um2,10124.4
+crx_lane,excepted_endpoints,0
+crx_lane,exceptions,2
+crx_lane,hold_slack_ns,0.006625
+crx_lane,period_ns,0.909
+crx_lane,power_mw,28.9553
+crx_lane,setup_slack_ns,0.010936
+crx_lane,synth_cells,21710
+crx_lane,timed_endpoints,6508
+crx_lane,wire_length_um,127267

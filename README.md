@@ -11,13 +11,16 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Placed lane partition](runs/pictures/crx_lane_place.png)
+![Routed lane partition](runs/pictures/crx_lane_final.png)
 
 **Status: not signed off.**
-The design is at trial-netlist stage: specification, RTL, testbench,
-reference model, constraints and the flow through placement exist.
-The lane meets the clock at placement; the top does not yet.
-Clock trees, routing, GDS and the full sign-off have not been run.
+The lane partition is routed and gives SIGNOFF PASS (run 010).
+TOP_STATUS
+The open items are listed in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit 210d36f, the last commit that
+changed `rtl/`. Later RTL changes need a reason from a report, a review
+finding or a failing test, recorded in `runs/`.
 
 ## Targets and measured results
 
@@ -27,16 +30,21 @@ Clock trees, routing, GDS and the full sign-off have not been run.
 | tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` |
 | carrier loop | at most 9 cycles | 7 | bench `test=carrier_loop` |
 | taps per arm | 3 to 7, lane nearest 25,000 cells | 3 (first synthesis: 28,387 cells at 3, 43,112 at 5) | runs/001 |
-| lane setup at SS, 909 ps | WNS no worse than -45 ps at placement | +6.6 ps (placement estimate) | runs/005 |
-| top setup at SS, 909 ps | WNS no worse than -45 ps at placement | -133.2 ps, not met | runs/006 |
-| partition utilization | 48% | 48% | runs/005 |
-| top cells of its own | about 14,000 | about 22,900 after mapping | runs/001 |
-| mutants caught | sign-off bars | bars met at both levels, survivors listed | runs/007 |
+| lane setup at SS, 909 ps | met | +10.9 ps (sign-off, extracted) | runs/010 |
+| lane hold at SS and FF | met | +6.6 ps at FF, +17.5 ps at SS | runs/010 |
+| lane static IR drop | 1.0% of the 3% budget | 0.49% | runs/010 |
+| lane routing | M1 to M6, no DRC | 0 router and DRC violations | runs/010 |
+| partition utilization | 48% | lane 48.1% placed, 49.5% routed, a miss of 1.5 points | runs/008, runs/010 |
+| SLVT share | at most 25% of cells | lane 6.7% of cells | runs/010 |
+TOP_ROWS
+| lane cells | about 25,000 | 20,454 logic cells | runs/010 |
+| top cells of its own | about 14,000 | 30,867 logic cells, a miss | runs/008 |
+| coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.3% | runs/009 |
+| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20 | runs/009 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` |
 
-Hold, IR drop, clock skew, DRC, LVS and power have not been measured.
-Every timing figure above is from placement with ideal clocks, not from
-sign-off.
+Figures that touch the SRAMs rest on their typical-only views and are
+estimates.
 
 ## Layout of the repository
 
@@ -50,10 +58,10 @@ sign-off.
 | tests/cases/ | generated test cases |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
 | flow/ | Yosys and OpenROAD scripts by stage, settings by level |
-| designs/, signoff/ | sign-off configuration of each level |
+| designs/, signoff/ | sign-off configuration of each level, and the pending list |
 | scripts/ | the project's own checks |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | run table and run records |
+| runs/ | run table, run records, layout pictures and the sign-off record |
 
 ## Tools
 
@@ -66,10 +74,15 @@ sign-off command `signoff`, which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, mutants), the four-state simulation, the lane through placement, early sign-off of both levels, and the floorplan and cell-count checks with their self-test |
-| `make LEVEL=crx_lane place` | synthesis, floorplan, power grid and placement of the lane |
-| `make LEVEL=crx_top place` | the same for the top, after the lane's views |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, mutants, coverage), the four-state simulation, the reset path check, the lane through placement with its floorplan and cell-count checks, top synthesis, early sign-off of both levels, the scan shift through the placed lane's chains, and the self-tests of the project's own checks |
+| `make LEVEL=crx_lane gds` | the lane from synthesis to GDS |
+| `make LEVEL=crx_top gds` | the top to GDS, after the lane's views |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (floorplan, clock tree, cell count, scan shift, flat timing, four-state, reset path) |
+| `make handoff` | GDS, abstract, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `python3 tools/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
+The flow stages are synth, floorplan, pdn, global_place, place, cts,
+global_route, route, final, gds and views, each with a checkpoint in
+`build/LEVEL/`.
 `build/` holds every generated file and is never committed.
 Stages rebuild when the content of their inputs changes.
