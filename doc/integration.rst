@@ -56,3 +56,31 @@ symbols and the frequency word on the east edge and AHB-Lite on the north
 edge. The figures in the runs record are those in use.
 Routing uses M1 to M7, and M7 carries the top's supply straps.
 Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not built yet.
+
+Hand-off views
+--------------
+
+``make handoff`` collects each level's views in ``build/handoff/LEVEL/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``final.gds``
+     - layout, with the SRAM cells empty, since the SRAM macros have abstracts only
+   * - ``LEVEL.lef``
+     - abstract with its pins and obstructions
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views, each written in a session with that corner alone
+   * - ``final.v``
+     - routed netlist
+   * - ``final.spef``
+     - parasitics from OpenRCX with the platform's rules
+   * - ``final.sdc``, ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints as the flow wrote them, and the committed ones by mode
+
+The timing views carry the lane's clock tree as its clock tree path, so a
+level above must build its tree against that insertion delay, as the top
+does. Figures that touch the SRAMs rest on typical-only views and are
+estimates.

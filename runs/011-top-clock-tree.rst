@@ -43,8 +43,41 @@ Fix
 
 ``flow/clock_balance.tcl`` runs after the tree in the top's clock tree
 stage. It measures the mean arrival of the sinks of every register leaf,
-and of each lane with the insertion delay of its view, sets a target at
-the 90th percentile of the leaves, and puts delay buffers ahead of every
-leaf driver that is more than 15 ps early, over up to eight rounds. On the
-tree with 60 um spacing it inserted 1,444 buffers and brought the register
-leaves to 675 to 702 ps and the lanes to 691 to 697 ps.
+and of each lane with the insertion delay of its view (216.5 ps at SS), sets
+a target at the 90th percentile of the leaves in the first round, and puts
+a BUFx4 ahead of every leaf driver that is more than 15 ps early, round by
+round. In the flow's run (build of run 013) it converged in seven rounds:
+
+::
+
+    clock balance clk round 1: target 749.6 ps, 364 of 427 leaves early, spread 200.2 ps
+    clock balance clk round 4: target 749.6 ps, 289 of 427 leaves early, spread 126.1 ps
+    clock balance clk round 7: target 749.6 ps, 0 of 427 leaves early, spread 59.7 ps
+    clock balance clk: 1615 buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, SS, estimated parasitics
+     - run 012
+     - run 013
+   * - register arrival (ps)
+     - 590 to 767
+     - 730 to 794
+   * - lane clock pins (ps)
+     - 446 to 491
+     - 525 to 542
+   * - setup WNS after the tree and its repair (ps)
+     - -106.7
+     - -10.9
+   * - setup WNS after global-route repair (ps)
+     - -148.6
+     - -33.6
+   * - hold WNS after global-route repair (ps)
+     - +7.8
+     - +8.7
+
+The balance is made on the SS arrivals alone. At FF the same tree spreads
+from 450 to 530 ps (mean 472), so the late leaves lie 58 ps after the mean
+there, which the port skew limit of 45 ps does not allow. Balancing at
+both corners, and on routed parasitics, is the next step.

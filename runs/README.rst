@@ -205,6 +205,42 @@ sign-off's.
      - 25,552
      - 3,325
      - 49.5%
+   * - :doc:`011-top-clock-tree`
+     - top
+     - 3
+     - clock tree, before leaf balancing
+     - -106.7
+     - -2,943.5
+     - +8.1
+     -
+     -
+     -
+     - 47,317
+     - 74%
+   * - :doc:`012-top-first-signoff`
+     - top
+     - 3
+     - sign-off (FAIL), built before leaf balancing and port buffers
+     - -100.9
+     - -1,217.9
+     - -28.2
+     - 0
+     - 0
+     - 41,403
+     - 5,132
+     - 74.1%
+   * - :doc:`013-top-signoff`
+     - top
+     - 3
+     - sign-off (FAIL: IR, slack, clocks, slew)
+     - -57.6
+     - -1,013
+     - -39.7
+     - 0
+     - 0
+     - 42,442
+     - 5,214
+     - 74.3%
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -14,3 +14,19 @@ crx_lane,setup_slack_ns,0.010936
 crx_lane,synth_cells,21710
 crx_lane,timed_endpoints,6508
 crx_lane,wire_length_um,127267
+crx_top,bench_carrier_loop_cycles,7
+crx_top,bench_pol_symbols_per_cycle,4
+crx_top,bench_tap_loop_cycles,11
+crx_top,cell_area_um2,5214.11
+crx_top,core_area_um2,64035.4
+crx_top,die_area_um2,65166.8
+crx_top,excepted_endpoints,956
+crx_top,exceptions,16
+crx_top,hold_slack_ns,-0.039681
+crx_top,max_delays_ns,10.909
+crx_top,period_ns,0.909
+crx_top,power_mw,159.601
+crx_top,setup_slack_ns,-0.057574
+crx_top,synth_cells,32325
+crx_top,timed_endpoints,15861
+crx_top,wire_length_um,364671

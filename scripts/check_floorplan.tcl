@@ -196,7 +196,7 @@ source flow/scan.tcl
 set synchronizers [synchronizer_flops]
 
 # The next scan flop or scan output that a net reaches, through the buffers
-# that repair put in
+# that repair and hold fixing put in, up to 64 deep
 proc scan_successor {net depth} {
   foreach pin [$net getITerms] {
     if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "SI"} {
@@ -208,7 +208,7 @@ proc scan_successor {net depth} {
       return [list port $bterm]
     }
   }
-  if {$depth < 8} {
+  if {$depth < 64} {
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
       if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {

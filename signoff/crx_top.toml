@@ -80,5 +80,10 @@ reason = "request and acknowledge toggles of the AHB handshake, and the core res
 
 [[crossing]]
 scheme = "qualified"
-from = ["held_address*", "held_write$*", "held_data*", "read_data*", "read_error$*"]
-reason = "held address, direction and data, and the held read result: stable from the request toggle until the acknowledge returns, and sampled only once the synchronized toggle has arrived"
+from = ["held_address*", "held_write$*", "held_data*", "read_data*", "read_error$*", "capture_read_address*", "u_regs.high_half"]
+reason = "held address, direction and data, and the held read result: stable from the request toggle until the acknowledge returns, and sampled only once the synchronized toggle has arrived. Synthesis names some held address bits after the wires they drive (capture_read_address, the capture buffer read address, and u_regs.high_half, address bit 0)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave with no burst support tells an active transfer by htrans[1] alone, so SEQ and NONSEQ are served alike"

@@ -11,12 +11,17 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Routed lane partition](runs/pictures/crx_lane_final.png)
+![Routed top, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
 **Status: not signed off.**
 The lane partition is routed and gives SIGNOFF PASS (run 010).
-TOP_STATUS
+The top is routed to GDS with no DRC violation, but its sign-off fails on
+setup (-57.6 ps at SS), hold (-39.7 ps at FF), port skew, slew and static IR
+drop (run 013).
 The open items are listed in `signoff/pending`.
+The figures below come from the flow's stages, the sign-off command and
+the project's own checks, each run on its own; `make signoff`, which runs
+them all from a clean checkout, has not yet been run as one command.
 
 RTL freeze: the RTL is frozen at commit 210d36f, the last commit that
 changed `rtl/`. Later RTL changes need a reason from a report, a review
@@ -36,7 +41,15 @@ finding or a failing test, recorded in `runs/`.
 | lane routing | M1 to M6, no DRC | 0 router and DRC violations | runs/010 |
 | partition utilization | 48% | lane 48.1% placed, 49.5% routed, a miss of 1.5 points | runs/008, runs/010 |
 | SLVT share | at most 25% of cells | lane 6.7% of cells | runs/010 |
-TOP_ROWS
+| top setup at SS, 909 ps | met | -57.6 ps, a miss | runs/013 |
+| top hold at SS and FF | met | -23.2 ps at SS, -39.7 ps at FF, a miss | runs/013 |
+| top static IR drop | 2.0% of the 3% budget | 83.0%, a miss: rows beside the lanes have no strap | runs/012, runs/013 |
+| top outline | near 1.6:1 | 326.2 x 199.8 um, 1.63:1 | runs/013 |
+| channels between lanes | at most 10 um | 5.18 um | runs/013 |
+| top routing | M1 to M7, no DRC | 0 router and DRC violations | runs/013 |
+| top SLVT share | at most 25% of cells | 4.6% | runs/013 |
+| flat timing across the levels | met | setup -57.6 ps at SS, hold -39.7 ps at FF; lane-edge setup met, three lane-edge hold misses up to -23.3 ps | runs/013 |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | 20 chains shifted on the routed netlists, 9,326 flops | runs/013 |
 | lane cells | about 25,000 | 20,454 logic cells | runs/010 |
 | top cells of its own | about 14,000 | 30,867 logic cells, a miss | runs/008 |
 | coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.3% | runs/009 |
