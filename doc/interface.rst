@@ -200,7 +200,7 @@ Address map
      - PD_THRESHOLD
      - reserved
      - 0
-     - reserved for the phase-detector threshold of revision B: reads 0, writes ignored
+     - revision A: reserved, reads 0, writes ignored. Revision B and C: see Revisions
    * - 0x1000 - 0x13FC
      - tap store
      - RW
@@ -397,3 +397,36 @@ each converter, which are samples 2k and 2k+1 of the current cycle) with
 ``win_mem_mark`` in bit 48.
 A read returns the word on ``rpl_`` three edges after the request is on
 ``win_``: lane input register, SRAM, lane output register.
+
+Revisions
+---------
+
+Revision B (ECO 1) makes PD_THRESHOLD a working register.
+Revision C (ECO 2) keeps the register map and the ports of revision B and
+changes only the values on a lane's ``grad_data`` (see the specification,
+section Revisions).
+
+.. list-table:: Register of revisions B and C
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0028
+     - PD_THRESHOLD
+     - RW
+     - 0
+     - [5:0] T, phase-detector threshold, unsigned
+
+* A write stores bits 5:0 and ignores bits 31:6, and a read returns T in
+  bits 5:0 with bits 31:6 at 0 (a write of 0xFFFFFFFF reads back as 0x3F).
+* The core reset sets T to 0, and an AHB reset alone leaves it.
+* A symbol is used by its phase detector only when |I| >= T and |Q| >= T,
+  with |-32| = 32. T = 0 masks nothing, and T of 33 or more masks every
+  symbol.
+* A symbol shown on ``sym_data`` after the write has completed OKAY is tested
+  against the new T until the next write or core reset, and one shown before
+  the write transfer started against the old T. All eight symbols of one cycle
+  see the same T.

@@ -401,32 +401,41 @@ input nets.
      - rotator sums, soft symbol register (drives ``sym_data``)
      - top
    * - 3
-     - decision, phase error and use enable per symbol
+     - decision, phase error and use enable per symbol, registered per symbol
      - top
    * - 4
-     - four-symbol sums, proportional register, frequency integrator
+     - four-symbol sums in carry-save form
      - top
    * - 5
-     - phase accumulators, per-symbol phases, ``lo_freq`` register
+     - proportional register, frequency integrator
      - top
    * - 6
-     - cosine and sine tables
+     - phase accumulators, per-symbol phases, ``lo_freq`` register
      - top
    * - 7
+     - cosine and sine tables
+     - top
+   * - 8
      - rotator coefficient register, applied to the symbols entering in this
        cycle
      - top
 
-The loop is 7 cycles against the bound of 9.
+The loop is 8 cycles against the bound of 9.
+It was 7 cycles up to run 013, with the phase errors summed in the cycle
+that forms them.
+That stage missed setup by 57.6 ps at SS on the routed top, almost all of it
+logic, so one of the two spare cycles now registers the phase error of each
+symbol ahead of the sum.
 In register terms, with x[m] the value of register x after edge m and the
 rotator input register loaded at edge m0:
 
 * products at m0+1 use the coefficients C, S held after edge m0;
 * soft symbols at m0+2, phase errors pe at m0+3;
-* P and integ at m0+4 from the pe held after m0+3;
-* theta[m0+5] = theta[m0+4] + 4 f + P[m0+4], where f = integ[m0+4][23:8],
-  and phi_k[m0+5] = theta[m0+5] + k f, and lo_freq[m0+5] = f;
-* table outputs at m0+6 from phi[m0+5], coefficients at m0+7 from the tables.
+* the sums D_p at m0+4 from the pe held after m0+3;
+* P and integ at m0+5 from the D_p held after m0+4;
+* theta[m0+6] = theta[m0+5] + 4 f + P[m0+5], where f = integ[m0+5][23:8],
+  and phi_k[m0+6] = theta[m0+6] + k f, and lo_freq[m0+6] = f;
+* table outputs at m0+7 from phi[m0+6], coefficients at m0+8 from the tables.
 
 Cycle 3 keeps at least 100 ps of setup slack at SS for the revision B
 threshold.
@@ -447,7 +456,7 @@ A change of the samples at edge n changes the symbols of edges n and n+1
 directly, because the windows of the lower lanes reach into the previous
 cycle.
 Through the tap update it first changes the symbols of edge n+11, and through
-the carrier loop those of edge n+7, each appearing 8 edges later on
+the carrier loop those of edge n+8, each appearing 8 edges later on
 ``sym_data``.
 The testbench measures both distances at the ports.
 
@@ -673,6 +682,85 @@ the east edge, where the soft symbols and the frequency word leave.
     +--------------------------------------------------+--------+
              south: clk, rst_n, scan_*, test_mode
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The units were first estimated at TAPS = 5.
+The table sets them beside the synthesized netlists of the signed-off levels
+at TAPS = 3, split by unit as the runs record describes.
+Placed, the lane holds 25,552 cells and the top 42,442 of its own, so the
+whole design holds 144,650 cells (without taps, fillers, decaps and SRAMs)
+against the customer's estimate of about 115,000.
+TAPS = 4 would raise this to about 176,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - estimate, TAPS = 5
+     - synthesized, TAPS = 3
+   * - ``crx_lane_filter``
+     - lane
+     - 13,000
+     - 11,089
+   * - ``crx_lane_cma``
+     - lane
+     - 2,000
+     - 5,038
+   * - ``crx_lane_gradient``
+     - lane
+     - 4,500
+     - 4,769
+   * - ``crx_lane_taps``
+     - lane
+     - 2,000
+     - 386
+   * - ``crx_lane_capture``
+     - lane
+     - 1,000
+     - 271
+   * - boundary registers
+     - lane
+     - 2,500
+     - 157
+   * - lane
+     -
+     - 25,000
+     - 21,710
+   * - ``crx_distribution``
+     - top
+     - 2,500
+     - 1,456
+   * - ``crx_tap_update``
+     - top
+     - 3,500
+     - 8,912
+   * - ``crx_carrier``, rotators
+     - top
+     - 5,000 with the rest of the carrier
+     - 11,093
+   * - ``crx_carrier``, rest
+     - top
+     -
+     - 9,269
+   * - ``crx_capture``
+     - top
+     - 500
+     - 386
+   * - ``crx_ahb``, ``crx_regs``
+     - top
+     - 2,000
+     - 1,196
+   * - reset and port buffers
+     - top
+     -
+     - 13
+   * - top, own cells
+     -
+     - 14,000 (the units above sum to 13,500)
+     - 32,325
+
 Sizes
 ~~~~~
 
@@ -681,10 +769,12 @@ The lane is sized from its placed cell area at 48% utilization, with its two
 The first estimate, 3,600 um2 of cells after scan, clock tree and repair,
 gives (3,600 + 1,404) / 0.48 = 10,400 um2, a lane of 70 x 149 um.
 The channels between lanes are 5 um (at most 10 um).
-The S strip carries 192 live sample bits east and 4 x 49 replay bits west and
-is 18 um tall.
-The N strip carries 4 x 163 gradient bits inward and 104 tap bits outward
-and is 28 um tall.
+The S strip carries 192 live sample bits east and 4 x 50 replay bits west
+(``rpl_valid``, ``rpl_mark`` and 48 data bits) and is 18 um tall.
+At TAPS = 5 the N strip carries 4 x 163 gradient bits and 4 x 35
+equalized-symbol bits inward, and 103 tap bits (``tap_valid``, ``tap_arm``
+and 100 data bits) and 16 bits of ``cfg_radius`` outward, and is 28 um tall.
+At TAPS = 3 the gradient and tap buses shrink to 4 x 99 and 63 bits.
 The E strip holds the 16.72 x 84.0 um capture SRAM and the
 16.72 x 21.6 um tap store and is 30 um wide.
 The die is then about 4 x 70 + 3 x 5 + 30 + 5 = 330 um wide and
@@ -712,3 +802,122 @@ Vt plan
 Flip-flops and clock buffers are LVT.
 Logic is mapped to RVT and LVT, and SLVT is allowed where placed timing
 needs it, at most 25% of the cells at each level.
+
+Revisions
+---------
+
+Revision A is the base design described above.
+Revision B is A with ECO 1, and revision C is B with ECO 2.
+Both ECOs change the function only where stated here, keep every port,
+latency and loop length of revision A, and are carried by patches to the
+revision A RTL.
+
+Revision B: phase-detector threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At low SNR a symbol near the origin gives a decision that is close to random,
+and its phase error can push the loop into a cycle slip.
+Revision B therefore uses a symbol in the phase detector only when both parts
+of its soft symbol are large enough:
+
+    pe = Q * sgn(I) - I * sgn(Q)    when the symbol is used and |I| >= T and |Q| >= T, else 0
+
+T is the 6-bit unsigned field of register PD_THRESHOLD (0 to 63).
+The rules for the test are:
+
+* I and Q are the soft symbol of carrier cycle 2, the same rounded and
+  saturated value that the decision reads and that ``sym_data`` shows.
+* The magnitude is exact, so |-32| is 32 (``6'b100000`` read as unsigned) and
+  the magnitudes run from 0 to 32.
+  The test compares two unsigned 6-bit values.
+* The comparison is ``>=``, so T = 0 masks nothing.
+  PD_THRESHOLD resets to 0, so revision B after a core reset behaves exactly
+  as revision A until the register is written.
+* T = 32 keeps only symbols with I = Q = -32, and T from 33 to 63 masks every
+  symbol, which holds the loop as CTRL.CARRIER = 0 does.
+* Each of the eight symbols of a cycle is tested on its own.
+  The test is ANDed with the existing use condition (valid, live, not a
+  splice, CTRL.CARRIER), and a masked symbol gives pe = 0 exactly like an
+  unused one.
+
+The mask is formed in carrier cycle 3 from the soft-symbol register that the
+decision reads, and gates the phase error of that same symbol in that cycle.
+It adds no register stage, so the carrier loop keeps its length and every
+port latency is unchanged.
+The soft symbols, ``sym_valid``, the symbol capture and the tap-update loop
+do not depend on T.
+
+A write of PD_THRESHOLD takes effect between two clk cycles, and all eight
+symbols of one cycle are tested against the same value.
+Every symbol that appears on ``sym_data`` after the write has completed on
+AHB (OKAY) is tested against the new value, until the next write of
+PD_THRESHOLD or the next core reset, and every symbol that appeared before
+the write transfer started is tested against the old one.
+
+ECO 1 adds the six flops of PD_THRESHOLD to the register file and sixteen
+magnitude comparisons (two per symbol) to the carrier recovery.
+The register forms U = 64 - T once, in seven bits.
+For a part with sign s and low five bits m, m xor s is the folded magnitude,
+and c is the carry out of (m xor s) + s + U[4:0].
+The part passes when U[6] or (U[5] and c), so T = 0 (U = 64) passes every
+symbol and T from 33 to 63 (U below 32) passes none.
+Synthesized alone, the comparisons take 229 ASAP7 cells when mapped for area
+and 334 with the flow's delay-driven mapping, and the register adds its six
+flops and about ten gates of decode.
+The 400-cell limit counts the cells that the ECO adds and the placed cells
+that it moves, so the ECO maps the new logic alone and legalizes only the new
+cells; a fresh synthesis of the whole top would move several hundred
+unrelated cells.
+
+Revision C: full-scale error blanking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A converter sample at full scale has been clipped, and the CMA error of a
+window that contains one points the taps the wrong way.
+Revision C takes the CMA error of such a window as zero:
+
+    ex = ey = 0    when any sample of the window is -32 or +31
+
+The window is the one whose error it is, that is the window that entered the
+lane's filter four edges before the error register (cycle 4) and that the
+gradient pairs with that error.
+The rules are:
+
+* All 4 * TAPS samples of the lane's window are inspected: w[0] to w[TAPS-1]
+  of each of XI, XQ, YI and YQ, which are q[2k + 10 - TAPS] to q[2k + 9] of
+  the sample sequence of lane k.
+  The older samples of the lower lanes, taken from the previous cycle of the
+  selected stream, count like the others.
+* Live and replayed windows are inspected alike.
+  For the first window after a gap in ``rx_valid``, for replay word 0 of a
+  pass and for the first live window after a replay, the older samples are
+  inspected as well, but these windows are splices whose gradient is zero
+  anyway, so only windows that are usable see a difference.
+* Both errors are zeroed, so the gradient of the window is zero in every part
+  (gr[i] = gi[i] = 0 for i = 0 to TAPS-1), whatever its arm.
+* ``grad_valid`` and ``grad_arm`` are as in revision A, and the zero
+  gradient still counts as a valid one in the tap update.
+  When all four lanes blank the same cycle, G is 0 and the accumulators keep
+  their values, because rnd(0, MU) is 0.
+* Each lane judges its own window, so in one cycle the lanes without a
+  full-scale sample still return their gradients, and G is the sum of those.
+* The filter, the equalized symbols, the carrier loop and ``sym_data`` do not
+  change.
+
+There is no register for ECO 2, and it is always active in revision C.
+
+The first stage of the window delay line holds the whole window, so the flag
+is formed from that stage and adds no load to the window nets that feed the
+filter.
+It is carried with the window's usable flag, which already clears the Booth
+selects of the gradient at stage 4 for windows that are not usable, so the
+error to gradient stage (cycle 5) gets no extra logic and keeps its slack.
+The gradient leaves the lane on the same edge as in revision A, and the
+tap-update loop stays at 11 cycles.
+ECO 2 therefore adds no flop.
+The full-scale detection of the 4 * TAPS samples (TAPS = 3) takes 69 ASAP7
+cells mapped for area and 136 with the flow's mapping.
+
+Note that in revision C a stimulus at full scale no longer moves the taps, so
+a test of the tap-update loop must disturb the samples with values inside
+-31 to +30.

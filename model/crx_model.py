@@ -45,6 +45,10 @@ TAP_LOOP = 11       # window edge to the accumulator update of its gradient
 ROTATOR_INPUT = 6   # sample edge to the rotator input register
 VALID_FROM_EDGE = 5
 
+# REVISIONS
+REVISIONS = ("A", "B", "C")
+FULL_SCALE = (-32, 31)
+
 
 def read_taps(path=None):
     if path is None:
@@ -121,11 +125,15 @@ class Window:
     arm: int
     y: np.ndarray       # polarization, lane, {re, im}
     error: np.ndarray   # polarization, lane, {re, im}
+    clipped: np.ndarray  # lane, any window sample at full scale
 
 
 class CrxModel:
 
-    def __init__(self, taps=None):
+    def __init__(self, taps=None, revision="A"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.taps = read_taps() if taps is None else taps
         self.center = (self.taps - 1) // 2
         self.edge = 0
@@ -139,6 +147,7 @@ class CrxModel:
         self.ki = 0
         self.passes = 1
         self.store_set = 0
+        self.threshold = 0
 
         # TAP UPDATE
         self.acc = np.zeros((ARMS, self.taps, 2), dtype=np.int64)
@@ -175,6 +184,7 @@ class CrxModel:
         self.soft = np.zeros((2, LANES, 2), dtype=np.int64)
         self.soft_flags = (False, False, False)
         self.pe = np.zeros((2, LANES), dtype=np.int64)
+        self.sums = np.zeros(2, dtype=np.int64)
         self.proportional = np.zeros(2, dtype=np.int64)
         self.integ = 0
         self.theta = np.zeros(2, dtype=np.int64)
@@ -202,6 +212,9 @@ class CrxModel:
             self._tap_store(data & TAPSTORE_SAVE, data & TAPSTORE_LOAD)
         elif address == SYMCAP_ADDR:
             raise NotImplementedError("symbol capture is outside the model")
+        elif address == THRESHOLD_ADDR:
+            if self.revision != "A":
+                self.threshold = data & 0x3F
         elif STORE_BASE <= address <= STORE_LAST:
             word = (address - STORE_BASE) >> 3
             if address & 0x4:
@@ -228,7 +241,9 @@ class CrxModel:
             return self.status()
         if address == FREQ_ADDR:
             return self.lo_freq & 0xFFFF
-        if address in (SYMCAP_ADDR, THRESHOLD_ADDR):
+        if address == THRESHOLD_ADDR:
+            return self.threshold
+        if address == SYMCAP_ADDR:
             return 0
         if STORE_BASE <= address <= STORE_LAST:
             word = self.store[(address - STORE_BASE) >> 3]
@@ -327,10 +342,10 @@ class CrxModel:
         self.previous_valid = valid
         self.previous_replay = not live
 
-        y, error = self._lanes(window)
+        y, error, clipped = self._lanes(window)
         if valid:
             self.returns[self.edge + TAP_LOOP] = (arm, self._gradient(window, error, arm, splice))
-        return Window(self.edge, valid, live, splice, arm, y, error)
+        return Window(self.edge, valid, live, splice, arm, y, error, clipped)
 
     def _capture_word(self, data):
         mark = not self.capture or not self.previous_valid
@@ -355,7 +370,10 @@ class CrxModel:
 
         d = self.radius - y[..., 0] ** 2 - y[..., 1] ** 2
         error = sat(rnd(y * d[..., None], 10), 12)
-        return y, error
+        clipped = np.isin(window, FULL_SCALE).any(axis=(0, 2))
+        if self.revision == "C":
+            error[:, clipped] = 0
+        return y, error, clipped
 
     def _gradient(self, window, error, arm, splice):
         gradient = np.zeros((self.taps, 2), dtype=np.int64)
@@ -394,12 +412,16 @@ class CrxModel:
             soft_i = self.soft[..., 0]
             soft_q = self.soft[..., 1]
             pe = soft_q * sgn(soft_i) - soft_i * sgn(soft_q)
+            if self.revision != "A":
+                strong = (np.abs(soft_i) >= self.threshold) & (np.abs(soft_q) >= self.threshold)
+                pe = np.where(strong, pe, 0)
         else:
             pe = np.zeros((2, LANES), dtype=np.int64)
 
         sums = self.pe.sum(axis=1)
-        proportional = sat(rnd(sums << self.kp, 4), 16)
-        integ = int(sat(self.integ + (int(sums.sum()) << self.ki), 24))
+
+        proportional = sat(rnd(self.sums << self.kp, 4), 16)
+        integ = int(sat(self.integ + (int(self.sums.sum()) << self.ki), 24))
 
         f = self.integ >> 8
         theta = (self.theta + 4 * f + self.proportional) & 0xFFFF
@@ -414,6 +436,7 @@ class CrxModel:
         self.theta = theta
         self.integ = integ
         self.proportional = proportional
+        self.sums = sums
         self.pe = pe
         self.soft = soft
         self.soft_flags = self.products_flags

@@ -142,7 +142,7 @@ module crx_carrier (
   // Revision B adds the amplitude threshold of each symbol to this enable.
   wire use_symbol = use_flag2 & carrier_enable;
 
-  wire [207:0] gated_error;             // symbol s at bits 26s+25:26s
+  wire [55:0] gated_error;              // symbol s at bits 7s+6:7s
 
   generate
     for (symbol = 0; symbol < 8; symbol = symbol + 1) begin : g_detector
@@ -157,14 +157,37 @@ module crx_carrier (
       wire [6:0] correction = {5'd0, real_negative & imaginary_positive, real_negative ^ imaginary_positive};
       wire [6:0] detected = imaginary_term + real_term + correction;
 
-      assign gated_error[26*symbol +: 26] = use_symbol ? {{19{detected[6]}}, detected} : 26'd0;
+      assign gated_error[7*symbol +: 7] = use_symbol ? detected : 7'd0;
     end
   endgenerate
 
-  wire [50:0] x_partial = compress_error(gated_error[25:0], gated_error[51:26], gated_error[77:52]);
-  wire [50:0] x_pair = compress_error(x_partial[25:0], {x_partial[50:26], 1'b0}, gated_error[103:78]);
-  wire [50:0] y_partial = compress_error(gated_error[129:104], gated_error[155:130], gated_error[181:156]);
-  wire [50:0] y_pair = compress_error(y_partial[25:0], {y_partial[50:26], 1'b0}, gated_error[207:182]);
+  // PHASE ERROR REGISTER
+  // The gated error of each symbol is registered ahead of the sum over
+  // symbols. This spends one of the two spare carrier-loop cycles, so that the
+  // detector stage keeps the setup slack that the threshold of revision B needs.
+  reg  [55:0]  phase_error;             // symbol s at bits 7s+6:7s
+  wire [207:0] registered_error;        // symbol s at bits 26s+25:26s
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      phase_error <= 56'd0;
+    end else begin
+      phase_error <= gated_error;
+    end
+  end
+
+  generate
+    for (symbol = 0; symbol < 8; symbol = symbol + 1) begin : g_error
+      assign registered_error[26*symbol +: 26] = {{19{phase_error[7*symbol+6]}}, phase_error[7*symbol +: 7]};
+    end
+  endgenerate
+
+  // SUM OVER SYMBOLS
+
+  wire [50:0] x_partial = compress_error(registered_error[25:0], registered_error[51:26], registered_error[77:52]);
+  wire [50:0] x_pair = compress_error(x_partial[25:0], {x_partial[50:26], 1'b0}, registered_error[103:78]);
+  wire [50:0] y_partial = compress_error(registered_error[129:104], registered_error[155:130], registered_error[181:156]);
+  wire [50:0] y_pair = compress_error(y_partial[25:0], {y_partial[50:26], 1'b0}, registered_error[207:182]);
   wire [50:0] both_partial = compress_error(x_pair[25:0], {x_pair[50:26], 1'b0}, y_pair[25:0]);
   wire [50:0] both_pair = compress_error(both_partial[25:0], {both_partial[50:26], 1'b0}, {y_pair[50:26], 1'b0});
 

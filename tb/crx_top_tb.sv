@@ -85,6 +85,7 @@ module crx_top_tb;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string revision = "A";
   string case_folder = "tests/cases";
   int offset = 0;
   int seed = 1;
@@ -99,6 +100,11 @@ module crx_top_tb;
     error_count++;
     if (error_count <= 40)
       $display("BENCH FAIL at %0.3f ns (%s): %s", $realtime, test_name, message);
+  endfunction
+
+  // PD_THRESHOLD is reserved in revision A and holds bits 5:0 from revision B on.
+  function automatic logic [31:0] threshold_readback(input logic [31:0] written);
+    return revision == "A" ? 32'h0 : {26'd0, written[5:0]};
   endfunction
 
   task automatic finish_run();
@@ -636,7 +642,7 @@ module crx_top_tb;
   int case_valid_cycles = 0;
   int case_mismatches = 0;
   bit lo_freq_moved = 1'b0;
-  localparam int LOG_MAX = 8192;
+  localparam int LOG_MAX = 16384;
   logic [95:0] sym_log_data [LOG_MAX];
   longint sym_log_tick [LOG_MAX];
   int sym_log_count = 0;
@@ -978,7 +984,7 @@ module crx_top_tb;
   endtask
 
   // RUN: ACQUIRE
-  task automatic run_acquire();
+  task automatic run_acquire(input string name);
     bit loaded;
     int passes;
     int tag;
@@ -987,19 +993,22 @@ module crx_top_tb;
     longint replay_clk;
     logic [31:0] status;
     logic [63:0] value;
-    load_case("acquire", loaded);
+    load_case(name, loaded);
     if (!loaded)
       return;
     passes = case_info[2];
     if (passes < 1) begin
-      fail("acquire case has no replay passes");
+      fail($sformatf("%s case has no replay passes", name));
       return;
     end
     start_up(offset * clk_period);
     if (case_info[1] != taps) begin
-      fail($sformatf("acquire case was made for TAPS=%0d, the design has %0d", case_info[1], taps));
+      fail($sformatf("%s case was made for TAPS=%0d, the design has %0d", name, case_info[1], taps));
       return;
     end
+    case_compared = 0;
+    case_valid_cycles = 0;
+    case_mismatches = 0;
     apply_case_config();
     stream_start = first_stream_edge() + offset;
     source = SOURCE_CASE;
@@ -1010,8 +1019,8 @@ module crx_top_tb;
     wait_edge(stream_start + case_length + 8);
     case_compare = 1'b0;
     if (case_compared != case_length || case_mismatches > 0)
-      fail($sformatf("%0d of %0d compared output lines differ from acquire.out.hex",
-                     case_mismatches, case_compared));
+      fail($sformatf("%0d of %0d compared output lines differ from %s.out.hex",
+                     case_mismatches, case_compared, name));
 
     // replay with the frequency word frozen
     wait_edge(stream_start + case_length + 12);
@@ -1034,7 +1043,7 @@ module crx_top_tb;
     if (clear_tag >= 0 && result_done_clk[clear_tag % TAG_MAX] - replay_clk < 512 * passes)
       fail($sformatf("replay of %0d passes ended after %0d cycles", passes,
                      result_done_clk[clear_tag % TAG_MAX] - replay_clk));
-    $display("acquire: replay of %0d passes took about %0d cycles", passes,
+    $display("%s: replay of %0d passes took about %0d cycles", name, passes,
              result_done_clk[clear_tag % TAG_MAX] - replay_clk);
     expect_read(ADDR_STATUS, CAPTURE_DONE, "STATUS after the replay");
 
@@ -1077,7 +1086,12 @@ module crx_top_tb;
 
     // samples of 16 give |y|^2 = 2048 = R, so the CMA error is exactly zero
     constant_samples = fill_samples(6'd16, 6'd16, 6'd16, 6'd16);
-    disturb_samples = fill_samples(6'd31, 6'd31, 6'd31, 6'd31);
+    // Revision C zeroes the error of a window with a full-scale sample, so its
+    // disturbance stays one step below full scale.
+    if (revision == "C")
+      disturb_samples = fill_samples(6'd30, 6'd30, 6'd30, 6'd30);
+    else
+      disturb_samples = fill_samples(6'd31, 6'd31, 6'd31, 6'd31);
     disturb_edge = edge_count + 48;
     identity_check = 1'b1;
     source = SOURCE_CONSTANT;
@@ -1101,6 +1115,196 @@ module crx_top_tb;
     $display("FIGURE tap_loop_cycles %0d", cycles);
     if (cycles > 16)
       fail($sformatf("tap-update loop of %0d cycles exceeds 16", cycles));
+  endtask
+
+  // PHASE DETECTOR THRESHOLD
+  // With KI = 8 the frequency word is the running sum of the phase errors, so
+  // the sum of each symbol cycle is rebuilt from sym_data and checked on
+  // lo_freq four edges later. While a write of PD_THRESHOLD is in flight every
+  // cycle at which it may take effect is followed until lo_freq rules it out.
+  localparam int TRACK_KI = 8;
+
+  typedef struct {
+    int integ;
+    bit switched;
+  } detector_state_t;
+
+  bit threshold_track = 1'b0;
+  int threshold_value = 0;  // T in force
+  int threshold_next = 0;
+  int threshold_tag = -1;
+  longint threshold_post_tick = 0;
+  longint track_first_tick = 0;
+  detector_state_t track_states [$];
+  logic [95:0] track_data [8];
+  bit track_used [8];
+  logic [15:0] track_previous_freq = '0;
+  int track_cycles = 0;
+  int track_masked = 0;
+  int track_moves = 0;
+  int track_states_max = 0;
+
+  function automatic int magnitude(input int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic bit symbol_passes(input logic [11:0] symbol, input int level);
+    return magnitude(int'($signed(symbol[5:0]))) >= level && magnitude(int'($signed(symbol[11:6]))) >= level;
+  endfunction
+
+  function automatic int detector_sum(input logic [95:0] data, input int level);
+    int sum;
+    int i_part;
+    int q_part;
+    sum = 0;
+    for (int s = 0; s < 8; s++) begin
+      i_part = int'($signed(data[12*s +: 6]));
+      q_part = int'($signed(data[12*s+6 +: 6]));
+      if (symbol_passes(data[12*s +: 12], level))
+        sum += (i_part < 0 ? -q_part : q_part) - (q_part < 0 ? -i_part : i_part);
+    end
+    return sum;
+  endfunction
+
+  function automatic int integrate(input int integ, input int sum);
+    longint next;
+    next = longint'(integ) + (longint'(sum) <<< TRACK_KI);
+    if (next > 64'sd8388607)
+      return 8388607;
+    if (next < -64'sd8388608)
+      return -8388608;
+    return int'(next);
+  endfunction
+
+  function automatic void add_state(ref detector_state_t states [$], input int integ, input bit switched);
+    foreach (states[i])
+      if (states[i].integ == integ && states[i].switched == switched)
+        return;
+    states.push_back('{integ, switched});
+  endfunction
+
+  always @(negedge clk) begin
+    longint t;
+    longint u;
+    longint accept;
+    int mode;  // 0 old T, 1 old or new, 2 new T
+    int old_sum;
+    int new_sum;
+    detector_state_t next_states [$];
+    t = clk_tick;
+    if (threshold_track) begin
+      // symbols of splice windows are not used
+      track_data[t % 8] = sym_data;
+      track_used[t % 8] = sym_valid === 1'b1 && rx_valid_ring[(t - 9) % RING];
+      u = t - 4;
+      if (u >= track_first_tick) begin
+        // The address phase starts less than three clk edges before the edge
+        // that takes it. A clk edge can fall on the hclk edge that completes
+        // the write, so the edge after the recorded one may still see the old T.
+        mode = 0;
+        if (threshold_tag >= 0) begin
+          accept = result_accept_clk[threshold_tag % TAG_MAX];
+          if (accept >= threshold_post_tick && u >= accept - 2)
+            mode = result_state[threshold_tag % TAG_MAX] == DONE &&
+                   u > result_done_clk[threshold_tag % TAG_MAX] + 1 ? 2 : 1;
+        end
+        next_states.delete();
+        old_sum = track_used[u % 8] ? detector_sum(track_data[u % 8], threshold_value) : 0;
+        new_sum = track_used[u % 8] ? detector_sum(track_data[u % 8], threshold_next) : 0;
+        if (track_used[u % 8]) begin
+          track_cycles++;
+          if (mode != 1)
+            for (int s = 0; s < 8; s++)
+              if (!symbol_passes(track_data[u % 8][12*s +: 12], mode == 2 ? threshold_next : threshold_value))
+                track_masked++;
+        end
+
+        foreach (track_states[i]) begin
+          if (mode == 2 || track_states[i].switched) begin
+            add_state(next_states, integrate(track_states[i].integ, new_sum), 1'b1);
+          end else begin
+            if (mode == 1)
+              add_state(next_states, integrate(track_states[i].integ, new_sum), 1'b1);
+            add_state(next_states, integrate(track_states[i].integ, old_sum), 1'b0);
+          end
+        end
+        if (next_states.size() > track_states_max)
+          track_states_max = next_states.size();
+        track_states.delete();
+        foreach (next_states[i])
+          if (16'(next_states[i].integ >>> 8) === lo_freq)
+            track_states.push_back(next_states[i]);
+
+        if (lo_freq !== track_previous_freq)
+          track_moves++;
+        track_previous_freq = lo_freq;
+        if (track_states.size() == 0) begin
+          fail($sformatf("edge %0d: lo_freq 0x%04h fits no use of the symbols with PD_THRESHOLD %0d%s",
+                         edge_count, lo_freq, threshold_value,
+                         threshold_tag >= 0 ? $sformatf(" or %0d", threshold_next) : ""));
+          threshold_track = 1'b0;
+          threshold_tag = -1;
+        end else if (mode == 2) begin
+          threshold_value = threshold_next;
+          threshold_tag = -1;
+          foreach (track_states[i])
+            track_states[i].switched = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic change_threshold(input logic [31:0] value);
+    int tag;
+    threshold_next = int'(threshold_readback(value));
+    threshold_post_tick = clk_tick;
+    tag = post_write(ADDR_PD_THRESHOLD, value);
+    threshold_tag = tag;
+    ahb_wait(tag);
+    if (!okay(tag))
+      fail($sformatf("write of 0x%08h to PD_THRESHOLD in mid-traffic did not end OKAY", value));
+    while (threshold_tag >= 0)
+      @(posedge clk);
+    #0.1;
+    expect_read(ADDR_PD_THRESHOLD, threshold_readback(value), "PD_THRESHOLD after a write in mid-traffic");
+  endtask
+
+  // RUN: THRESHOLD IN MID-TRAFFIC
+  task automatic run_threshold_traffic();
+    logic [31:0] levels [$];
+    levels = '{32'd12, 32'd63, 32'hFFFF_FFC5, 32'd33, 32'd32, 32'd20, 32'd0, 32'd1, 32'd63, 32'd0, 32'd9};
+    start_up(0.0);
+    reg_write(ADDR_CARRIER_GAIN, 32'(TRACK_KI << 8) | 32'h4);
+    reg_write(ADDR_CTRL, 32'h2);
+    source = SOURCE_IDLE;
+    wait_clk(16);
+    threshold_value = 0;
+    threshold_next = 0;
+    threshold_tag = -1;
+    track_states.delete();
+    track_states.push_back('{0, 1'b0});
+    track_previous_freq = lo_freq;
+    track_first_tick = clk_tick + 1;
+    threshold_track = 1'b1;
+
+    set_random_source(20, 60, 1, 3);
+    wait_clk(150);
+    foreach (levels[i]) begin
+      if (!threshold_track)
+        break;
+      change_threshold(levels[i]);
+      wait_clk(100 + 37 * (i % 3));
+    end
+    source = SOURCE_IDLE;
+    wait_clk(16);
+    threshold_track = 1'b0;
+
+    $display("threshold: %0d symbol cycles checked on lo_freq, %0d symbols masked, lo_freq moved %0d times, at most %0d states",
+             track_cycles, track_masked, track_moves, track_states_max);
+    if (track_cycles < 1000 || track_moves < 100)
+      fail($sformatf("only %0d symbol cycles checked and %0d moves of lo_freq", track_cycles, track_moves));
+    if (revision != "A" && track_masked == 0)
+      fail("no symbol was masked by PD_THRESHOLD");
   endtask
 
   // RUN: CARRIER LOOP
@@ -1137,13 +1341,13 @@ module crx_top_tb;
     if (cycles > 9)
       fail($sformatf("carrier loop of %0d cycles exceeds 9", cycles));
 
-    // the integrator reaches lo_freq at n+11
+    // the integrator reaches lo_freq at n+12
     freq_edge = -1;
     for (int e = disturb_edge - 20; e <= disturb_edge + 48; e++)
       if (freq_edge < 0 && lo_freq_by_edge[e] !== 16'h0)
         freq_edge = e;
-    if (freq_edge - disturb_edge != 11)
-      fail($sformatf("lo_freq first moved %0d edges after the disturbed samples, expected 11",
+    if (freq_edge - disturb_edge != 12)
+      fail($sformatf("lo_freq first moved %0d edges after the disturbed samples, expected 12",
                      freq_edge - disturb_edge));
   endtask
 
@@ -1256,13 +1460,17 @@ module crx_top_tb;
     script_read(ADDR_ID, id_value);
     script_read(ADDR_STATUS, 32'h0);
     script_read(ADDR_FREQ, 32'h0);
-    script_read(ADDR_PD_THRESHOLD, 32'h0);
+    script_read(ADDR_PD_THRESHOLD, threshold_readback(32'hFFFF_FFFF));
     script_write(ADDR_CMA_RADIUS, 32'h1234_A5C3);
     script_write(ADDR_CTRL, 32'hFFFF_FFFE);
     script_write(ADDR_CARRIER_GAIN, 32'h0000_F6A9);
+    script_write(ADDR_PD_THRESHOLD, 32'h0000_0F6A);
     script_read(ADDR_CMA_RADIUS, 32'hA5C3);
     script_read(ADDR_CTRL, 32'h2);
     script_read(ADDR_CARRIER_GAIN, 32'h609);
+    script_read(ADDR_PD_THRESHOLD, threshold_readback(32'h0000_0F6A));
+    script_write(ADDR_PD_THRESHOLD, 32'h0);
+    script_read(ADDR_PD_THRESHOLD, 32'h0);
     script_write(ADDR_CTRL, 32'h0);
     script_write(ADDR_ACQ, 32'h0000_0103);
     script_read(ADDR_STATUS, 32'h0);
@@ -1579,6 +1787,7 @@ module crx_top_tb;
     reg_write(ADDR_STEP, 32'h4);
     reg_write(ADDR_CARRIER_GAIN, 32'h603);
     reg_write(ADDR_CTRL, 32'h3);
+    write_and_expect(ADDR_PD_THRESHOLD, 32'h3, threshold_readback(32'h3), "PD_THRESHOLD before the core reset");
     set_random_source(20, 60, 1, 3);
     lo_freq_moved = 1'b0;
     wait_clk(400);
@@ -1599,6 +1808,7 @@ module crx_top_tb;
     script_read(ADDR_CTRL, 32'h0);
     script_read(ADDR_STEP, 32'h4);
     script_read(ADDR_CARRIER_GAIN, 32'h0);
+    script_read(ADDR_PD_THRESHOLD, 32'h0);
     script_run("registers after a core reset");
 
     // CORE RESET IN EACH PHASE OF A TRANSFER
@@ -1777,6 +1987,7 @@ module crx_top_tb;
 
     start_up(0.0);
     reg_write(ADDR_CARRIER_GAIN, 32'h305);
+    reg_write(ADDR_PD_THRESHOLD, 32'h11);
     identity_check = 1'b1;
     set_random_source(4, 30, 1, 4);
     transfer_length(length);
@@ -1857,6 +2068,7 @@ module crx_top_tb;
     script_read(ADDR_STEP, step_value);
     script_read(ADDR_CTRL, 32'h0);
     script_read(ADDR_CARRIER_GAIN, 32'h305);
+    script_read(ADDR_PD_THRESHOLD, threshold_readback(32'h11));
     script_run("registers after the hresetn pulses");
 
     // TRANSFER BEHIND A REQUEST STILL IN THE CORE
@@ -1949,6 +2161,7 @@ module crx_top_tb;
         3: script_write(ADDR_CARRIER_GAIN, $urandom & 32'h0000_0707);
         default: script_write(ADDR_CTRL, $urandom_range(3, 0));
       endcase
+      script_write(ADDR_PD_THRESHOLD, 32'(iteration * 7 % 64));
       script_run("random start state");
       wait_clk($urandom_range(12, 2));
 
@@ -1993,7 +2206,9 @@ module crx_top_tb;
         identity_check = 1'b1;
         wait_edge(24);
         script_read(ADDR_STATUS, 32'h0);
+        script_read(ADDR_PD_THRESHOLD, 32'h0);
       end else begin
+        script_read(ADDR_PD_THRESHOLD, threshold_readback(32'(iteration * 7 % 64)));
         reg_read(ADDR_CMA_RADIUS, data);
         if (data !== prior_value && !(is_write && data === (32'h8000 | iteration)))
           fail($sformatf("CMA_RADIUS reads 0x%08h after hresetn", data));
@@ -2304,6 +2519,9 @@ module crx_top_tb;
     real watchdog;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("offset=%d", offset));
+    void'($value$plusargs("rev=%s", revision));
+    if (revision != "A")
+      case_folder = {"tests/cases/", revision};
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("period_ns=%f", clk_period));
     if ($value$plusargs("seed=%d", seed))
@@ -2316,11 +2534,24 @@ module crx_top_tb;
         finish_run();
       end
     join_none
+    if (revision != "A" && revision != "B" && revision != "C") begin
+      fail($sformatf("unknown revision %s", revision));
+      finish_run();
+    end
     case (test_name)
       "workload": run_workload();
       "tap_loop": run_tap_loop();
-      "carrier_loop": run_carrier_loop();
-      "acquire": run_acquire();
+      "carrier_loop": begin
+        run_carrier_loop();
+        run_threshold_traffic();
+        check_adapt_case("threshold");
+        check_adapt_case("slip");
+      end
+      "acquire": begin
+        run_acquire("acquire");
+        if (offset == 0)
+          run_acquire("full_scale");
+      end
       "regs": run_regs();
       "reset_core": run_reset_core();
       "reset_ahb": run_reset_ahb();

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import sys
 from pathlib import Path
 
@@ -52,7 +53,7 @@ def jones_matrix(theta, phase_a, phase_b):
     ])
 
 
-def channel(lines, taps, seed):
+def channel(lines, taps, seed, es_n0_db=ES_N0_DB):
     rng = np.random.default_rng(seed)
     count = lines * crx.SAMPLES
     symbols = count // 2 + 2 * PULSE_SPAN
@@ -77,7 +78,7 @@ def channel(lines, taps, seed):
     phase = 2 * np.pi * OFFSET_HZ * sample / SAMPLE_RATE + rng.uniform(0, 2 * np.pi)
     waveform = waveform * np.exp(1j * phase)
 
-    noise_power = 10 ** (-ES_N0_DB / 10)
+    noise_power = 10 ** (-es_n0_db / 10)
     noise = rng.normal(size=(2, count)) + 1j * rng.normal(size=(2, count))
     waveform = waveform + noise * np.sqrt(noise_power / 2)
 
@@ -174,6 +175,41 @@ def decision_errors(soft, transmitted, first):
     return total, symbols.size
 
 
+# A cycle slip shows as a new quarter rotation (or a new delay) of the
+# decisions against the transmitted symbols that lasts for whole blocks.
+def alignment_track(soft, transmitted, block):
+    reference = np.sign(transmitted.real) + 1j * np.sign(transmitted.imag)
+    track = []
+    for p in range(2):
+        blocks = []
+        for first in range(0, len(soft) - block + 1, block):
+            symbols = soft[first:first + block, p].reshape(-1)
+            decided = np.sign(symbols.real) + 1j * np.sign(symbols.imag)
+            best = None
+            for source, delay, quarter in itertools.product(range(2), range(-3, 4), range(4)):
+                start = first * crx.LANES + delay
+                if start < 0 or start + len(decided) > reference.shape[1]:
+                    continue
+                errors = np.count_nonzero(decided != reference[source, start:start + len(decided)] * 1j ** quarter)
+                if best is None or errors < best[0]:
+                    best = (errors, (source, delay, quarter))
+            blocks.append(best)
+        track.append(blocks)
+    return track
+
+
+def count_slips(blocks, first_block, locked_errors):
+    slips = 0
+    held = None
+    for errors, alignment in blocks[first_block:]:
+        if errors > locked_errors:
+            continue
+        if held is not None and alignment != held:
+            slips += 1
+        held = alignment
+    return slips
+
+
 # FILES
 def write_hex(path, digits, words):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
@@ -202,13 +238,13 @@ def settings_writes(ctrl):
 
 
 # CASES
-def workload(folder, taps):
+def workload(folder, taps, revision):
     lines = 3000
     samples, transmitted = channel(lines, taps, seed=4401)
     valid, data = gapped(samples, [])
     writes = settings_writes(crx.ADAPT | crx.CARRIER)
 
-    model = crx.CrxModel(taps)
+    model = crx.CrxModel(taps, revision)
     model.trace = []
     ports = run_stream(model, writes, valid, data)
     write_case(folder, "workload", taps, writes, valid, data, ports)
@@ -227,7 +263,7 @@ def workload(folder, taps):
     print(f"  lo_freq at the end {np.int16(ports[-1].lo_freq)}   offset as a frequency word {offset_word:.1f}")
 
 
-def acquire(folder, taps):
+def acquire(folder, taps, revision):
     lines = 1200
     passes = 3
     samples, _ = channel(lines, taps, seed=4402)
@@ -236,7 +272,7 @@ def acquire(folder, taps):
     writes = settings_writes(crx.CARRIER) + [(crx.ACQ_ADDR, (passes << 8) | crx.ACQ_CAPTURE)]
     replay_ctrl = crx.ADAPT | crx.CARRIER
 
-    model = crx.CrxModel(taps)
+    model = crx.CrxModel(taps, revision)
     ports = run_stream(model, writes, valid, data)
     model.trace = []
     tap_words = run_replay(model, replay_ctrl, passes, data)
@@ -251,7 +287,7 @@ def acquire(folder, taps):
           f"   last replay pass {modulus_error(replayed[-block:], RADIUS):.3f}")
 
 
-def saturation(folder, taps):
+def saturation(folder, taps, revision):
     lines = 600
     rng = np.random.default_rng(4403)
     data = rng.integers(-32, 31, size=(lines, crx.CONVERTERS, crx.SAMPLES), endpoint=True)
@@ -259,7 +295,7 @@ def saturation(folder, taps):
     # R above every |y|^2 keeps d positive, so the taps grow until y and e saturate.
     writes = [(crx.RADIUS_ADDR, 0xFFFF), (crx.STEP_ADDR, 6), (crx.CTRL_ADDR, crx.ADAPT)]
 
-    model = crx.CrxModel(taps)
+    model = crx.CrxModel(taps, revision)
     model.trace = []
     ports = run_stream(model, writes, valid, data)
     write_case(folder, "saturation", taps, writes, valid, data, ports)
@@ -284,7 +320,7 @@ def save_taps(model, data):
     return model.tap_words(0)
 
 
-def limits(folder, taps):
+def limits(folder, taps, revision):
     lines = 200
     data = np.zeros((lines, crx.CONVERTERS, crx.SAMPLES), dtype=np.int64)
     data[:, 0], data[:, 1] = -20, 7
@@ -298,7 +334,7 @@ def limits(folder, taps):
     writes = [(crx.RADIUS_ADDR, 1448), (crx.STEP_ADDR, 4), (crx.GAIN_ADDR, 15 | (15 << 8)),
               (crx.CTRL_ADDR, crx.ADAPT | crx.CARRIER)]
 
-    model = crx.CrxModel(taps)
+    model = crx.CrxModel(taps, revision)
     model.trace = []
     ports = run_stream(model, writes, valid, data)
     write_case(folder, "limits", taps, writes, valid, data, ports)
@@ -314,19 +350,140 @@ def limits(folder, taps):
     print(f"  lane 0 Re ey   first {error[0, 1, 0, 0]}   last {error[-1, 1, 0, 0]}")
 
 
+def threshold(folder, taps, revision):
+    lines = 400
+    level = 10
+    rng = np.random.default_rng(4406)
+    data = rng.integers(-20, 20, size=(lines, crx.CONVERTERS, crx.SAMPLES), endpoint=True)
+    valid = np.ones(lines, dtype=bool)
+
+    # Soft symbols (I, Q) at the centre tap. Each polarization cycle holds a
+    # pair of used symbols whose phase errors cancel, one at 45 degrees and
+    # one that the threshold masks, so the loop stays at rest only when every
+    # symbol is judged right. KI = 8 shows any phase error in lo_freq at once.
+    used_pairs = [
+        ((level, level + 5), (level + 5, level)),
+        ((-level, level + 5), (-level - 5, level)),
+        ((level, -level - 3), (-level - 3, level)),
+        ((-32, -level), (-level, -32)),
+    ]
+    diagonal = [(15, 15), (-20, 20), (level, level), (-31, -31)]
+    masked = [(level - 1, 20), (25, 1 - level), (1 - level, -31), (3, -7), (0, 17), (-31, 0), (1 - level, level + 8)]
+    center = (taps - 1) // 2
+    flat = data.transpose(1, 0, 2).reshape(crx.CONVERTERS, -1)
+    for line in range(lines):
+        for p in range(2):
+            pair = used_pairs[rng.integers(len(used_pairs))]
+            symbols = [pair[0], pair[1], diagonal[rng.integers(len(diagonal))], masked[rng.integers(len(masked))]]
+            for k, lane in enumerate(rng.permutation(crx.LANES)):
+                index = crx.SAMPLES * line + 2 * lane + 2 - taps + center
+                if index >= 0:
+                    flat[2 * p, index], flat[2 * p + 1, index] = symbols[k]
+    data = flat.reshape(crx.CONVERTERS, lines, crx.SAMPLES).transpose(1, 0, 2).copy()
+    writes = [(crx.RADIUS_ADDR, RADIUS), (crx.STEP_ADDR, STEP), (crx.GAIN_ADDR, 4 | (8 << 8)),
+              (crx.THRESHOLD_ADDR, level), (crx.CTRL_ADDR, crx.CARRIER)]
+
+    model = crx.CrxModel(taps, revision)
+    ports = run_stream(model, writes, valid, data)
+    write_case(folder, "threshold", taps, writes, valid, data, ports)
+    write_hex(folder / "threshold.taps.hex", 16, save_taps(model, data))
+
+    frequency = {(port.lo_freq ^ 0x8000) - 0x8000 for port in ports}
+    print("threshold")
+    print(f"  PD_THRESHOLD {level}   lo_freq takes {len(frequency)} values, from {min(frequency)} to {max(frequency)}")
+
+
+def slip(folder, taps, revision):
+    lines = 3000
+    level = 8
+    es_n0_db = 5.0
+    samples, transmitted = channel(lines, taps, seed=11, es_n0_db=es_n0_db)
+    valid, data = gapped(samples, [])
+    # At this SNR, KP = 9 lets the symbols near the origin slip the loop of
+    # revision A, and the threshold of revision B masks them.
+    writes = [(crx.RADIUS_ADDR, RADIUS), (crx.STEP_ADDR, STEP), (crx.GAIN_ADDR, 9 | (KI << 8)),
+              (crx.THRESHOLD_ADDR, level), (crx.CTRL_ADDR, crx.ADAPT | crx.CARRIER)]
+
+    model = crx.CrxModel(taps, revision)
+    ports = run_stream(model, writes, valid, data)
+    write_case(folder, "slip", taps, writes, valid, data, ports)
+    write_hex(folder / "slip.taps.hex", 16, save_taps(model, data))
+
+    block = 25
+    track = alignment_track(soft_symbols(ports), transmitted, block)
+    slips = [count_slips(blocks, 500 // block, 40) for blocks in track]
+    print("slip")
+    print(f"  Es/N0 {es_n0_db} dB, PD_THRESHOLD {level}, KP 9, KI {KI}")
+    print(f"  cycle slips after cycle 500   x {slips[0]}   y {slips[1]}")
+
+
+def full_scale(folder, taps, revision):
+    lines = 600
+    passes = 2
+    rng = np.random.default_rng(4405)
+    data = rng.integers(-24, 24, size=(lines, crx.CONVERTERS, crx.SAMPLES), endpoint=True)
+    valid = np.ones(lines, dtype=bool)
+
+    # one full-scale sample every third cycle, at each converter, sample and value in turn
+    line = 8
+    for value, converter, sample in itertools.product(crx.FULL_SCALE, range(crx.CONVERTERS), range(crx.SAMPLES)):
+        data[line, converter, sample] = value
+        line += 3
+
+    # Around each gap a full-scale sample sits in the gap, in the splice window
+    # after it, and in sample 7 of that cycle, which only the next window reads.
+    gaps = [(230, 2), (260, 1), (300, 4), (340, 1), (380, 2), (420, 1), (460, 3), (500, 1)]
+    for index, (start, length) in enumerate(gaps):
+        valid[start:start + length] = False
+        converter = index % crx.CONVERTERS
+        value = crx.FULL_SCALE[index // crx.CONVERTERS]
+        resume = start + length
+        data[start, converter, 7] = value
+        data[resume, (converter + 1) % crx.CONVERTERS, 0] = value
+        data[resume, converter, 7] = value
+
+    writes = settings_writes(crx.ADAPT | crx.CARRIER) + [(crx.ACQ_ADDR, (passes << 8) | crx.ACQ_CAPTURE)]
+    replay_ctrl = crx.ADAPT | crx.CARRIER
+
+    model = crx.CrxModel(taps, revision)
+    model.trace = []
+    ports = run_stream(model, writes, valid, data)
+    tap_words = run_replay(model, replay_ctrl, passes, data)
+    write_case(folder, "full_scale", taps, writes, valid, data, ports, passes, replay_ctrl, tap_words)
+
+    usable = [window for window in model.trace if window.valid and not window.splice]
+    live = sum(int(window.clipped.sum()) for window in usable if window.live)
+    replayed = sum(int(window.clipped.sum()) for window in usable if not window.live)
+    print("full_scale")
+    print(f"  usable lane windows with a full-scale sample   live {live}   replayed {replayed}")
+    return tap_words
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--params", type=Path, default=ROOT / "rtl" / "crx_params.vh")
+    parser.add_argument("--revision", choices=crx.REVISIONS, action="append")
     arguments = parser.parse_args()
 
+    # Revision A keeps the top of the case folder, B and C have a folder each.
     taps = crx.read_taps(arguments.params)
-    arguments.out.mkdir(parents=True, exist_ok=True)
     print(f"TAPS {taps}")
-    workload(arguments.out, taps)
-    acquire(arguments.out, taps)
-    saturation(arguments.out, taps)
-    limits(arguments.out, taps)
+    saved = {}
+    for revision in arguments.revision or crx.REVISIONS:
+        folder = arguments.out if revision == "A" else arguments.out / revision
+        folder.mkdir(parents=True, exist_ok=True)
+        print(f"revision {revision}, cases in {folder}")
+        workload(folder, taps, revision)
+        acquire(folder, taps, revision)
+        saturation(folder, taps, revision)
+        limits(folder, taps, revision)
+        threshold(folder, taps, revision)
+        slip(folder, taps, revision)
+        saved[revision] = full_scale(folder, taps, revision)
+    if "B" in saved and "C" in saved:
+        changed = sum(b != c for b, c in zip(saved["B"], saved["C"]))
+        print(f"full_scale: {changed} of {len(saved['C'])} saved taps differ between revisions B and C")
 
 
 if __name__ == "__main__":

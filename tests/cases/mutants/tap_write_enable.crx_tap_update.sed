@@ -1,0 +1,1 @@
+200s/wire write_enable = update_enable | load_write;/wire write_enable = 1'b0;/
