@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts global_route route final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route route trim final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
 
 # FLOW STAGES
 synth:
@@ -67,7 +67,7 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl,$(BUILD)/pdn.odb)
 
 global_place: pdn
-	$(call stage,global_place,$(BUILD)/pdn.sum flow/common.tcl flow/global_place.tcl flow/pins.tcl flow/scan.tcl constraints/$(LEVEL)_func.sdc,PINS|SCAN|PLACEMENT,\
+	$(call stage,global_place,$(BUILD)/pdn.sum flow/common.tcl flow/global_place.tcl flow/regions.tcl flow/pins.tcl flow/scan.tcl constraints/$(LEVEL)_func.sdc,PINS|SCAN|PLACEMENT,\
 	  $(OPENROAD) flow/global_place.tcl,$(BUILD)/global_place.odb)
 
 place: global_place
@@ -86,8 +86,20 @@ route: global_route
 	$(call stage,route,$(BUILD)/global_route.sum flow/common.tcl flow/detail_route.tcl,ROUTING|DETAILED ROUTING,\
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/route.odb)
 
-final: route
-	$(call stage,final,$(BUILD)/route.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
+# The trim stage extracts the routed database, measures the clock leaves at
+# each corner in a session of its own, and then trims the tree and repairs
+# slew, setup and hold on the routed parasitics, routing only what changed.
+trim: route
+	$(call stage,trim,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/trim.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
+	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/trim_routed.spef $(OPENROAD) flow/extract.tcl && \
+	  for corner in ss ff; do \
+	    DB=$(BUILD)/route.odb SPEF=$(BUILD)/trim_routed.spef VIEW_CORNER=$$corner LEAVES=$(BUILD)/reports/trim_leaves_$$corner.tsv \
+	      $(OPENROAD) flow/clock_leaves.tcl || exit 1; \
+	  done && \
+	  $(OPENROAD) flow/trim.tcl,$(BUILD)/trim.odb)
+
+final: trim
+	$(call stage,final,$(BUILD)/trim.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
 	  $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
 
 # GDS
@@ -357,6 +369,9 @@ check-reset-selftest:
 # project's own checks on the final databases. A failing check does not stop
 # the rest, and the target fails at the end if any failed.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-run own-checks handoff
 
 signoff:
@@ -367,7 +382,7 @@ signoff:
 signoff-run:
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    > build/signoff/$$level.log 2>&1 || failed=1; \
 	  tail -n 1 build/signoff/$$level.log; \
 	done; \
@@ -381,7 +396,12 @@ own-checks:
 	    DB=build/$$level/final.odb SPEF=build/$$level/final.spef VIEW_CORNER=$$corner LEVEL=$$level BUILD=build/$$level \
 	      $(OPENROAD) scripts/clock_report.tcl > build/$$level/reports/clock_$$corner.txt 2>&1 || failed=1; \
 	  done; \
+	  LEVEL=$$level DB=build/$$level/final.odb SPEF=build/$$level/final.spef \
+	    $(OPENROAD) scripts/eco_room.tcl > build/$$level/reports/eco_room.txt 2>&1 || failed=1; \
+	  grep -h -E "^(eco_room|FAIL|ECO ROOM)" build/$$level/reports/eco_room.txt; \
 	done; \
+	mkdir -p build/checks; python3 scripts/mutant_proof.py > build/checks/mutant_proof.log 2>&1 || failed=1; \
+	tail -n 3 build/checks/mutant_proof.log; \
 	$(MAKE) --no-print-directory count-cells || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
@@ -400,3 +420,78 @@ handoff:
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
 	  echo "$$level: views in $$out"; \
 	done
+
+# REVISIONS
+# Revision A is rtl/ itself. B is a copy of it with eco/B applied, and C a
+# copy with eco/B and then eco/C applied. The design descriptions of both
+# levels in build/rev/REV point at the revision's sources.
+REV ?= A
+REV_BUILD := build/rev/$(REV)
+REV_PATCHES_B := $(sort $(wildcard eco/B/*.patch))
+REV_PATCHES_C := $(REV_PATCHES_B) $(sort $(wildcard eco/C/*.patch))
+
+# A hunk must match exactly, and -f stops patch from taking a patch that is
+# already applied for a reversed one.
+.PHONY: rtl-rev
+rtl-rev:
+	@case "$(REV)" in A|B|C) ;; *) echo "unknown revision $(REV)"; exit 1 ;; esac
+	rm -rf $(REV_BUILD)
+	mkdir -p $(REV_BUILD)
+ifeq ($(REV),A)
+	for level in $(LEVELS); do cp designs/$$level.json $(REV_BUILD)/$$level.json || exit 1; done
+else
+	@[ -n "$(wildcard eco/$(REV)/*.patch)" ] || { echo "revision $(REV) has no patch in eco/$(REV)"; exit 1; }
+	cp -r rtl $(REV_BUILD)/rtl
+	@for patch in $(REV_PATCHES_$(REV)); do \
+	  echo "revision $(REV): applying $$patch"; \
+	  patch -p1 -f --fuzz=0 --no-backup-if-mismatch -d $(REV_BUILD) -i $(CURDIR)/$$patch || \
+	    { echo "revision $(REV): $$patch does not apply"; exit 1; }; \
+	done
+	for level in $(LEVELS); do \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); folder = sys.argv[2]; \
+	    moved = lambda path: folder + path[3:] if path.split("/")[0] == "rtl" else path; \
+	    parts = [design, design.get("bench", {})]; \
+	    [part.update({key: [moved(path) for path in part[key]]}) for part in parts for key in ("files", "inc") if key in part]; \
+	    bench = design.get("bench", {}); \
+	    bench.update({"plusargs": [line + " +rev=" + sys.argv[3] for line in bench.get("plusargs", [])]}) if bench else None; \
+	    print(json.dumps(design, indent=2))' designs/$$level.json $(REV_BUILD)/rtl $(REV) > $(REV_BUILD)/$$level.json || exit 1; \
+	done
+endif
+
+# ECO STAGES
+# Revision B changes the top and revision C the lane, each on the routed
+# database of revision A, since B leaves the lane and C the top as they are.
+# The synth stage maps the revision's RTL into build/rev/REV/LEVEL, eco.tcl
+# changes the routed database to match it, and final, gds and views follow.
+# The top of revision C is the top of revision B with the lane views of C.
+# rtl-rev empties build/rev/REV, so it runs only when a patch, the RTL or a
+# design description changed.
+ECO_LEVEL_B := crx_top
+ECO_LEVEL_C := crx_lane
+ECO_LEVEL = $(ECO_LEVEL_$(REV))
+ECO_ARGS = LEVEL=$(ECO_LEVEL) BUILD=$(REV_BUILD)/$(ECO_LEVEL) DESIGN=$(REV_BUILD)/$(ECO_LEVEL).json \
+  SETTINGS=flow/settings/$(ECO_LEVEL).tcl REV=$(REV) ECO_BASE=build/$(ECO_LEVEL)
+.PHONY: eco eco-sources eco-route eco-final
+
+eco: eco-sources
+	$(MAKE) $(ECO_ARGS) synth
+	$(MAKE) $(ECO_ARGS) eco-final
+	$(MAKE) $(ECO_ARGS) -o final gds views
+
+eco-sources:
+	@case "$(REV)" in B|C) ;; *) echo "no ECO makes revision $(REV)"; exit 1 ;; esac
+	@sum=$$(cat $(REV_PATCHES_$(REV)) rtl/*.v rtl/*.vh designs/*.json | sha256sum | cut -d' ' -f1); \
+	if [ -f $(REV_BUILD)/$(ECO_LEVEL).json ] && [ "$$sum" = "$$(cat $(REV_BUILD)/sources.sum 2>/dev/null)" ]; then \
+	  echo "revision $(REV): sources unchanged"; \
+	else \
+	  $(MAKE) --no-print-directory rtl-rev REV=$(REV) && echo $$sum > $(REV_BUILD)/sources.sum; \
+	fi
+
+eco-route:
+	$(call stage,eco,$(BUILD)/synth.sum $(ECO_BASE)/final.sum flow/common.tcl flow/scan.tcl flow/eco.tcl flow/eco_netlist.py constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
+	  REV=$(REV) DB_IN=$(ECO_BASE)/final.odb NETLIST=$(BUILD)/synth.v $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
+
+# final.tcl reads trim.odb, which here stands for the database of the ECO.
+eco-final: eco-route
+	$(call stage,final,$(BUILD)/eco.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
+	  ln -sfn eco.odb $(BUILD)/trim.odb && $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

@@ -183,3 +183,156 @@ Second review
      - Bench ``test=reset_ahb``: ``hresetn`` in every phase of a read and a
        write, the protocol assertions at the port, and a transfer in the
        first cycle after the reset.
+
+Findings of the first full sign-off
+-----------------------------------
+
+The routed top of run 013, its picture and its reports were read against the
+plan, in the same form as the reviews above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R12
+     - Static drop at the top was 83.0% on VDD and 67.5% on VSS, in the
+       rows that come within 1.08 to 2.16 um of a lane: the lanes' grid halo
+       of 2.16 um stopped every strap short of them, so they were fed only
+       from the ends of the strips.
+     - high
+     - The lanes' grid halo is 0.81 um in y, inside the row halo of 1.08 um,
+       so the strip straps reach the last row on each side of the lane row.
+     - Sign-off ``ir`` of the top, run 019, and the IR map picture in
+       ``runs/pictures``.
+   * - R13
+     - The routed register arrivals at the top spread 151 ps at SS and
+       114 ps at FF, against 60 ps on the estimates that the leaf balancing
+       used at SS alone, and set the setup, hold and port-skew misses.
+     - high
+     - A trim stage on the routed database measures every leaf at SS and FF
+       on extracted parasitics, each corner in a session of its own, and puts
+       on each early leaf the number of delay buffers that brings it nearest
+       the target at both corners, then repairs slew, setup and hold there.
+     - ``flow/trim.tcl``, its trial on the routed top of run 013 and the
+       top of run 019; ``scripts/clock_report.tcl`` at SS and FF.
+   * - R14
+     - The phase-detector stage missed setup by 57.6 ps at SS, where the plan
+       keeps 100 ps for the threshold of revision B. Unit fences put the
+       carrier beside its pins, but the stage stayed within 3 ps of its
+       placed slack, since 20 levels of logic filled the cycle.
+     - high
+     - The top's units are fenced for global placement (carrier and capture
+       in the east strip, tap update over the middle lanes, distribution in
+       the south strip, registers at the north-east end), and one spare
+       carrier-loop cycle now registers each symbol's phase error ahead of
+       the sum. The loop is 8 cycles against 9.
+     - Bench ``test=carrier_loop`` (``FIGURE carrier_loop_cycles 8``),
+       ``scripts/eco_room.tcl`` on the top of run 019.
+   * - R15
+     - Flat timing showed lane-edge hold misses (``u_lane1`` ``rpl_*``
+       -23.3 ps at FF) that seemed hidden from the top.
+     - medium
+     - The views were not the cause: the top's sign-off reported the same
+       endpoints within 1 ps of flat timing, and the top's flow had repaired
+       hold on estimated wires before the routed clock moved. The trim stage
+       repairs hold on the routed parasitics against the same views. The
+       views keep the clock pin without slew, since a slew alone would hide
+       these misses.
+     - Run 017 (view against flat, element by element), the top of run 019.
+   * - R16
+     - 58 pins over the 320 ps slew limit at SS at the top, on long strip
+       nets that setup repair had driven with one wire buffer.
+     - medium
+     - Placement and global routing buffer nets every 160 um and repair slew
+       with a 15% margin at the top; the trim stage repairs slew again on the
+       routed parasitics.
+     - Sign-off ``electrical`` of the top, run 019.
+   * - R17
+     - The routed lane was at 49.5% utilization against 48% within a point.
+     - medium
+     - The lane core is sized for what the tree, hold and port buffers add
+       up to detailed routing (growth 1.16, 66.96 x 154.98 um, within the
+       10,450 um2 goal).
+     - ``check_floorplan`` on the final lane, run 018.
+   * - R18
+     - The top's own logic was 30,867 cells against the estimate of 14,000,
+       and TAPS = 4 was never synthesized.
+     - low
+     - TAPS = 4 gives 176,000 placed cells against 144,650 at TAPS = 3, so
+       TAPS stays 3. The plan gives the cells by unit, and the own count
+       check holds the top to 30,900.
+     - Run 015, ``make count-cells``.
+   * - R19
+     - The ECO stages had no measured room: the top's phase-detector stage
+       was at -57.6 ps and the lane's error-to-gradient stage at +77.9 ps at
+       SS, against 100 ps each.
+     - medium
+     - The repair stages of both levels work to a 100 ps margin into those
+       registers (``stage_margins``, read by the repair stages only), and
+       ``scripts/eco_room.tcl`` reports slack and free area on the routed
+       databases.
+     - Runs 016 and 019.
+   * - R20
+     - Six mutants survived with only a reading of "no effect".
+     - medium
+     - ``scripts/mutant_proof.py`` proves two equivalent by k-induction, and
+       shows a caught mutant as different in its self-test. Four stay open,
+       since each needs a proof at the top (listed in ``signoff/pending``).
+       The gradient valid flag changes nothing at the ports because an
+       unusable window already has a zero gradient; it keeps the accumulator
+       and tap clock gates closed through gaps and splices.
+     - Run 014.
+
+Third review
+------------
+
+The changed carrier loop and the specification of revisions B and C were
+reviewed from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - T1
+     - The threshold comparison as first written used the low five bits of
+       64 - T alone, so T = 0 masked every symbol but I = Q = -32 and T from
+       33 to 63 acted as T - 32.
+     - high
+     - The plan now gives the seven-bit form, pass = U[6] or (U[5] and c),
+       which the RTL of revision B already used.
+     - Bench ``test=carrier_loop`` in revision B: the threshold at 0, 63 and
+       between, and the ``threshold`` case.
+   * - T2
+     - The 400-cell limit counts moved cells too, and the ECO 1 total left
+       about 26 cells for them.
+     - medium
+     - The ECO maps the new logic alone and legalizes only the new cells,
+       and reports cells added and moved.
+     - The ECO runs of revisions B and C.
+   * - T3
+     - The write rule of PD_THRESHOLD had no end point, so a core reset
+       after a write broke it.
+     - medium
+     - The new value holds until the next write or core reset.
+     - Bench ``test=reset_core`` in revision B.
+   * - T4
+     - The unit estimates of the top sum to 13,500, not 14,000.
+     - low
+     - The table says so.
+     - None needed.
+   * - T5
+     - The strip wire counts did not match the interface tables.
+     - low
+     - The sizes now count 50 replay bits per lane, 103 tap bits and the
+       symbol buses, at TAPS = 5 and at TAPS = 3.
+     - None needed.

@@ -6,8 +6,8 @@
 # leaves. A hardened block's clock pin counts with the insertion delay that
 # its timing view gives.
 
-proc block_insertion {master} {
-  set file [open [block_view $master _ss.lib]]
+proc block_insertion {master {corner ss}} {
+  set file [open [block_view $master _$corner.lib]]
   set text [read $file]
   close $file
   if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
@@ -18,7 +18,7 @@ proc block_insertion {master} {
 
 # Groups of sinks by leaf net, each as {arrival sink-pin}, in ps at the
 # slowest corner loaded.
-proc sink_groups {clock} {
+proc sink_groups {clock {corner ss}} {
   global hardened_blocks black_boxes
   set groups {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
@@ -32,7 +32,7 @@ proc sink_groups {clock} {
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$master in $hardened_blocks} {
-      set arrival [expr {$arrival + [block_insertion $master]}]
+      set arrival [expr {$arrival + [block_insertion $master $corner]}]
       dict lappend groups "pin [get_full_name $pin]" [list $arrival $pin]
     } else {
       dict lappend groups "net [get_full_name [get_nets -of_objects $pin]]" [list $arrival $pin]

@@ -90,6 +90,17 @@ proc read_timing {mode} {
   source $platform/setRC.tcl
 }
 
+# STAGE MARGINS
+# A stage that the plan keeps slack on for a later change is repaired against
+# a shorter delay into its registers. Only the repair stages read this, never
+# the views or sign-off.
+proc read_stage_margins {} {
+  global clock_period_ps stage_margins
+  foreach {endpoints margin} $stage_margins {
+    set_max_delay [expr {$clock_period_ps - $margin}] -from [all_registers] -to [get_cells $endpoints]
+  }
+}
+
 proc set_flow_dont_use {} {
   global allow_slvt
   set patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}

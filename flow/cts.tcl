@@ -2,6 +2,7 @@ source flow/common.tcl
 set_thread_count $place_threads
 read_db $build/place.odb
 read_timing func
+read_stage_margins
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
@@ -77,6 +78,7 @@ foreach {inst source} $sram_clocks {
 # with the tree in place.
 set ::clock_tree_built 1
 read_timing func
+read_stage_margins
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -89,6 +91,7 @@ if {[llength $clock_balance_clocks]} {
     balance_leaves $clock
   }
   read_timing func
+  read_stage_margins
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

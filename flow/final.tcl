@@ -1,6 +1,6 @@
 source flow/common.tcl
 set_thread_count $route_threads
-read_db $build/route.odb
+read_db $build/trim.odb
 set ::clock_tree_built 1
 read_timing func
 set_propagated_clock [all_clocks]
@@ -26,6 +26,9 @@ write_sdc -no_timestamp $build/final.sdc
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build/final.spef
+}
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_setup.txt

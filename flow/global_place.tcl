@@ -12,9 +12,14 @@ if {![check_setup -verbose -no_clock -no_input_delay -no_output_delay -multiple_
 
 # GLOBAL PLACEMENT
 # A first pass without the ports lets the pins follow the placed logic.
+source flow/regions.tcl
+if {[llength $unit_fences]} {
+  create_unit_fences
+}
 global_placement -skip_io -density $place_density
 source flow/pins.tcl
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+remove_unit_fences
 
 # SCAN CHAINS
 source flow/scan.tcl

@@ -3,6 +3,7 @@ set_thread_count $route_threads
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_timing func
+read_stage_margins
 set_propagated_clock [all_clocks]
 set_flow_dont_use
 set_wire_rc -clock -layer M5
@@ -19,7 +20,7 @@ estimate_parasitics -global_routing
 foreach port $case_held_ports {
   unset_case_analysis [get_ports $port]
 }
-repair_design -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization {*}$repair_design_args
 foreach port $case_held_ports {
   set_case_analysis 0 [get_ports $port]
 }

@@ -43,8 +43,9 @@ if {[llength $srams]} {
 # LANE GRID
 # Lane supply pins are its M6 straps, reached from the top M7 straps.
 if {[llength $hardened_blocks]} {
+  lassign $block_grid_halo halo_x halo_y
   define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $hardened_blocks \
-    -grid_over_pg_pins -halo [lrepeat 4 $macro_halo]
+    -grid_over_pg_pins -halo [list $halo_x $halo_y $halo_x $halo_y]
   add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $v6_cut_pitch
 }
 

@@ -1,6 +1,7 @@
 source flow/common.tcl
 read_db $build/global_place.odb
 read_timing func
+read_stage_margins
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -13,7 +14,7 @@ foreach port $case_held_ports {
   unset_case_analysis [get_ports $port]
 }
 buffer_ports -inputs -outputs
-repair_design -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization {*}$repair_design_args
 foreach port $case_held_ports {
   set_case_analysis 0 [get_ports $port]
 }

@@ -4,6 +4,10 @@ read_db $build/$::env(VIEW_SOURCE).odb
 # VIEW CONSTRAINTS
 # The clock port keeps no driver here, because the model would count that
 # driver's delay into every arc and the top would count it again.
+# Every arc is taken from the late path with a sharp edge at clk, and for
+# hold at the lane edges these two errors cancel to within 3.4 ps of flat
+# timing. Leave clk without a slew, since a slew alone hides up to 15 ps of
+# hold at the top.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
   set ports [lsearch -inline -all -not -exact [lindex $args end] [get_ports clk]]

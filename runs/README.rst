@@ -241,6 +241,66 @@ sign-off's.
      - 42,442
      - 5,214
      - 74.3%
+   * - :doc:`014-mutant-proofs`
+     - both
+     - 3
+     - formal proofs of mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`015-taps-four`
+     - both
+     - 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 27,596 / 35,282
+     -
+     -
+   * - :doc:`016-eco-room`
+     - both
+     - 3
+     - routed databases of runs 010 and 013, read
+     - +77.9 / -57.6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`017-lane-edge-views`
+     - top
+     - 3
+     - views against flat timing, read
+     -
+     -
+     - -22.9
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`018-lane-closure`
+     - lane
+     - 3
+     - sign-off (FAIL: record only)
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 25,751
+     - 3,338
+     - 48.4%
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

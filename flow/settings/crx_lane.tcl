@@ -16,11 +16,11 @@ set cell_tolerance_pct 20
 
 # FLOORPLAN
 # The core is sized from the synthesized cell area, grown by what scan,
-# buffering and repair add up to detailed placement, at the target
-# utilization.
+# buffering, the tree and hold repair add up to detailed routing, at the
+# target utilization. The routed lane of run 010 had grown by 1.17.
 set target_utilization_pct 48
-set placed_growth 1.12
-set aspect 2.3                ;# height over width, for a top near 1.6:1
+set placed_growth 1.16
+set aspect 2.36               ;# height over width, keeping the 66.96 um width
 set core_margin 1.08
 
 # MACROS
@@ -54,6 +54,7 @@ set scan_chains {clk 4}
 # PLACEMENT
 set place_threads 8
 set place_density 0.62
+set unit_fences {}
 set min_routing_layer M2
 set max_routing_layer M6
 set slvt_limit_pct 25
@@ -61,6 +62,10 @@ set allow_slvt 1              ;# repair may swap to SLVT where placed timing nee
 set max_displacement {500 100}   ;# sites, rows
 set case_held_ports {scan_en}    ;# held at 0 in the functional SDC
 set repair_max_utilization 70
+set repair_design_args {}
+# The error-to-gradient stage keeps 100 ps at SS for the full-scale flag of
+# revision C.
+set stage_margins {u_gradient.* 100}   ;# endpoints, ps
 set setup_repair_args {-setup_margin 10}
 
 # CLOCK TREE

@@ -9,7 +9,9 @@ set black_boxes {fakeram_256x128 fakeram7_128x64}
 set hardened_blocks {crx_lane}
 set block_macros {fakeram_256x64}    ;# read only so that the lane sources elaborate
 set sync_modules {crx_sync crx_reset_sync}
-set cell_estimate 14000
+# Logic cells of the top's own units as synthesized in run 015, which replace
+# the first estimate of 14,000.
+set cell_estimate 30900
 set cell_tolerance_pct 20
 
 # FLOORPLAN
@@ -47,6 +49,9 @@ set m5_strap {0.12 0.072 5.4 0.600}   ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.096 10.8 2.7}
 set v6_cut_pitch {0.078 0.078}
+# The lanes' grid halo stays inside the row halo in y, so that the strip
+# straps reach the last row on each side of the lane row.
+set block_grid_halo {2.16 0.81}
 
 # SCAN
 set sync_stages 2
@@ -55,6 +60,17 @@ set scan_chains {clk 3 hclk 1}
 # PLACEMENT
 set place_threads 8
 set place_density 0.62
+# Units by register name, for the fences of global placement
+set unit_registers {
+  windows {u_distribution.*}
+}
+# The distribution is held to the south strip, under the lanes' window pins.
+# A fence of the carrier in the east strip (run 019) stretched its loop over
+# 200 um and lost 100 ps at placement, so the carrier and the tap update are
+# placed freely.
+set unit_fences {
+  windows south 0.0 1.0
+}
 set min_routing_layer M2
 set max_routing_layer M7
 set slvt_limit_pct 25
@@ -65,6 +81,11 @@ set max_displacement {1500 400}  ;# sites, rows
 set case_held_ports {scan_en test_mode}    ;# held at 0 in the functional SDC
 # The lanes fill three quarters of the core, which the resizer counts as used.
 set repair_max_utilization 90
+# Nets across the strips are buffered every 160 um, and slew is repaired with
+# a margin, since routed detours left 58 pins over the limit in run 013.
+set repair_design_args {-max_wire_length 160 -slew_margin 15}
+# The phase-detector stage keeps 100 ps at SS for the threshold of revision B.
+set stage_margins {u_carrier.phase_error* 100}   ;# endpoints, ps
 set setup_repair_args {-setup_margin 10}
 
 # CLOCK TREE
@@ -75,7 +96,7 @@ set clock_balance_clocks {clk}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance_ps 15
 set clock_balance_percentile 90
-set clock_balance_rounds 8
+set clock_balance_rounds 16
 set hold_margin_ps 10
 set max_hold_buffer_pct 20
 
