@@ -1,5 +1,5 @@
 name,figure,value
-crx_lane,bench_carrier_loop_cycles,7
+crx_lane,bench_carrier_loop_cycles,8
 crx_lane,bench_pol_symbols_per_cycle,4
 crx_lane,bench_tap_loop_cycles,11
 crx_lane,cell_area_um2,3325.45
@@ -14,7 +14,7 @@ crx_lane,setup_slack_ns,0.010936
 crx_lane,synth_cells,21710
 crx_lane,timed_endpoints,6508
 crx_lane,wire_length_um,127267
-crx_top,bench_carrier_loop_cycles,7
+crx_top,bench_carrier_loop_cycles,8
 crx_top,bench_pol_symbols_per_cycle,4
 crx_top,bench_tap_loop_cycles,11
 crx_top,cell_area_um2,5214.11
