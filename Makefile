@@ -87,8 +87,8 @@ route: global_route
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/route.odb)
 
 # The trim stage extracts the routed database, measures the clock leaves at
-# each corner in a session of its own, and then trims the tree and repairs
-# slew, setup and hold on the routed parasitics, routing only what changed.
+# each corner in a session of its own, and repairs slew, setup and hold on
+# the routed parasitics, routing only what changed.
 trim: route
 	$(call stage,trim,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/trim.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
 	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/trim_routed.spef $(OPENROAD) flow/extract.tcl && \
@@ -199,6 +199,8 @@ endef
 
 check-selftest: check-reset-selftest
 	@rm -rf $(SELFTEST)
+	python3 scripts/mutant_proof.py --selftest > build/checks/mutant_selftest.log 2>&1 || { tail -n 20 build/checks/mutant_selftest.log; exit 1; }
+	@tail -n 1 build/checks/mutant_selftest.log
 	$(call floorplan_baseline,crx_lane)
 	$(call settings_case,lane_utilization,crx_lane,target_utilization_pct,60,utilization .* from 60%)
 	$(call database_case,lane_pin_side,crx_lane,pin_side,pin win_data\[0\] is on the north edge)

@@ -207,19 +207,23 @@ plan, in the same form as the reviews above.
      - high
      - The lanes' grid halo is 0.81 um in y, inside the row halo of 1.08 um,
        so the strip straps reach the last row on each side of the lane row.
-     - Sign-off ``ir`` of the top, run 019, and the IR map picture in
-       ``runs/pictures``.
+     - Sign-off ``ir`` of the routed top of run 019: 1.40% on VDD, 1.22% on
+       VSS, and the IR map in ``runs/pictures/crx_top_ir_vdd.png``.
    * - R13
      - The routed register arrivals at the top spread 151 ps at SS and
        114 ps at FF, against 60 ps on the estimates that the leaf balancing
        used at SS alone, and set the setup, hold and port-skew misses.
      - high
-     - A trim stage on the routed database measures every leaf at SS and FF
-       on extracted parasitics, each corner in a session of its own, and puts
-       on each early leaf the number of delay buffers that brings it nearest
-       the target at both corners, then repairs slew, setup and hold there.
-     - ``flow/trim.tcl``, its trial on the routed top of run 013 and the
-       top of run 019; ``scripts/clock_report.tcl`` at SS and FF.
+     - The trim stage on the routed database measures every leaf at SS and
+       FF on extracted parasitics, each corner in a session of its own, and
+       repairs slew, setup and hold there. Delay buffers on the early leaves
+       were tried on the routed top of run 013: the SS spread fell from 151 to
+       79 ps, hold from -39.7 to -1.1 ps, but setup fell from -57.6 to
+       -113.3 ps, because every buffer below the common part of the tree
+       takes the 5% derate at both ends of a path. The leaves are therefore
+       reported, not trimmed, and hold is repaired by buffers.
+     - ``flow/trim.tcl`` and its three trials on the routed top of run 013
+       (run 019); ``scripts/clock_report.tcl`` at SS and FF.
    * - R14
      - The phase-detector stage missed setup by 57.6 ps at SS, where the plan
        keeps 100 ps for the threshold of revision B. Unit fences put the
@@ -231,8 +235,9 @@ plan, in the same form as the reviews above.
        the south strip, registers at the north-east end), and one spare
        carrier-loop cycle now registers each symbol's phase error ahead of
        the sum. The loop is 8 cycles against 9.
-     - Bench ``test=carrier_loop`` (``FIGURE carrier_loop_cycles 8``),
-       ``scripts/eco_room.tcl`` on the top of run 019.
+     - Bench ``test=carrier_loop`` (``FIGURE carrier_loop_cycles 8``), and
+       the placed stage slacks of run 019 (+114.4 ps). ``scripts/eco_room.tcl``
+       on the routed top is still to run.
    * - R15
      - Flat timing showed lane-edge hold misses (``u_lane1`` ``rpl_*``
        -23.3 ps at FF) that seemed hidden from the top.
@@ -243,7 +248,8 @@ plan, in the same form as the reviews above.
        repairs hold on the routed parasitics against the same views. The
        views keep the clock pin without slew, since a slew alone would hide
        these misses.
-     - Run 017 (view against flat, element by element), the top of run 019.
+     - Run 017 (view against flat, element by element). The routed repair of
+       the top is still open (run 019).
    * - R16
      - 58 pins over the 320 ps slew limit at SS at the top, on long strip
        nets that setup repair had driven with one wire buffer.
@@ -251,7 +257,7 @@ plan, in the same form as the reviews above.
      - Placement and global routing buffer nets every 160 um and repair slew
        with a 15% margin at the top; the trim stage repairs slew again on the
        routed parasitics.
-     - Sign-off ``electrical`` of the top, run 019.
+     - Sign-off ``electrical`` of the top, still open (run 019).
    * - R17
      - The routed lane was at 49.5% utilization against 48% within a point.
      - medium

@@ -51,16 +51,30 @@ with polarization rotation, ISI and a 3.5 MHz offset.
 Physical views
 --------------
 
-The top is about 330 x 199 um with the samples on the west edge, the soft
-symbols and the frequency word on the east edge and AHB-Lite on the north
-edge. The figures in the runs record are those in use.
+The top is 326.16 x 203.58 um and each lane 66.96 x 154.98 um, with the
+samples on the west edge, the soft symbols and the frequency word on the east
+edge and AHB-Lite on the north edge.
 Routing uses M1 to M7, and M7 carries the top's supply straps.
-Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not built yet.
+The lanes' supply pins are their M6 straps, which the top's M7 straps join.
+The static drop budget of 3% per rail is shared as 1.0% inside a lane and
+2.0% at the top.
+
+Revisions
+---------
+
+Revision A is the base. Revision B adds the phase-detector threshold
+(PD_THRESHOLD at 0x0028, which reads 0 and ignores writes in A) to the top,
+and revision C zeroes the gradient of a window with a full-scale sample in the
+lanes. Both keep every port, pin, latency and loop length, and B at reset
+behaves as A. The top of revision C is the top of revision B with the lanes
+of revision C. ``make eco REV=B`` and ``make eco REV=C`` build them from the
+routed databases of the revision before.
 
 Hand-off views
 --------------
 
-``make handoff`` collects each level's views in ``build/handoff/LEVEL/``:
+``make handoff`` collects each level's views of revision A in
+``build/handoff/LEVEL/``:
 
 .. list-table::
    :header-rows: 1

@@ -50,92 +50,38 @@ set cells_before [llength [$block getInsts]]
 set signatures_before [net_signatures]
 global_route -start_incremental
 
-# CLOCK TRIM
-# The leaf balance of the tree stage was made on estimated wires. Each leaf
-# still early at SS on the routed parasitics gets the number of delay buffers
-# that brings it nearest the target there, SS being measured in a session of
-# its own. FF is measured too but not balanced, because a branch of wire and
-# a branch of buffers cannot meet at both corners, and trimming for both left
-# leaves 90 ps early at SS on the top of run 013. Hold at FF is repaired by
-# buffers below.
+# CLOCK LEAVES
+# The leaves are measured on the routed parasitics at SS and FF, each corner
+# in a session of its own, and reported. They are not trimmed here: on the
+# routed top of run 013, delay buffers on the early leaves brought the SS
+# spread from 151 to 79 ps but lost 56 ps of setup, since every buffer below
+# the common part of the tree takes the 5% derate at both ends of a path.
 proc read_leaves {file} {
   set leaves {}
-  set steps {}
   set handle [open $file]
   foreach line [split [read -nonewline $handle] \n] {
     set fields [split $line \t]
     if {[lindex $fields 0] eq "step"} {
-      dict set steps [lindex $fields 1] [lindex $fields 2]
       continue
     }
     lassign $fields clock kind name arrival
     dict set leaves [list $clock $kind $name] $arrival
   }
   close $handle
-  return [list $leaves $steps]
+  return $leaves
 }
 
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-
-proc chain_ahead {kind name count} {
-  global block dbu clock_balance_buffer trimmed
-  if {$kind eq "net"} {
-    set net [get_nets $name]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set leaf [get_cells -of_objects $driver]
-    if {[llength $leaf] && [regexp {^(BUF|CKINV|INV)} [get_property $leaf ref_name]]} {
-      set loads [get_pins -of_objects $leaf -filter "direction == input"]
-    }
-  } else {
-    set loads [get_pins $name]
-  }
-  set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
-  for {set index 0} {$index < $count} {incr index} {
-    set net [get_nets -of_objects [lindex $loads 0]]
-    incr trimmed
-    insert_buffer -buffer_cell $clock_balance_buffer -net [get_full_name $net] -load_pins $loads \
-      -location [lmap value $location {expr {double($value) / $dbu}}] \
-      -buffer_name clktrim_${trimmed} -net_name clktrim_net_${trimmed}
-    # With a single load the buffer may take a name of the tool's own, so the
-    # next one goes ahead of whatever now drives the load.
-    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-    set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-  }
-}
-
-set trimmed 0
-if {[llength $clock_balance_clocks]} {
-  lassign [read_leaves $reports/trim_leaves_ss.tsv] slow slow_steps
-  lassign [read_leaves $reports/trim_leaves_ff.tsv] fast fast_steps
+foreach corner {ss ff} {
+  set leaves [read_leaves $reports/trim_leaves_$corner.tsv]
   foreach clock $clock_balance_clocks {
-    set keys [lsearch -all -inline -index 0 [dict keys $slow] $clock]
-    set fraction [expr {$clock_balance_percentile / 100.0}]
-    set slow_target [percentile [lmap key $keys {dict get $slow $key}] $fraction]
-    set fast_target [percentile [lmap key $keys {dict get $fast $key}] $fraction]
-    set slow_step [dict get $slow_steps $clock]
-    set fast_step [dict get $fast_steps $clock]
-    set early 0
-    foreach key $keys {
-      set slow_gap [expr {$slow_target - [dict get $slow $key]}]
-      if {$slow_gap <= $clock_balance_tolerance_ps} {
-        continue
-      }
-      set count [expr {min(8, int(round($slow_gap / $slow_step)))}]
-      if {$count} {
-        incr early
-        lassign $key clock kind name
-        chain_ahead $kind $name $count
-      }
+    set arrivals [lsort -real [lmap key [lsearch -all -inline -index 0 [dict keys $leaves] $clock] {dict get $leaves $key}]]
+    if {![llength $arrivals]} {
+      fail "no leaves of $clock measured at $corner"
     }
-    puts [format "clock trim %s: targets %.1f ps at SS and %.1f ps at FF, steps %.1f and %.1f ps, %d of %d leaves trimmed" \
-      $clock $slow_target $fast_target $slow_step $fast_step $early [llength $keys]]
+    puts [format "clock leaves %s at %s: %d, %.1f to %.1f ps, spread %.1f ps" $clock $corner \
+      [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
   }
 }
-puts "clock trim: $trimmed buffers"
 
 # REPAIR
 # Nets that this stage splits have no parasitics until they are routed, so
@@ -196,13 +142,39 @@ dict for {name pins} $signatures_after {
 }
 puts "trim: $added cells added, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
-if {$touched} {
-  detailed_route \
-    -output_drc $reports/trim_drc.rpt \
-    -output_maze $build/logs/trim_maze.log \
-    -droute_end_iter $detail_route_iterations \
-    -or_seed 42 \
-    -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched cell beside the
+# changes (run 019, the SE pin of a rotator flop). The wires of every net on
+# that cell are then destroyed too, and the route is run again.
+for {set attempt 1} {$touched && $attempt <= 4} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $reports/trim_drc.rpt \
+      -output_maze $build/logs/trim_maze.log \
+      -droute_end_iter $detail_route_iterations \
+      -or_seed 42 \
+      -verbose 1
+  } message]} {
+    break
+  }
+  # The pin is named in the stage log, not in the error that the command returns.
+  set log [open $build/logs/trim.log]
+  set lines [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $log]]
+  close $log
+  if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $lines]} {
+    fail "detailed route: $message"
+  }
+  set name [lindex $lines end]
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} {
+    fail "detailed route: $message"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "trim: route attempt $attempt stopped at [$inst getName], its nets are routed again"
 }
 
 write_db $build/trim.odb

@@ -301,6 +301,30 @@ sign-off's.
      - 25,751
      - 3,338
      - 48.4%
+   * - :doc:`019-top-closure`
+     - top
+     - 3
+     - routed; trim stage stopped (DRT-1231)
+     - -81.1
+     - -20,169.8
+     - -84.5
+     - 0
+     - 0
+     -
+     -
+     -
+   * - :doc:`020-revisions`
+     - lane C
+     - 3
+     - sign-off (PASS)
+     - +10.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 25,834
+     - 3,345
+     - 48.4%
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

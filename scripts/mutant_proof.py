@@ -10,7 +10,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "mutants")
-BUILD = os.environ.get("MUTPROOF_BUILD", "build/mutproof")
+BUILD = os.path.abspath(os.environ.get("MUTPROOF_BUILD", "build/mutproof"))
 
 LANE_FILES = [
     "crx_clock_gate", "crx_sram_256x64", "crx_carry_save_adder", "crx_csa_tree",

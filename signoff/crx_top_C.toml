@@ -13,6 +13,3 @@ lef = "build/rev/C/crx_lane/crx_lane.lef"
 gds = "build/rev/C/crx_lane/final.gds"
 lib = { slow = "build/rev/C/crx_lane/crx_lane_ss.lib", typical = "build/rev/C/crx_lane/crx_lane_tt.lib", fast = "build/rev/C/crx_lane/crx_lane_ff.lib" }
 
-[frozen]
-start = "build/rev/B/crx_top/final.odb"
-keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]

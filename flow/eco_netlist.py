@@ -1,0 +1,537 @@
+import argparse
+import gzip
+import random
+import re
+import sys
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+# LIBERTY
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cell = pin = None
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    cells.setdefault(cell, {"inputs": set(), "outputs": set(), "functions": {}})
+                    pin = None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match and cell:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
+                if match and cell and pin:
+                    cells[cell]["inputs" if match.group(1) == "input" else "outputs"].add(pin)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    cells[cell]["functions"][pin] = match.group(1)
+    return cells
+
+
+# An output that depends on a state variable (a flop or latch) gets None.
+def compile_function(text, inputs):
+    names = set(re.findall(r"[A-Za-z_]\w*", text))
+    if not names <= inputs:
+        return None
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    return compile(f"({expression}) & MASK", text, "eval")
+
+
+# NETLISTS
+# A netlist is held as instances {name: (master, {pin: net})}, the input and
+# output ports, and the direction of every macro pin seen in the database.
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_dump(path):
+    instances = {}
+    outputs = {}
+    ports = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "inst":
+                _, name, master = fields
+                instances[name] = (master, {})
+            elif fields[0] == "pin":
+                _, name, pin, direction, net = fields
+                instances[name][1][pin] = net
+                if direction == "OUTPUT":
+                    outputs.setdefault(instances[name][0], set()).add(pin)
+            elif fields[0] == "port":
+                _, name, direction, net = fields
+                ports[name] = (direction, net)
+    return instances, outputs, ports
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhd][0-9a-fA-FxXzZ]+|\[|\]|\{|\}|\(|\)|,|\.|;|:|\d+|=")
+
+
+# A flat gate netlist as yosys write_verilog gives it
+def read_verilog(path):
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
+    tokens = TOKEN.findall(text)
+    ranges = {}
+    ports = {}
+    instances = {}
+    assigns = []
+    position = 0
+
+    def expression():
+        nonlocal position
+        token = tokens[position]
+        if token == "{":
+            bits = []
+            position += 1
+            while tokens[position] != "}":
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                bits += expression()
+            position += 1
+            return bits
+        position += 1
+        if "'" in token:
+            size, value = token.split("'")
+            number = int(value[1:], {"b": 2, "h": 16, "d": 10}[value[0]])
+            return [f"1'b{(number >> bit) & 1}" for bit in reversed(range(int(size)))]
+        name = plain(token)
+        if position < len(tokens) and tokens[position] == "[":
+            index = int(tokens[position + 1])
+            if tokens[position + 2] == ":":
+                low = int(tokens[position + 3])
+                position += 5
+                step = -1 if index >= low else 1
+                return [f"{name}[{bit}]" for bit in range(index, low + step, step)]
+            position += 3
+            return [f"{name}[{index}]"]
+        if name in ranges:
+            msb, lsb = ranges[name]
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+        return [name]
+
+    while position < len(tokens):
+        token = tokens[position]
+        if token in ("input", "output", "wire", "inout"):
+            position += 1
+            bounds = None
+            if tokens[position] == "[":
+                bounds = (int(tokens[position + 1]), int(tokens[position + 3]))
+                position += 5
+            while tokens[position] != ";":
+                if tokens[position] != ",":
+                    name = plain(tokens[position])
+                    if bounds:
+                        ranges[name] = bounds
+                    if token != "wire":
+                        ports[name] = token
+                position += 1
+            position += 1
+        elif token == "assign":
+            position += 1
+            left = expression()
+            position += 1
+            right = expression()
+            position += 1
+            assigns += list(zip(left, right))
+        elif token in ("module", "endmodule"):
+            while token == "module" and tokens[position] != ";":
+                position += 1
+            position += 1
+        elif position + 2 < len(tokens) and tokens[position + 2] == "(":
+            master = token
+            name = plain(tokens[position + 1])
+            position += 3
+            pins = {}
+            while tokens[position] != ")":
+                if tokens[position] == ".":
+                    pin = tokens[position + 1]
+                    position += 3
+                    bits = expression() if tokens[position] != ")" else []
+                    position += 1
+                    if len(bits) == 1:
+                        pins[pin] = bits[0]
+                    else:
+                        for index, bit in enumerate(reversed(bits)):
+                            pins[f"{pin}[{index}]"] = bit
+                else:
+                    position += 1
+            position += 2
+            instances[name] = (master, pins)
+        else:
+            position += 1
+    port_bits = {}
+    for name, direction in ports.items():
+        if name in ranges:
+            msb, lsb = ranges[name]
+            for bit in range(min(msb, lsb), max(msb, lsb) + 1):
+                port_bits[f"{name}[{bit}]"] = direction
+        else:
+            port_bits[name] = direction
+    return instances, port_bits, assigns
+
+
+# SIMULATION
+# Every register output, macro output and input port is a leaf with a word
+# of random bits, the same word in both netlists. Each net gets its word and
+# its support, the set of leaves it depends on.
+
+
+def register_base(name):
+    return plain(name).split("$")[0]
+
+
+class Netlist:
+    def __init__(self, instances, inputs, macro_outputs, cells, leaves, constants):
+        self.instances = instances
+        self.cells = cells
+        self.driver = {}
+        self.loads = {}
+        self.word = {}
+        self.support = {}
+        self.leaf_of = {}
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if self.is_output(master, pin, macro_outputs):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        for name, net in inputs.items():
+            self.assign_leaf(net, ("port", name), leaves)
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if not self.is_output(master, pin, macro_outputs):
+                    continue
+                function = self.function(master, pin)
+                if function is None and master.startswith(("DFF", "SDF")):
+                    self.assign_leaf(net, ("register", register_base(name)), leaves)
+                elif function is None:
+                    self.assign_leaf(net, ("macro", plain(name), pin), leaves)
+        for net, value in constants.items():
+            self.word[net] = MASK if value else 0
+            self.support[net] = 0
+        self.depth = {net: 0 for net in self.word}
+
+    def is_output(self, master, pin, macro_outputs):
+        if master in self.cells:
+            return pin in self.cells[master]["outputs"]
+        return pin in macro_outputs.get(master, set())
+
+    def function(self, master, pin):
+        cell = self.cells.get(master)
+        if cell is None or pin not in cell["functions"]:
+            return None
+        compiled = cell.setdefault("compiled", {})
+        if pin not in compiled:
+            compiled[pin] = compile_function(cell["functions"][pin], cell["inputs"])
+        return compiled[pin]
+
+    def assign_leaf(self, net, key, leaves):
+        if key not in leaves:
+            leaves[key] = (random.getrandbits(WIDTH), 1 << len(leaves))
+        self.word[net], self.support[net] = leaves[key]
+        self.leaf_of[net] = key
+
+    def evaluate(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.word:
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.word[current] = 0      # undriven reads 0
+                self.support[current] = 0
+                self.depth[current] = 0
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.instances[name]
+            inputs = {p: n for p, n in pins.items() if p in self.cells[master]["inputs"]}
+            waiting = [n for n in inputs.values() if n not in self.word]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values = {p: self.word[n] for p, n in inputs.items()}
+            self.word[current] = eval(self.function(master, pin), {"MASK": MASK}, {"v": values})
+            support = 0
+            depth = 0
+            for n in inputs.values():
+                support |= self.support[n]
+                depth = max(depth, self.depth[n])
+            self.support[current] = support
+            self.depth[current] = depth + 1
+            stack.pop()
+        return self.word[net]
+
+    def evaluate_all(self):
+        for net in list(self.driver):
+            self.evaluate(net)
+
+
+# CHANGES
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="dump of the routed database")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist of the new revision")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    random.seed(arguments.seed)
+    sys.setrecursionlimit(100000)
+
+    cells = read_liberty(arguments.liberty)
+    base_instances, macro_outputs, base_ports = read_dump(arguments.base)
+    new_instances, new_ports, assigns = read_verilog(arguments.netlist)
+    if assigns:
+        sys.exit(f"eco_netlist: {len(assigns)} assign statements in {arguments.netlist}")
+
+    base_inputs = {name: net for name, (direction, net) in base_ports.items() if direction == "INPUT" and net}
+    base_outputs = {name: net for name, (direction, net) in base_ports.items() if direction == "OUTPUT" and net}
+    base_constants = {}
+    for name, (master, pins) in base_instances.items():
+        if master.startswith("TIEHI"):
+            base_constants[pins["H"]] = 1
+        elif master.startswith("TIELO"):
+            base_constants[pins["L"]] = 0
+    new_inputs = {name: name for name, direction in new_ports.items() if direction == "input"}
+    new_outputs = {name: name for name, direction in new_ports.items() if direction == "output"}
+    new_constants = {"1'b0": 0, "1'b1": 1}
+    for name, (master, pins) in new_instances.items():
+        if master.startswith("TIEHI"):
+            new_constants[pins["H"]] = 1
+        elif master.startswith("TIELO"):
+            new_constants[pins["L"]] = 0
+
+    # RENAMED AND MERGED REGISTERS
+    # A register may take the name of a wire that it drives, and synthesis
+    # merges registers of equal next state under one of their names. A
+    # register found in one netlist alone is paired with one of the other
+    # netlist, or merged with one of both, whose data input is equal, until
+    # no more match. Pairs share a leaf.
+    base_registers = {}
+    for name, (master, pins) in base_instances.items():
+        if master.startswith(("DFF", "SDF")):
+            base_registers[register_base(name)] = name
+    new_registers = {}
+    for name, (master, pins) in new_instances.items():
+        if master.startswith("DFF"):
+            new_registers[register_base(name)] = name
+    pairs = {register: register for register in set(base_registers) & set(new_registers)}
+    base_only = set(base_registers) - set(pairs)
+    new_only = set(new_registers) - set(pairs)
+    leaves = {}
+    aliases = {}
+    while True:
+        base = Netlist(base_instances, base_inputs, macro_outputs, cells, leaves, base_constants)
+        new = Netlist(new_instances, new_inputs, macro_outputs, cells, leaves, new_constants)
+        by_word = {}
+        for new_register, base_register in sorted(pairs.items()):
+            net = base_instances[base_registers[base_register]][1]["D"]
+            by_word.setdefault(base.evaluate(net), base_register)
+        unpaired = {}
+        for register in sorted(base_only - set(aliases) - set(pairs.values())):
+            unpaired.setdefault(base.evaluate(base_instances[base_registers[register]][1]["D"]), []).append(register)
+        found = 0
+        for register in sorted(new_only - set(aliases) - set(pairs)):
+            word = new.evaluate(new_instances[new_registers[register]][1]["D"])
+            if word in by_word:
+                aliases[register] = by_word[word]
+                found += 1
+            elif unpaired.get(word):
+                pairs[register] = unpaired[word].pop(0)
+                leaves[("register", register)] = leaves[("register", pairs[register])]
+                found += 1
+        for register in sorted(base_only - set(aliases) - set(pairs.values())):
+            word = base.evaluate(base_instances[base_registers[register]][1]["D"])
+            if word in by_word:
+                aliases[register] = by_word[word]
+                found += 1
+        if not found:
+            break
+        for register, target in aliases.items():
+            leaves[("register", register)] = leaves[("register", target)]
+    base.evaluate_all()
+    new.evaluate_all()
+    renamed = sum(1 for new_register, base_register in pairs.items() if new_register != base_register)
+    print(f"eco_netlist: {len(pairs)} registers paired, {renamed} of them renamed, {len(aliases)} merged")
+
+    # Endpoints: data pins of registers, clock gates and macros, and outputs.
+    # Scan pins of the database and clock pins are left out.
+    base_by_plain = {}
+    for name in base_instances:
+        base_by_plain[plain(name)] = name
+    skipped_pins = {"CLK", "clk", "SI", "SE"}
+
+    endpoints = []
+    new_flops = []
+    for name, (master, pins) in new_instances.items():
+        if master in cells and all(base.function(master, pin) is not None for pin in cells[master]["outputs"]):
+            continue
+        if master.startswith("DFF"):
+            if register_base(name) in aliases:
+                continue
+            if register_base(name) not in pairs:
+                new_flops.append(name)
+                continue
+            base_name = base_registers[pairs[register_base(name)]]
+        else:
+            base_name = base_by_plain.get(name)
+            if base_name is None:
+                sys.exit(f"eco_netlist: {master} {name} is new, and only new registers are handled")
+        base_pins = base_instances[base_name][1]
+        for pin, net in pins.items():
+            if pin in skipped_pins or new.is_output(master, pin, macro_outputs):
+                continue
+            endpoints.append((name, pin, net, base_name, base_pins.get(pin)))
+    # Scan outputs are tied low in the RTL and stitched in the layout.
+    for name in new_outputs:
+        if re.match(r"scan_out\b", name):
+            continue
+        endpoints.append((name, None, name, name, base_outputs.get(name)))
+    removed = sorted(base_only - set(aliases) - set(pairs.values()))
+    if removed:
+        sys.exit(f"eco_netlist: registers {' '.join(removed[:5])} are gone from the new netlist")
+
+    changed = []
+    for endpoint in endpoints:
+        name, pin, net, base_name, base_net = endpoint
+        new_word = new.evaluate(net)
+        if base_net is None or base.evaluate(base_net) != new_word:
+            changed.append(endpoint)
+
+    # Nets of the database by word and support. Among equal nets the one
+    # nearest its leaves is taken, which passes over repair buffers.
+    index = {}
+    for net in base.word:
+        if net in base.leaf_of or base.support[net] == 0 and net not in base_constants:
+            continue
+        key = (base.word[net], base.support[net])
+        if key not in index or base.depth[net] < base.depth[index[key]]:
+            index[key] = net
+    # A leaf of several registers in the database is taken from the one whose
+    # output has the fewest loads, so that a merged copy such as a delay line
+    # stage carries the new load rather than a wide datapath net.
+    base_leaf_nets = {}
+    for net in base.leaf_of:
+        word_key = (base.word[net], base.support[net])
+        if word_key not in base_leaf_nets or len(base.loads.get(net, [])) < len(base.loads.get(base_leaf_nets[word_key], [])):
+            base_leaf_nets[word_key] = net
+    index.update(base_leaf_nets)
+
+    lines = []
+    created = {}
+    counter = [0]
+
+    def new_name(kind):
+        counter[0] += 1
+        return f"{arguments.prefix}_{kind}_{counter[0]}"
+
+    flop_names = {}
+    for name in new_flops:
+        master, pins = new_instances[name]
+        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+        if not match:
+            sys.exit(f"eco_netlist: register {name} is a {master}")
+        odb_name = name.replace("[", "\\[").replace("]", "\\]")
+        flop_names[name] = odb_name
+        created[pins["QN"]] = f"{arguments.prefix}_{register_base(name).replace('[', '_').replace(']', '')}_q".replace(".", "_")
+        lines.append(["net", created[pins["QN"]]])
+
+    # The database net that carries a net of the new netlist, made from
+    # copies of its gates where no net of the database matches.
+    def realize(net):
+        if net in created:
+            return created[net]
+        word, support = new.word[net], new.support[net]
+        if net in new.leaf_of and (word, support) in base_leaf_nets:
+            created[net] = base_leaf_nets[(word, support)]
+            return created[net]
+        if support == 0:
+            value = "H" if word else "L"
+            master = "TIEHIx1_ASAP7_75t_R" if word else "TIELOx1_ASAP7_75t_R"
+            for base_net, constant in base_constants.items():
+                if constant == (1 if word else 0):
+                    created[net] = base_net
+                    return base_net
+            cell = new_name("tie")
+            created[net] = new_name("net")
+            lines.append(["net", created[net]])
+            lines.append(["cell", cell, master])
+            lines.append(["connect", cell, value, created[net]])
+            return created[net]
+        if (word, support) in index:
+            created[net] = index[(word, support)]
+            return created[net]
+        if (~word & MASK, support) in index:
+            source = index[(~word & MASK, support)]
+            cell = new_name("inv")
+            created[net] = new_name("net")
+            lines.append(["net", created[net]])
+            lines.append(["cell", cell, "INVx1_ASAP7_75t_R"])
+            lines.append(["connect", cell, "A", source])
+            lines.append(["connect", cell, "Y", created[net]])
+            return created[net]
+        if net not in new.driver:
+            sys.exit(f"eco_netlist: net {net} has no driver and no match")
+        name, out_pin = new.driver[net]
+        master, pins = new_instances[name]
+        inputs = {pin: realize(n) for pin, n in pins.items() if pin in cells[master]["inputs"]}
+        cell = new_name("cell")
+        created[net] = new_name("net")
+        lines.append(["net", created[net]])
+        lines.append(["cell", cell, master])
+        for pin, base_net in inputs.items():
+            lines.append(["connect", cell, pin, base_net])
+        lines.append(["connect", cell, out_pin, created[net]])
+        return created[net]
+
+    for name in new_flops:
+        master, pins = new_instances[name]
+        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+        clock_net = pins["CLK"]
+        source = new.driver.get(clock_net)
+        while source and new_instances[source[0]][0].startswith("BUF"):
+            clock_net = new_instances[source[0]][1]["A"]
+            source = new.driver.get(clock_net)
+        clock = f"port {clock_net}" if source is None else f"inst {flop_names.get(source[0], base_by_plain.get(source[0], source[0]))}"
+        lines.append(["flop", flop_names[name], f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}",
+                      realize(pins["D"]), created[pins["QN"]], clock])
+    for name, pin, net, base_name, base_net in changed:
+        target = realize(net)
+        if pin is None:
+            lines.append(["port", base_name, target])
+        elif base_net != target:
+            lines.append(["reconnect", base_name, pin, target])
+
+    with open(arguments.out, "w") as handle:
+        for line in lines:
+            handle.write("\t".join(line) + "\n")
+    print(f"eco_netlist: {len(endpoints)} endpoints compared, {len(changed)} changed, {len(new_flops)} new registers")
+    for name, pin, net, base_name, base_net in changed:
+        print(f"eco_netlist: changed {base_name} {pin or 'port'}")
+    print(f"eco_netlist: {sum(1 for line in lines if line[0] == 'cell')} gates copied")
+
+
+if __name__ == "__main__":
+    main()

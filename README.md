@@ -11,67 +11,108 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Routed top, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Routed top of run 019, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_route.png)
 
 **Status: not signed off.**
-The lane partition is routed and gives SIGNOFF PASS (run 010).
-The top is routed to GDS with no DRC violation, but its sign-off fails on
-setup (-57.6 ps at SS), hold (-39.7 ps at FF), port skew, slew and static IR
-drop (run 013).
+The lanes of revisions A, B and C give SIGNOFF PASS (runs 018 and 020).
+The top was rebuilt on the new lane with the fixes of the run 013 findings
+and is routed with no router violation, but its routed trim stage stopped in
+detailed routing (DRT-1231), so the top has no final database, GDS or
+sign-off in this state, and ECO 1 has not been applied to it (run 019).
+Routed, before its repairs, the top misses setup by 81.1 ps at SS and hold
+by 84.5 ps at FF, and its register clock leaves spread 260 ps at SS.
+Sign-off of the top was last complete in run 013 (SIGNOFF FAIL).
 The open items are listed in `signoff/pending`.
-The figures below come from the flow's stages, the sign-off command and
-the project's own checks, each run on its own; `make signoff`, which runs
-them all from a clean checkout, has not yet been run as one command.
+`make signoff` has not been run as one command: its pieces were run one by
+one, and this checkout's trim stage has changed since the lane's build, so
+a `make signoff` would rebuild the lane's trim stage and then the top.
 
-RTL freeze: the RTL is frozen at commit 210d36f, the last commit that
-changed `rtl/`. Later RTL changes need a reason from a report, a review
-finding or a failing test, recorded in `runs/`.
+RTL: revision A was frozen at commit 210d36f and changed once since, in
+commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
+the reason, runs 019 and the third review in `doc/design_review.rst`).
+Revisions B (ECO 1) and C (ECO 2) are patches in `eco/` to a copy of `rtl/`.
 
 ## Targets and measured results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| symbols per polarization per cycle | 4 | 4.0 | bench `test=workload` |
-| tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` |
-| carrier loop | at most 9 cycles | 7 | bench `test=carrier_loop` |
-| taps per arm | 3 to 7, lane nearest 25,000 cells | 3 (first synthesis: 28,387 cells at 3, 43,112 at 5) | runs/001 |
-| lane setup at SS, 909 ps | met | +10.9 ps (sign-off, extracted) | runs/010 |
-| lane hold at SS and FF | met | +6.6 ps at FF, +17.5 ps at SS | runs/010 |
-| lane static IR drop | 1.0% of the 3% budget | 0.49% | runs/010 |
-| lane routing | M1 to M6, no DRC | 0 router and DRC violations | runs/010 |
-| partition utilization | 48% | lane 48.1% placed, 49.5% routed, a miss of 1.5 points | runs/008, runs/010 |
-| SLVT share | at most 25% of cells | lane 6.7% of cells | runs/010 |
-| top setup at SS, 909 ps | met | -57.6 ps, a miss | runs/013 |
-| top hold at SS and FF | met | -23.2 ps at SS, -39.7 ps at FF, a miss | runs/013 |
-| top static IR drop | 2.0% of the 3% budget | 83.0%, a miss: rows beside the lanes have no strap | runs/012, runs/013 |
-| top outline | near 1.6:1 | 326.2 x 199.8 um, 1.63:1 | runs/013 |
-| channels between lanes | at most 10 um | 5.18 um | runs/013 |
-| top routing | M1 to M7, no DRC | 0 router and DRC violations | runs/013 |
-| top SLVT share | at most 25% of cells | 4.6% | runs/013 |
-| flat timing across the levels | met | setup -57.6 ps at SS, hold -39.7 ps at FF; lane-edge setup met, three lane-edge hold misses up to -23.3 ps | runs/013 |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | 20 chains shifted on the routed netlists, 9,326 flops | runs/013 |
-| lane cells | about 25,000 | 20,454 logic cells | runs/010 |
-| top cells of its own | about 14,000 | 30,867 logic cells, a miss | runs/008 |
-| coverage | 90% of lines and branches | lane 100% / 100%, top 100% / 99.3% | runs/009 |
-| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20 | runs/009 |
-| reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` |
+Figures of revision A unless a revision is named. Commit is the commit whose
+flow and RTL made the run.
 
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| symbols per polarization per cycle | 4 | 4.0 (A, B and C) | bench `test=workload` | 03b70d2 |
+| tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` | 03b70d2 |
+| carrier loop | at most 9 cycles | 8 (7 up to run 013) | bench `test=carrier_loop` | 03b70d2 |
+| taps per arm | 3 to 7, nearest 115,000 placed instances | 3: 144,650 placed cells; TAPS = 4 gives about 176,000 | runs/015 | 9b985af |
+| lane setup at SS, 909 ps | met | +10.2 ps (sign-off, extracted) | runs/018 | af9c978 |
+| lane hold at SS and FF | met | +22.5 ps at SS, +10.0 ps at FF | runs/018 | af9c978 |
+| lane static IR drop | 1.0% of the 3% budget | 0.52% | runs/018 | af9c978 |
+| lane routing | M1 to M6, no DRC | 0 router and DRC violations | runs/018 | af9c978 |
+| lane utilization | 48% | 48.4% routed | runs/018 | af9c978 |
+| lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
+| lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
+| SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
+| top setup at SS, 909 ps | met | -81.1 ps routed before repair (run 013 sign-off: -57.6 ps) | runs/019 | this commit |
+| top hold at SS and FF | met | -84.5 ps routed before repair; the trim stage's repair reached -13.9 ps on one endpoint before its route stopped | runs/019 | this commit |
+| top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.4 ps after placement, ideal clocks; not measured routed | runs/019 | this commit |
+| top static IR drop | 2.0% of the 3% budget | 1.40% on VDD and 1.22% on VSS (sign-off `ir` on the routed top before its trim stage; 83.0% in run 013) | runs/019 | this commit |
+| top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 | runs/019 | this commit |
+| channels between lanes | at most 10 um | 5.18 um | runs/019 | this commit |
+| top routing | M1 to M7, no DRC | 0 router violations before the trim stage; DRC not run | runs/019 | this commit |
+| flat timing across the levels | met | not run on the rebuilt top; run 013: setup -57.6 ps at SS, hold -39.7 ps at FF | runs/013 | 9b985af |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | lane 4 x 368 flops on the routed netlist; the top's 20 chains last shifted on run 013 (9,326 flops) | runs/018, runs/013 | af9c978, 9b985af |
+| lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
+| top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | this commit |
+| coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
+| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; 2 survivors proved equivalent, 4 open | CI, runs/014 | af9c978 |
+| reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
+| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 159 nets routed again; equivalence and frozen checks pass | runs/020 | this commit |
+| ECO 1 (revision B, top) | at most 400 cells added or moved | not applied: the rebuilt top has no final database | runs/020 | this commit |
+
+The customer's first estimates were 25,000 cells for the lane and 14,000
+for the top's own logic. The plan now gives the cells by unit and holds the
+own count check to 20,500 and 30,900 (run 015).
 Figures that touch the SRAMs rest on their typical-only views and are
 estimates.
+
+## What is closed and what is open
+
+Closed:
+
+* Lane utilization (48.4%), the lane's die-area goal and the 100 ps of its
+  ECO stage (run 018); the lane signed off in revisions A, B and C.
+* The TAPS question (3) and the cells by unit in the plan (run 015).
+* The phase-detector stage: one spare carrier-loop cycle, 8 of 9 cycles
+  (commit 03b70d2), with the model and bench of every revision.
+* Revisions B and C specified, patched, modelled and tested at the bench
+  (A, B and C pass); ECO 2 applied on the routed lane and signed off.
+* The lane-edge hold question: the views do show the misses (run 017).
+* Two mutant survivors proved equivalent (run 014).
+
+Open (`signoff/pending`):
+
+* The top's routed repair and its sign-off: the trim stage's detailed route
+  stopped with DRT-1231, and its retry is not yet run.
+* The top's clock tree: 260 ps of routed spread at SS; leaf balancing by
+  delay buffers costs setup through the derate, so the tree must be built
+  equal from the start.
+* ECO 1 on the routed top, and the sign-off of the tops of B and C.
+* Four mutant survivors without a proof, flat timing, the top's scan shift on
+  the new netlist, the hand-off views and the release.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| rtl/ | Verilog, one module per file; `crx_params.vh` holds TAPS |
+| rtl/ | Verilog of revision A, one module per file; `crx_params.vh` holds TAPS |
 | rtl/models/ | simulation models of the SRAM macros |
+| eco/ | patches of revisions B (ECO 1) and C (ECO 2) |
 | tb/ | top-level testbench (Verilator) and four-state testbench (Icarus) |
-| model/ | bit-exact reference model |
+| model/ | bit-exact reference model of every revision |
 | tools/ | generators of the sine table and of the test cases |
-| tests/cases/ | generated test cases |
+| tests/cases/ | generated test cases, per revision, and the mutant patches of the proofs |
 | constraints/ | SDC by level and mode (`func`, `shift`) |
-| flow/ | Yosys and OpenROAD scripts by stage, settings by level |
-| designs/, signoff/ | sign-off configuration of each level, and the pending list |
+| flow/ | Yosys and OpenROAD scripts by stage, settings by level, the ECO scripts |
+| designs/, signoff/ | sign-off configuration of each level and revision, and the pending list |
 | scripts/ | the project's own checks |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, layout pictures and the sign-off record |
@@ -79,9 +120,10 @@ estimates.
 ## Tools
 
 The project needs Yosys (with `read_slang`), OpenROAD and OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3 with numpy, GNU make, the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the installed
-sign-off command `signoff`, which is the project's sign-off.
+Verilator, Icarus Verilog, SymbiYosys with Yices (mutant proofs), KLayout,
+Python 3 with numpy, GNU make, the ASAP7 platform of OpenROAD-flow-scripts
+under `$FLOW_HOME`, and the installed sign-off command `signoff`, which is
+the project's sign-off.
 
 ## Use
 
@@ -90,12 +132,14 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make ci` | the test command: function checks of both levels (lock, design, bench, mutants, coverage), the four-state simulation, the reset path check, the lane through placement with its floorplan and cell-count checks, top synthesis, early sign-off of both levels, the scan shift through the placed lane's chains, and the self-tests of the project's own checks |
 | `make LEVEL=crx_lane gds` | the lane from synthesis to GDS |
 | `make LEVEL=crx_top gds` | the top to GDS, after the lane's views |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (floorplan, clock tree, cell count, scan shift, flat timing, four-state, reset path) |
+| `make rtl-rev REV=B` (or `C`) | the RTL of a revision in `build/rev/REV` |
+| `make eco REV=B` (or `C`) | the ECO of a revision on the routed database of the one before, to GDS and views |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, abstract, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `python3 tools/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 The flow stages are synth, floorplan, pdn, global_place, place, cts,
-global_route, route, final, gds and views, each with a checkpoint in
+global_route, route, trim, final, gds and views, each with a checkpoint in
 `build/LEVEL/`.
 `build/` holds every generated file and is never committed.
 Stages rebuild when the content of their inputs changes.
