@@ -52,11 +52,15 @@ synth:
 	  VERILOG_FILES="$(VERILOG_FILES)" VERILOG_INCLUDE="$(VERILOG_INCLUDE)" $(YOSYS) -c flow/synth.tcl,$(BUILD)/synth.v)
 
 ifeq ($(LEVEL),crx_top)
-BLOCK_VIEWS := build/crx_lane/views.sum
+# The lane's abstract and timing views by content, so that a lane rebuilt to
+# the same views leaves the top as it is.
+BLOCK_VIEWS := build/crx_lane/crx_lane.lef $(foreach corner,ss tt ff,build/crx_lane/crx_lane_$(corner).lib)
+CTS_SCRIPT := flow/cts_top.tcl
 floorplan: synth
 	$(MAKE) LEVEL=crx_lane BUILD=build/crx_lane DESIGN=designs/crx_lane.json views gds
 else
 BLOCK_VIEWS :=
+CTS_SCRIPT := flow/cts.tcl
 floorplan: synth
 endif
 	$(call stage,floorplan,$(BUILD)/synth.sum $(BLOCK_VIEWS) flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl,FLOORPLAN|MACROS|PINS|SCAN,\
@@ -75,8 +79,8 @@ place: global_place
 	  $(OPENROAD) flow/place.tcl,$(BUILD)/place.odb)
 
 cts: place
-	$(call stage,cts,$(BUILD)/place.sum flow/common.tcl flow/cts.tcl flow/clock_balance.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE,\
-	  $(OPENROAD) flow/cts.tcl,$(BUILD)/cts.odb)
+	$(call stage,cts,$(BUILD)/place.sum flow/common.tcl $(CTS_SCRIPT) flow/clock_balance.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE,\
+	  $(OPENROAD) $(CTS_SCRIPT),$(BUILD)/cts.odb)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD)/cts.sum flow/common.tcl flow/global_route.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE|ROUTING,\
@@ -109,8 +113,10 @@ TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS = $(foreach macro,$(call setting,black_boxes),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-BLOCK_LEFS = $(foreach block,$(call setting,hardened_blocks),build/$(block)/$(block).lef)
-BLOCK_GDS = $(foreach block,$(call setting,hardened_blocks),build/$(block)/final.gds)
+# BLOCK_BUILD=build/rev/C places the lanes of revision C.
+BLOCK_BUILD ?= build
+BLOCK_LEFS = $(foreach block,$(call setting,hardened_blocks),$(BLOCK_BUILD)/$(block)/$(block).lef)
+BLOCK_GDS = $(foreach block,$(call setting,hardened_blocks),$(BLOCK_BUILD)/$(block)/final.gds)
 setting = $(shell tclsh <<< 'source $(SETTINGS); puts [set $(1)]')
 
 gds: final
@@ -411,16 +417,34 @@ own-checks:
 	exit $$failed
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views, netlist, SPEF and SDC of each level.
+# GDS, abstract, timing views, netlist, parasitics and SDC of each level of
+# one revision, with a manifest of every file, its checksum, the folder it
+# came from and the commit. The kit's extraction rules have one RC corner,
+# so one SPEF serves SS, TT and FF.
+HANDOFF_FROM_A := crx_lane=build/crx_lane crx_top=build/crx_top
+HANDOFF_FROM_B := crx_lane=build/crx_lane crx_top=build/rev/B/crx_top
+HANDOFF_FROM_C := crx_lane=build/rev/C/crx_lane crx_top=build/rev/B/crx_top
+HANDOFF_GDS_C := crx_top=build/rev/C/crx_top
+HANDOFF_OUT := build/handoff/$(REV)
 handoff:
-	$(MAKE) LEVEL=crx_top views
-	@for level in $(LEVELS); do \
-	  out=build/handoff/$$level; mkdir -p $$out; \
-	  for file in final.gds final.v final.spef final.sdc $$level.lef $${level}_ss.lib $${level}_tt.lib $${level}_ff.lib; do \
-	    cp build/$$level/$$file $$out/ || exit 1; \
+	@case "$(REV)" in A|B|C) ;; *) echo "unknown revision $(REV)"; exit 1 ;; esac
+	@if [ "$(REV)" = A ]; then $(MAKE) --no-print-directory LEVEL=crx_top views; fi
+	@rm -rf $(HANDOFF_OUT); mkdir -p $(HANDOFF_OUT)
+	@commit=$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs' ':!doc' ':!README.md' || echo +changes); \
+	printf 'file\tsha256\tfrom\tcommit\n' > $(HANDOFF_OUT)/manifest.tsv; \
+	for pair in $(HANDOFF_FROM_$(REV)); do \
+	  level=$${pair%%=*}; from=$${pair#*=}; out=$(HANDOFF_OUT)/$$level; mkdir -p $$out; \
+	  gds_from=$$from; \
+	  for over in $(HANDOFF_GDS_$(REV)); do [ "$${over%%=*}" = $$level ] && gds_from=$${over#*=}; done; \
+	  for item in $$gds_from/final.gds $$from/$$level.lef $$from/$${level}_ss.lib $$from/$${level}_tt.lib \
+	      $$from/$${level}_ff.lib $$from/final.v $$from/final.spef $$from/final.sdc \
+	      constraints/$${level}_func.sdc constraints/$${level}_shift.sdc; do \
+	    [ -s $$item ] || { echo "handoff $(REV): $$item is missing"; exit 1; }; \
+	    cp $$item $$out/ || exit 1; \
+	    printf '%s\t%s\t%s\t%s\n' $$level/$$(basename $$item) $$(sha256sum $$item | cut -d' ' -f1) $$(dirname $$item) $$commit \
+	      >> $(HANDOFF_OUT)/manifest.tsv; \
 	  done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/; \
-	  echo "$$level: views in $$out"; \
+	  echo "handoff $(REV): $$level from $$from"; \
 	done
 
 # REVISIONS
@@ -479,6 +503,16 @@ eco: eco-sources
 	$(MAKE) $(ECO_ARGS) synth
 	$(MAKE) $(ECO_ARGS) eco-final
 	$(MAKE) $(ECO_ARGS) -o final gds views
+	@if [ "$(REV)" = C ]; then $(MAKE) --no-print-directory top-gds-C; fi
+
+# The top of revision C is the routed top of revision B, streamed out with
+# the lanes of revision C.
+.PHONY: top-gds-C
+top-gds-C:
+	mkdir -p build/rev/C/crx_top
+	ln -sfn $(CURDIR)/build/rev/B/crx_top/final.def build/rev/C/crx_top/final.def
+	cp build/rev/B/crx_top/final.sum build/rev/C/crx_top/final.sum
+	$(MAKE) LEVEL=crx_top BUILD=build/rev/C/crx_top BLOCK_BUILD=build/rev/C -o final gds
 
 eco-sources:
 	@case "$(REV)" in B|C) ;; *) echo "no ECO makes revision $(REV)"; exit 1 ;; esac

@@ -143,38 +143,47 @@ dict for {name pins} $signatures_after {
 puts "trim: $added cells added, $touched nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
 # The router can stop with DRT-1231 on a pin of an untouched cell beside the
-# changes (run 019, the SE pin of a rotator flop). The wires of every net on
-# that cell are then destroyed too, and the route is run again.
+# changes (run 019, the SE pin of a rotator flop). That cell is then mirrored
+# in its site, the wires of its nets are destroyed, and the route is run again.
+# The error names no pin and the stage log is written late, so each attempt
+# keeps its own log.
+set mirrored {R0 MY MY R0 MX R180 R180 MX}
 for {set attempt 1} {$touched && $attempt <= 4} {incr attempt} {
+  set route_log $build/logs/trim_route_$attempt.log
   if {![catch {
-    detailed_route \
-      -output_drc $reports/trim_drc.rpt \
-      -output_maze $build/logs/trim_maze.log \
-      -droute_end_iter $detail_route_iterations \
-      -or_seed 42 \
-      -verbose 1
+    tee -file $route_log {
+      detailed_route \
+        -output_drc $reports/trim_drc.rpt \
+        -output_maze $build/logs/trim_maze.log \
+        -droute_end_iter $detail_route_iterations \
+        -or_seed 42 \
+        -verbose 1
+    }
   } message]} {
     break
   }
-  # The pin is named in the stage log, not in the error that the command returns.
-  set log [open $build/logs/trim.log]
-  set lines [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $log]]
-  close $log
-  if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $lines]} {
+  set handle [open $route_log]
+  set lines [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $handle]]
+  close $handle
+  if {$attempt == 4 || ![llength $lines]} {
     fail "detailed route: $message"
   }
   set name [lindex $lines end]
-  set inst [$block findInst [string map {\\ {}} $name]]
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    fail "detailed route: $message"
+    set inst [$block findInst [string map {\\ {}} $name]]
   }
+  if {$inst eq "NULL"} {
+    fail "detailed route: $message, no instance $name"
+  }
+  $inst setOrient [dict get $mirrored [$inst getOrient]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "trim: route attempt $attempt stopped at [$inst getName], its nets are routed again"
+  puts "trim: route attempt $attempt stopped at [$inst getName], mirrored to [$inst getOrient], its nets are routed again"
 }
 
 write_db $build/trim.odb

@@ -5,7 +5,7 @@ design = "build/rev/C/crx_top.json"
 [files]
 synth = "build/rev/B/crx_top/synth.v"
 odb = "build/rev/B/crx_top/final.odb"
-gds = "build/rev/B/crx_top/final.gds"
+gds = "build/rev/C/crx_top/final.gds"
 
 [[macro]]
 name = "crx_lane"

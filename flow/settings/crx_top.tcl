@@ -89,13 +89,16 @@ set stage_margins {u_carrier.phase_error* 100}   ;# endpoints, ps
 set setup_repair_args {-setup_margin 10}
 
 # CLOCK TREE
+# The tree builder works below one root per strip and below each clock gate.
+# The trunk from the clock pin to the roots and the lanes is placed by the
+# tree stage and balanced by delay buffers ahead of the roots.
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_routing_layers M4-M7
 set clock_balance_clocks {clk}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance_ps 15
-set clock_balance_percentile 90
 set clock_balance_rounds 16
 set hold_margin_ps 10
 set max_hold_buffer_pct 20
