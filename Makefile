@@ -382,17 +382,23 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-run own-checks handoff
 
+# Revisions B and C are built by their ECOs from the routed databases of
+# the revision before, and each revision is signed off at both levels.
+SIGNOFF_CONFIGS := crx_lane crx_top crx_lane_B crx_top_B crx_lane_C crx_top_C
+
 signoff:
 	$(MAKE) LEVEL=crx_lane views gds
 	$(MAKE) LEVEL=crx_top gds
+	$(MAKE) eco REV=B
+	$(MAKE) eco REV=C
 	$(MAKE) signoff-run own-checks
 
 signoff-run:
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > build/signoff/$$level.log 2>&1 || failed=1; \
-	  tail -n 1 build/signoff/$$level.log; \
+	@mkdir -p build/signoff; failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$$config.log 2>&1 || failed=1; \
+	  echo "$$config: $$(tail -n 1 build/signoff/$$config.log)"; \
 	done; \
 	exit $$failed
 
@@ -413,8 +419,27 @@ own-checks:
 	$(MAKE) --no-print-directory count-cells || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	for rev in B C; do \
+	  $(MAKE) --no-print-directory scan-shift-$$rev || failed=1; \
+	  $(MAKE) --no-print-directory flat-timing-$$rev || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory fourstate check-reset || failed=1; \
 	exit $$failed
+
+# The netlists and parasitics of each revision as sign-off wrote them. The
+# top of revision C is the top of revision B.
+REV_LANE_B := crx_lane_B
+REV_TOP_B := crx_top_B
+REV_LANE_C := crx_lane_C
+REV_TOP_C := crx_top_B
+scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift \
+	  SCAN_LANE_NETLIST=build/signoff/$(REV_LANE_$*)/layout/final.v SCAN_TOP_NETLIST=build/signoff/$(REV_TOP_$*)/layout/final.v
+
+flat-timing-%:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flat/$* \
+	  FLAT_LANE_NETLIST=build/signoff/$(REV_LANE_$*)/layout/final.v FLAT_TOP_NETLIST=build/signoff/$(REV_TOP_$*)/layout/final.v \
+	  FLAT_LANE_SPEF=build/signoff/$(REV_LANE_$*)/parasitics/CORNER.spef FLAT_TOP_SPEF=build/signoff/$(REV_TOP_$*)/parasitics/CORNER.spef
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlist, parasitics and SDC of each level of
@@ -425,7 +450,7 @@ HANDOFF_FROM_A := crx_lane=build/crx_lane crx_top=build/crx_top
 HANDOFF_FROM_B := crx_lane=build/crx_lane crx_top=build/rev/B/crx_top
 HANDOFF_FROM_C := crx_lane=build/rev/C/crx_lane crx_top=build/rev/B/crx_top
 HANDOFF_GDS_C := crx_top=build/rev/C/crx_top
-HANDOFF_OUT := build/handoff/$(REV)
+HANDOFF_OUT = build/handoff/$(REV)
 handoff:
 	@case "$(REV)" in A|B|C) ;; *) echo "unknown revision $(REV)"; exit 1 ;; esac
 	@if [ "$(REV)" = A ]; then $(MAKE) --no-print-directory LEVEL=crx_top views; fi

@@ -506,12 +506,22 @@ Clock trees
 - The SRAM clock pins are taken off the clock net before the tree is built
   and hung on the nearest register leaf afterwards, so that an SRAM is
   clocked with the flops around it and not on a separate macro tree.
-- The top's tree treats each lane's clock pin as a sink with the insertion
-  delay of the lane's timing view, so the lane flops and the top flops are
-  clocked together. The strips around the lane row leave the H-tree's
-  branches unequal, so after the tree is built every early register leaf
-  gets delay buffers ahead of its driver until it is within 15 ps of the
-  90th percentile of all leaves (``flow/clock_balance.tcl``).
+- The top's registers lie in the strips around the lane row, where one
+  H-tree over the whole core gives unequal branches. The top's clk sinks are
+  therefore split into five regions (the north and south strips, each split
+  at the middle of the lane row, and the east strip), each with a root buffer
+  at the centre of its sinks and a tree of its own below it and below each
+  clock gate.
+- A trunk of BUFx24 buffers is placed from the clock pin in the south strip:
+  a hub at the pin, a riser to the middle of the north strip over the lanes
+  on M7, and a branch to the east strip. The lanes hang on the hub through a
+  lane root and a buffer for each pair. The SRAM clock pins are handled as
+  in the lane.
+- After the tree is built, delay buffers ahead of the region roots, the gate
+  branches and the lane pairs bring every branch to the latest one, with each
+  lane pin counted with the insertion delay of the lane's SS view, so the
+  lane flops and the top flops are clocked together
+  (``flow/cts_top.tcl``).
 - The hclk tree is small and is left as built.
 
 Resets

@@ -151,14 +151,12 @@ set mirrored {R0 MY MY R0 MX R180 R180 MX}
 for {set attempt 1} {$touched && $attempt <= 4} {incr attempt} {
   set route_log $build/logs/trim_route_$attempt.log
   if {![catch {
-    tee -file $route_log {
-      detailed_route \
-        -output_drc $reports/trim_drc.rpt \
-        -output_maze $build/logs/trim_maze.log \
-        -droute_end_iter $detail_route_iterations \
-        -or_seed 42 \
-        -verbose 1
-    }
+    tee -file $route_log [list detailed_route \
+      -output_drc $reports/trim_drc.rpt \
+      -output_maze $build/logs/trim_maze.log \
+      -droute_end_iter $detail_route_iterations \
+      -or_seed 42 \
+      -verbose 1]
   } message]} {
     break
   }
