@@ -214,16 +214,19 @@ plan, in the same form as the reviews above.
        114 ps at FF, against 60 ps on the estimates that the leaf balancing
        used at SS alone, and set the setup, hold and port-skew misses.
      - high
-     - The trim stage on the routed database measures every leaf at SS and
-       FF on extracted parasitics, each corner in a session of its own, and
-       repairs slew, setup and hold there. Delay buffers on the early leaves
-       were tried on the routed top of run 013: the SS spread fell from 151 to
-       79 ps, hold from -39.7 to -1.1 ps, but setup fell from -57.6 to
-       -113.3 ps, because every buffer below the common part of the tree
-       takes the 5% derate at both ends of a path. The leaves are therefore
-       reported, not trimmed, and hold is repaired by buffers.
-     - ``flow/trim.tcl`` and its three trials on the routed top of run 013
-       (run 019); ``scripts/clock_report.tcl`` at SS and FF.
+     - The top's tree is built in two parts: a root at the centre of each of
+       five strip regions with the tree builder below it, and a trunk of
+       BUFx24 buffers placed from the clock pin to the roots and to the lane
+       pairs, balanced by delay buffers ahead of the roots against the lanes'
+       insertion delay from their views. Delay buffers on the routed leaves
+       were tried first on the routed top of run 013 and dropped: the SS
+       spread fell from 151 to 79 ps but setup fell from -57.6 to -113.3 ps,
+       because every buffer below the common part of the tree takes the 5%
+       derate at both ends of a path.
+     - Run 022: routed register spread 86 ps at SS and 56 ps at FF
+       (``scripts/clock_report.tcl`` and the trim stage), port skew met by
+       sign-off. Clock slew on the register file's gated leaves is still
+       open.
    * - R14
      - The phase-detector stage missed setup by 57.6 ps at SS, where the plan
        keeps 100 ps for the threshold of revision B. Unit fences put the
@@ -236,8 +239,8 @@ plan, in the same form as the reviews above.
        carrier-loop cycle now registers each symbol's phase error ahead of
        the sum. The loop is 8 cycles against 9.
      - Bench ``test=carrier_loop`` (``FIGURE carrier_loop_cycles 8``), and
-       the placed stage slacks of run 019 (+114.4 ps). ``scripts/eco_room.tcl``
-       on the routed top is still to run.
+       the placed stage slacks of run 019 (+114.4 ps), and
+       ``scripts/eco_room.tcl`` on the final top of run 022 (+116.6 ps).
    * - R15
      - Flat timing showed lane-edge hold misses (``u_lane1`` ``rpl_*``
        -23.3 ps at FF) that seemed hidden from the top.
@@ -248,8 +251,8 @@ plan, in the same form as the reviews above.
        repairs hold on the routed parasitics against the same views. The
        views keep the clock pin without slew, since a slew alone would hide
        these misses.
-     - Run 017 (view against flat, element by element). The routed repair of
-       the top is still open (run 019).
+     - Run 017 (view against flat, element by element), and the sign-off of
+       the final top of run 022 (hold +4.1 ps).
    * - R16
      - 58 pins over the 320 ps slew limit at SS at the top, on long strip
        nets that setup repair had driven with one wire buffer.
@@ -257,7 +260,7 @@ plan, in the same form as the reviews above.
      - Placement and global routing buffer nets every 160 um and repair slew
        with a 15% margin at the top; the trim stage repairs slew again on the
        routed parasitics.
-     - Sign-off ``electrical`` of the top, still open (run 019).
+     - Sign-off ``electrical`` of the final top passes (run 022).
    * - R17
      - The routed lane was at 49.5% utilization against 48% within a point.
      - medium
@@ -293,6 +296,25 @@ plan, in the same form as the reviews above.
        unusable window already has a zero gradient; it keeps the accumulator
        and tap clock gates closed through gaps and splices.
      - Run 014.
+
+   * - R21
+     - The final top of run 022 has 40 clock pins over the 60 ps slew limit at
+       TT (175.3 ps at ``step_size[0]``). The register file's flops lie beside
+       their loads along the north strip, and the tree builder drives each
+       last-level net of the gated clock with one BUFx12 over up to 165 um.
+     - medium
+     - Open. The gated branches are to be split by distance at the tree
+       stage, or the leaf nets buffered by a scripted stage on the routed
+       database.
+     - Sign-off ``clocks`` of run 022 (listed in ``signoff/pending``).
+   * - R22
+     - ECO 1 on the final top of run 022 adds 465 cells and removes 134,
+       against 400 added or moved. The changed cones of the 68 endpoints
+       (the phase-error registers and the register read data) are mapped
+       again whole.
+     - medium
+     - Open. The ECO netlist must keep the unchanged part of each cone.
+     - The ECO stage of revision B in run 022.
 
 Third review
 ------------

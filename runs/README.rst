@@ -325,6 +325,42 @@ sign-off's.
      - 25,834
      - 3,345
      - 48.4%
+   * - :doc:`022-top-clock-trunk`
+     - lane
+     - 3
+     - sign-off (PASS), rebuilt from an empty build folder
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     -
+     - 3,338
+     - 48.4%
+   * - :doc:`022-top-clock-trunk`
+     - top
+     - 3
+     - sign-off (FAIL: clock slew, record)
+     - +7.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     -
+     - 5,041
+     -
+   * - :doc:`022-top-clock-trunk`
+     - top B
+     - 3
+     - ECO 1 routed (465 cells added)
+     - +58.5 (changed endpoints)
+     -
+     - +18.2 (changed endpoints)
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

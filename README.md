@@ -11,21 +11,21 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Routed top of run 019, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_route.png)
+![Final top of run 022, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
 **Status: not signed off.**
-The lanes of revisions A, B and C give SIGNOFF PASS (runs 018 and 020).
-The top was rebuilt on the new lane with the fixes of the run 013 findings
-and is routed with no router violation, but its routed trim stage stopped in
-detailed routing (DRT-1231), so the top has no final database, GDS or
-sign-off in this state, and ECO 1 has not been applied to it (run 019).
-Routed, before its repairs, the top misses setup by 81.1 ps at SS and hold
-by 84.5 ps at FF, and its register clock leaves spread 260 ps at SS.
-Sign-off of the top was last complete in run 013 (SIGNOFF FAIL).
+The lanes of revisions A, B and C give SIGNOFF PASS (rebuilt in run 022 to
+the figures of runs 018 and 020).
+The top of revision A was rebuilt in run 022 with a clock trunk built and
+balanced by the tree stage, and reaches GDS with setup +7.1 ps at SS and hold
++4.1 ps at FF by sign-off. Its sign-off fails only on clock slew at TT
+(175.3 ps against 60 ps on 40 clock pins of the register file's gated
+clock), and on the record, which still holds the figures of run 013.
+ECO 1 was applied to that top (revision B) and adds 465 cells against the
+400 allowed.
 The open items are listed in `signoff/pending`.
-`make signoff` has not been run as one command: its pieces were run one by
-one, and this checkout's trim stage has changed since the lane's build, so
-a `make signoff` would rebuild the lane's trim stage and then the top.
+`make signoff` has not been run as one command on a clean checkout: its
+pieces were run one by one in run 022, from an empty build folder.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -51,22 +51,23 @@ flow and RTL made the run.
 | lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
-| top setup at SS, 909 ps | met | -81.1 ps routed before repair (run 013 sign-off: -57.6 ps) | runs/019 | this commit |
-| top hold at SS and FF | met | -84.5 ps routed before repair; the trim stage's repair reached -13.9 ps on one endpoint before its route stopped | runs/019 | this commit |
-| top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.4 ps after placement, ideal clocks; not measured routed | runs/019 | this commit |
-| top static IR drop | 2.0% of the 3% budget | 1.40% on VDD and 1.22% on VSS (sign-off `ir` on the routed top before its trim stage; 83.0% in run 013) | runs/019 | this commit |
-| top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 | runs/019 | this commit |
-| channels between lanes | at most 10 um | 5.18 um | runs/019 | this commit |
-| top routing | M1 to M7, no DRC | 0 router violations before the trim stage; DRC not run | runs/019 | this commit |
+| top setup at SS, 909 ps | met | +7.1 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/022 | 0f4921e |
+| top hold at SS and FF | met | +4.1 ps (sign-off, worst of SS and FF) | runs/022 | 0f4921e |
+| top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | register leaves 418.5 to 505.0 ps at SS (spread 86 ps, 260 ps in run 019), port skew passes; clock slew 175.3 ps on 40 pins (open) | runs/022 | 0f4921e |
+| top phase-detector stage (ECO 1) | at least 100 ps at SS | +116.6 ps routed (`scripts/eco_room.tcl`) | runs/022 | 0f4921e |
+| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/022 | 0f4921e |
+| top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/022 | 0f4921e |
+| channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
+| top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/022 | 0f4921e |
 | flat timing across the levels | met | not run on the rebuilt top; run 013: setup -57.6 ps at SS, hold -39.7 ps at FF | runs/013 | 9b985af |
 | scan chains | 4 per lane, 3 + 1 at the top, 20 in all | lane 4 x 368 flops on the routed netlist; the top's 20 chains last shifted on run 013 (9,326 flops) | runs/018, runs/013 | af9c978, 9b985af |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
-| top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | this commit |
+| top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
 | mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; 2 survivors proved equivalent, 4 open | CI, runs/014 | af9c978 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
-| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 159 nets routed again; equivalence and frozen checks pass | runs/020 | this commit |
-| ECO 1 (revision B, top) | at most 400 cells added or moved | not applied: the rebuilt top has no final database | runs/020 | this commit |
+| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 159 nets routed again; sign-off PASS with the frozen check | runs/020, runs/022 | 0f4921e |
+| ECO 1 (revision B, top) | at most 400 cells added or moved | 465 added, 134 removed, 0 moved, 809 nets routed again (over the limit); worst setup of the 68 changed endpoints +58.5 ps | runs/022 | 0f4921e |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -79,10 +80,17 @@ estimates.
 Closed:
 
 * Lane utilization (48.4%), the lane's die-area goal and the 100 ps of its
-  ECO stage (run 018); the lane signed off in revisions A, B and C.
+  ECO stage (run 018); the lane signed off in revisions A, B and C, again on
+  the rebuild of run 022.
 * The TAPS question (3) and the cells by unit in the plan (run 015).
 * The phase-detector stage: one spare carrier-loop cycle, 8 of 9 cycles
-  (commit 03b70d2), with the model and bench of every revision.
+  (commit 03b70d2), with the model and bench of every revision, and
+  +116.6 ps routed at SS (run 022).
+* The top's clock trunk, balanced by construction against the lanes'
+  insertion delay: routed register spread 86 ps at SS and 56 ps at FF, port
+  skew met (run 022).
+* Setup, hold, slew of data nets, IR drop, DRC and LVS of the top by
+  sign-off, and the top's DRT-1231 stop, which did not recur (run 022).
 * Revisions B and C specified, patched, modelled and tested at the bench
   (A, B and C pass); ECO 2 applied on the routed lane and signed off.
 * The lane-edge hold question: the views do show the misses (run 017).
@@ -90,14 +98,15 @@ Closed:
 
 Open (`signoff/pending`):
 
-* The top's routed repair and its sign-off: the trim stage's detailed route
-  stopped with DRT-1231, and its retry is not yet run.
-* The top's clock tree: 260 ps of routed spread at SS; leaf balancing by
-  delay buffers costs setup through the derate, so the tree must be built
-  equal from the start.
-* ECO 1 on the routed top, and the sign-off of the tops of B and C.
-* Four mutant survivors without a proof, flat timing, the top's scan shift on
-  the new netlist, the hand-off views and the release.
+* Clock slew at TT on the leaves of the register file's gated clock at the
+  top (175.3 ps against 60 ps, 40 pins): the gated branches must be split by
+  distance at the tree stage (run 022).
+* ECO 1 adds 465 cells at the top against 400, and the sign-off of the tops
+  of B and C.
+* Four mutant survivors without a proof, the release and its tag.
+* The timing views of revision C's top are those of revision B, written
+  with revision A's lane views, since ECO 2 leaves the lane's ports as they
+  are but the views were not written again.
 
 ## Layout of the repository
 
@@ -134,8 +143,8 @@ the project's sign-off.
 | `make LEVEL=crx_top gds` | the top to GDS, after the lane's views |
 | `make rtl-rev REV=B` (or `C`) | the RTL of a revision in `build/rev/REV` |
 | `make eco REV=B` (or `C`) | the ECO of a revision on the routed database of the one before, to GDS and views |
-| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | GDS, abstract, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make signoff` | both levels to GDS, ECO 1 and ECO 2, the sign-off command on each level of each revision, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff REV=A` (or `B`, `C`) | GDS, abstract, Liberty, netlist, SPEF and SDC of each level of the revision in `build/handoff/REV/`, with a manifest of each file, its checksum, the folder it came from and the commit |
 | `python3 tools/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 The flow stages are synth, floorplan, pdn, global_place, place, cts,
