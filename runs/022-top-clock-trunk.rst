@@ -133,6 +133,24 @@ builder gave each of its last-level nets one BUFx12 over up to 165 um
 by distance before the leaves are driven, or the leaf nets buffered by a
 scripted stage on the routed database. Neither was run in this session.
 
+Own checks on the final netlists
+--------------------------------
+
+``make scan-shift`` shifts all 20 chains, and ``make flat-timing`` links both
+levels flat with each lane's parasitics:
+
+::
+
+    SCAN SHIFT PASS crx_top: 20 chains, 9382 flops
+    flat SS func: setup WNS 7.1 ps, hold WNS -0.5 ps, setup TNS 0.0 ps, hold TNS -0.5 ps, 0 setup and 1 hold violations, VIOLATED (propagated clocks)
+    flat FF func: setup WNS 187.6 ps, hold WNS 5.7 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+
+The one hold miss is the input port ``rx_data[69]`` into its input register,
+where sign-off gives +4.1 ps. It stays listed in ``signoff/pending``.
+``scripts/check_floorplan.tcl`` passes on the final top (SLVT 3.1% of 39,941
+cells), and ``scripts/eco_room.tcl`` finds every endpoint of the
+phase-detector stage at 100 ps or more at SS.
+
 ECO 1 on the final top
 ----------------------
 

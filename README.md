@@ -59,8 +59,8 @@ flow and RTL made the run.
 | top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/022 | 0f4921e |
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
 | top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/022 | 0f4921e |
-| flat timing across the levels | met | not run on the rebuilt top; run 013: setup -57.6 ps at SS, hold -39.7 ps at FF | runs/013 | 9b985af |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | lane 4 x 368 flops on the routed netlist; the top's 20 chains last shifted on run 013 (9,326 flops) | runs/018, runs/013 | af9c978, 9b985af |
+| flat timing across the levels | met | setup +7.1 ps at SS, +187.6 ps at FF; hold +5.7 ps at FF, -0.5 ps at SS on one input port path (rx_data[69]), func and shift | runs/022 | 0f4921e |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists, 9,382 flops (lane 4 x 368) | runs/022 | 0f4921e |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
