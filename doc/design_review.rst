@@ -313,8 +313,11 @@ plan, in the same form as the reviews above.
        (the phase-error registers and the register read data) are mapped
        again whole.
      - medium
-     - Open. The ECO netlist must keep the unchanged part of each cone.
-     - The ECO stage of revision B in run 022.
+     - Open. The ECO netlist must keep the unchanged part of each cone, and
+       the six threshold flops need a clock leaf beside the carrier, where
+       the chains place them (sign-off of revision B: setup -185.7 ps, hold
+       -68.3 ps, clock slew 245.6 ps).
+     - The ECO stage and sign-off of revision B in run 022.
 
 Third review
 ------------

@@ -164,6 +164,26 @@ into existing chains, but the stage added more than the 400 cells allowed:
     eco: 68 changed endpoints, worst setup 58.5 ps, worst hold 18.2 ps
     eco B: 465 cells added, 134 removed, 0 resized, 0 moved, 809 nets routed again
 
+Sign-off of the ECO top (``signoff run signoff/crx_top_B.toml``) passes the
+frozen check, equivalence, DRC, LVS and IR, and fails around the new flops:
+
+::
+
+    fail setup/func/SS: -0.18573 ns (at least 0), pd_threshold[0]$_SDFFE_PP0P_/QN to u_carrier.phase_error[47]$_SDFF_PP0_/D; 184 of 7886 endpoints miss, by 6.47 ns in all
+    fail hold/func/FF: -0.068349 ns (at least 0), u_carrier.error_carry[10]$_SDFF_PP0_/QN to pd_threshold[3]$_SDFFE_PP0P_/SI; 12 of 7882 endpoints miss, by 0.4031 ns in all
+    fail slew/func/TT: 245.58 ps (at most 60), pd_threshold[5]$_SDFFE_PP0P_/CLK; 46 of 3508 pins over
+    SIGNOFF FAIL crx_top_B (not signed off): 27 passed; failed: slack, clocks, electrical, record
+
+The threshold flops are spliced into chains beside the carrier, in the east
+strip, but their clock is the register file's gated clock, whose nearest
+leaves lie in the north strip. Their clock pins therefore hang on long leaf
+wires (245.6 ps of slew), launch late into the phase-error registers and
+capture early from their scan neighbours. The ECO stage's own estimate
+(+58.5 ps) timed the new nets before they were routed. The flops must sit
+on a leaf that reaches them, which the revision's RTL decides: on the
+ungated core clock with their enable, they could join a carrier leaf. The
+ECO stage must also repair the new nets on routed parasitics.
+
 The ECO netlist maps the whole fan-in cone of every changed endpoint again,
 so the phase-error registers' cones and the register read data come back
 with 465 new cells where about 100 gates and 6 flops change. The cones must
@@ -174,7 +194,7 @@ threshold decode are new. The phase-detector stage keeps +58.5 ps of its
 Not run in this session
 -----------------------
 
-* The sign-off of the tops of revisions B and C, and the top GDS of
-  revision C.
+* The sign-off of the top of revision C, whose GDS was streamed from the top
+  of revision B with the lanes of revision C.
 * ``make signoff`` as one command on a clean checkout, and the release.
 * The retry of the trim stage after a DRT-1231 stop, which did not occur.

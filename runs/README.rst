@@ -352,10 +352,10 @@ sign-off's.
    * - :doc:`022-top-clock-trunk`
      - top B
      - 3
-     - ECO 1 routed (465 cells added)
-     - +58.5 (changed endpoints)
-     -
-     - +18.2 (changed endpoints)
+     - sign-off (FAIL: slack, clocks, slew; 465 cells added)
+     - -185.7
+     - -6,470
+     - -68.3
      -
      -
      -

@@ -21,8 +21,9 @@ balanced by the tree stage, and reaches GDS with setup +7.1 ps at SS and hold
 +4.1 ps at FF by sign-off. Its sign-off fails only on clock slew at TT
 (175.3 ps against 60 ps on 40 clock pins of the register file's gated
 clock), and on the record, which still holds the figures of run 013.
-ECO 1 was applied to that top (revision B) and adds 465 cells against the
-400 allowed.
+ECO 1 was applied to that top (revision B): it adds 465 cells against the
+400 allowed, and its sign-off fails setup, hold and slew around the six new
+threshold flops, which are clocked from leaves in the north strip.
 The open items are listed in `signoff/pending`.
 `make signoff` has not been run as one command on a clean checkout: its
 pieces were run one by one in run 022, from an empty build folder.
@@ -67,7 +68,7 @@ flow and RTL made the run.
 | mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; 2 survivors proved equivalent, 4 open | CI, runs/014 | af9c978 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 159 nets routed again; sign-off PASS with the frozen check | runs/020, runs/022 | 0f4921e |
-| ECO 1 (revision B, top) | at most 400 cells added or moved | 465 added, 134 removed, 0 moved, 809 nets routed again (over the limit); worst setup of the 68 changed endpoints +58.5 ps | runs/022 | 0f4921e |
+| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 465 added, 134 removed, 0 moved, 809 nets routed again (over the limit); sign-off FAIL: setup -185.7 ps at SS, hold -68.3 ps at FF, clock slew 245.6 ps at TT; frozen, equivalence, DRC, LVS and IR pass | runs/022 | 0f4921e |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
