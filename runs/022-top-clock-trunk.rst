@@ -191,6 +191,15 @@ be cut at the registers' unchanged logic, so that only the masking and the
 threshold decode are new. The phase-detector stage keeps +58.5 ps of its
 +116.6 ps.
 
+Hand-off
+--------
+
+``make handoff REV=A``, ``REV=B`` and ``REV=C`` each wrote the 20 views of
+both levels with their manifest. The manifests name the commit with
+``+changes``, since the working copy then held uncommitted test cases of
+the mutant proofs, which no view depends on. Revisions B and C carry the
+failing top of revision B.
+
 Not run in this session
 -----------------------
 

@@ -104,7 +104,9 @@ Open (`signoff/pending`):
   distance at the tree stage (run 022).
 * ECO 1 adds 465 cells at the top against 400, and the sign-off of the tops
   of B and C.
-* Four mutant survivors without a proof, the release and its tag.
+* Four mutant survivors without a proof, the release and its tag. The
+  hand-off views of A, B and C are built by `make handoff` (run 022), but B
+  and C carry the failing top of revision B.
 * The timing views of revision C's top are those of revision B, written
   with revision A's lane views, since ECO 2 leaves the lane's ports as they
   are but the views were not written again.
