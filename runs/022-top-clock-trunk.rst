@@ -184,6 +184,13 @@ on a leaf that reaches them, which the revision's RTL decides: on the
 ungated core clock with their enable, they could join a carrier leaf. The
 ECO stage must also repair the new nets on routed parasitics.
 
+The top of revision C, streamed from the top of revision B with the lanes
+of revision C, fails sign-off on the same items:
+
+::
+
+    SIGNOFF FAIL crx_top_C (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
 The ECO netlist maps the whole fan-in cone of every changed endpoint again,
 so the phase-error registers' cones and the register read data come back
 with 465 new cells where about 100 gates and 6 flops change. The cones must
@@ -203,7 +210,5 @@ failing top of revision B.
 Not run in this session
 -----------------------
 
-* The sign-off of the top of revision C, whose GDS was streamed from the top
-  of revision B with the lanes of revision C.
 * ``make signoff`` as one command on a clean checkout, and the release.
 * The retry of the trim stage after a DRT-1231 stop, which did not occur.
