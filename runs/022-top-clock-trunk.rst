@@ -124,6 +124,12 @@ Slack and electrical failed only because their pending rows named misses
 that are gone, and record because the figures moved from run 013 (setup
 from -57.6 to +7.1 ps, hold from -39.7 to +4.1 ps). Both rows were removed.
 Port skew, which failed at 137.9 ps in run 019, passes.
+A second run with ``--record`` renewed ``runs/signoff.csv`` with these
+figures and ended:
+
+::
+
+    SIGNOFF OPEN crx_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 The clock slew left is on the leaves of the register file's gated clock.
 Its flops are placed beside their loads along the north strip, and the tree

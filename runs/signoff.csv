@@ -47,16 +47,16 @@ crx_lane_C,wire_length_um,130057
 crx_top,bench_carrier_loop_cycles,8
 crx_top,bench_pol_symbols_per_cycle,4
 crx_top,bench_tap_loop_cycles,11
-crx_top,cell_area_um2,5214.11
-crx_top,core_area_um2,64035.4
-crx_top,die_area_um2,65166.8
+crx_top,cell_area_um2,5040.8
+crx_top,core_area_um2,65260.1
+crx_top,die_area_um2,66399.7
 crx_top,excepted_endpoints,956
 crx_top,exceptions,16
-crx_top,hold_slack_ns,-0.039681
+crx_top,hold_slack_ns,0.004114
 crx_top,max_delays_ns,10.909
 crx_top,period_ns,0.909
-crx_top,power_mw,159.601
-crx_top,setup_slack_ns,-0.057574
-crx_top,synth_cells,32325
-crx_top,timed_endpoints,15861
-crx_top,wire_length_um,364671
+crx_top,power_mw,155.508
+crx_top,setup_slack_ns,0.00709
+crx_top,synth_cells,31764
+crx_top,timed_endpoints,16085
+crx_top,wire_length_um,367702
