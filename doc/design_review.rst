@@ -289,13 +289,17 @@ plan, in the same form as the reviews above.
    * - R20
      - Six mutants survived with only a reading of "no effect".
      - medium
-     - ``scripts/mutant_proof.py`` proves two equivalent by k-induction, and
-       shows a caught mutant as different in its self-test. Four stay open,
-       since each needs a proof at the top (listed in ``signoff/pending``).
+     - ``scripts/mutant_proof.py`` proves two equivalent on their module by
+       k-induction (run 014), and the other four on two harnesses of the top
+       that hold the logic masking them, the register path and the lane path
+       (run 021), under the environment that run 021 lists (a start of
+       zeros, reset lengths, hclk of 367 MHz or more, scan_en at 0 on the
+       lane path). Each kind of case has a self-test mutant that must be
+       found different; CI runs two of them and ``make signoff`` all four.
        The gradient valid flag changes nothing at the ports because an
        unusable window already has a zero gradient; it keeps the accumulator
        and tap clock gates closed through gaps and splices.
-     - Run 014.
+     - Runs 014 and 021.
 
    * - R21
      - The final top of run 022 has 40 clock pins over the 60 ps slew limit at

@@ -325,6 +325,18 @@ sign-off's.
      - 25,834
      - 3,345
      - 48.4%
+   * - :doc:`021-top-mutant-proofs`
+     - top
+     - 3
+     - formal proofs of mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`022-top-clock-trunk`
      - lane
      - 3

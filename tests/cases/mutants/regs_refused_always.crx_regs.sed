@@ -1,0 +1,1 @@
+109s/ \& symcap_busy;/;/
