@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts global_route route trim final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route route wires trim final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
 
 # FLOW STAGES
 synth:
@@ -90,17 +90,29 @@ route: global_route
 	$(call stage,route,$(BUILD)/global_route.sum flow/common.tcl flow/detail_route.tcl,ROUTING|DETAILED ROUTING,\
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/route.odb)
 
+# At the top, the clock wire stage extracts the routed database and splits
+# the leaves whose register clock pins are over the slew limit at TT.
+ifeq ($(LEVEL),crx_top)
+ROUTED := wires
+wires: route
+	$(call stage,wires,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/clock_wires.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE|CLOCK WIRES|ROUTING|DETAILED ROUTING,\
+	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/wires_routed.spef $(OPENROAD) flow/extract.tcl && \
+	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/wires_routed.spef VIEW_CORNER=tt $(OPENROAD) flow/clock_wires.tcl,$(BUILD)/wires.odb)
+else
+ROUTED := route
+endif
+
 # The trim stage extracts the routed database, measures the clock leaves at
 # each corner in a session of its own, and repairs slew, setup and hold on
 # the routed parasitics, routing only what changed.
-trim: route
-	$(call stage,trim,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/trim.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
-	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/trim_routed.spef $(OPENROAD) flow/extract.tcl && \
+trim: $(ROUTED)
+	$(call stage,trim,$(BUILD)/$(ROUTED).sum flow/common.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/route_changes.tcl flow/trim.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
+	  DB=$(BUILD)/$(ROUTED).odb SPEF=$(BUILD)/trim_routed.spef $(OPENROAD) flow/extract.tcl && \
 	  for corner in ss ff; do \
-	    DB=$(BUILD)/route.odb SPEF=$(BUILD)/trim_routed.spef VIEW_CORNER=$$corner LEAVES=$(BUILD)/reports/trim_leaves_$$corner.tsv \
+	    DB=$(BUILD)/$(ROUTED).odb SPEF=$(BUILD)/trim_routed.spef VIEW_CORNER=$$corner LEAVES=$(BUILD)/reports/trim_leaves_$$corner.tsv \
 	      $(OPENROAD) flow/clock_leaves.tcl || exit 1; \
 	  done && \
-	  $(OPENROAD) flow/trim.tcl,$(BUILD)/trim.odb)
+	  DB=$(BUILD)/$(ROUTED).odb $(OPENROAD) flow/trim.tcl,$(BUILD)/trim.odb)
 
 final: trim
 	$(call stage,final,$(BUILD)/trim.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
@@ -203,9 +215,12 @@ define floorplan_baseline
 	grep -q '^check_floorplan' $(SELFTEST)/$(1)_good.log || { tail -n 5 $(SELFTEST)/$(1)_good.log; exit 1; }
 endef
 
+MUTANT_SELFTESTS ?= tap_write_enable regs_refused_always
 check-selftest: check-reset-selftest
 	@rm -rf $(SELFTEST)
-	python3 scripts/mutant_proof.py --selftest > build/checks/mutant_selftest.log 2>&1 || { tail -n 20 build/checks/mutant_selftest.log; exit 1; }
+	@# The two quickest self-tests, one per kind of case (a module, and a
+	@# harness above it); make signoff runs all four.
+	python3 scripts/mutant_proof.py $(MUTANT_SELFTESTS) > build/checks/mutant_selftest.log 2>&1 || { tail -n 20 build/checks/mutant_selftest.log; exit 1; }
 	@tail -n 1 build/checks/mutant_selftest.log
 	$(call floorplan_baseline,crx_lane)
 	$(call settings_case,lane_utilization,crx_lane,target_utilization_pct,60,utilization .* from 60%)
@@ -416,6 +431,8 @@ own-checks:
 	done; \
 	mkdir -p build/checks; python3 scripts/mutant_proof.py > build/checks/mutant_proof.log 2>&1 || failed=1; \
 	tail -n 3 build/checks/mutant_proof.log; \
+	python3 scripts/mutant_proof.py --selftest > build/checks/mutant_selftest_all.log 2>&1 || failed=1; \
+	tail -n 1 build/checks/mutant_selftest_all.log; \
 	$(MAKE) --no-print-directory count-cells || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
@@ -549,7 +566,7 @@ eco-sources:
 	fi
 
 eco-route:
-	$(call stage,eco,$(BUILD)/synth.sum $(ECO_BASE)/final.sum flow/common.tcl flow/scan.tcl flow/eco.tcl flow/eco_netlist.py constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
+	$(call stage,eco,$(BUILD)/synth.sum $(ECO_BASE)/final.sum flow/common.tcl flow/scan.tcl flow/eco.tcl flow/eco_netlist.py constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ECO,\
 	  REV=$(REV) DB_IN=$(ECO_BASE)/final.odb NETLIST=$(BUILD)/synth.v $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
 
 # final.tcl reads trim.odb, which here stands for the database of the ECO.

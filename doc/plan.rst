@@ -522,6 +522,16 @@ Clock trees
   lane pin counted with the insertion delay of the lane's SS view, so the
   lane flops and the top flops are clocked together
   (``flow/cts_top.tcl``).
+- On the routed top, the clock wire stage (``flow/clock_wires.tcl``) takes
+  every leaf with a register clock pin at or over the 60 ps slew limit at
+  TT. The loads within 30 um of the leaf's driver stay on it; the others are
+  grouped by distance, each group on a copy of the driver at its centre, fed
+  through a repeater every 80 um. The register file's gated clock is the
+  case: its flops lie beside the units that read them, from the middle of
+  the north strip to the carrier in the east strip, and the tree builder
+  hung them on leaves with up to 125 um of wire from one buffer (run 022).
+  Leaves within the limit are left as they are, so the rest of the tree
+  keeps its balance.
 - The hclk tree is small and is left as built.
 
 Resets
@@ -866,7 +876,18 @@ the write transfer started is tested against the old one.
 
 ECO 1 adds the six flops of PD_THRESHOLD to the register file and sixteen
 magnitude comparisons (two per symbol) to the carrier recovery.
-The register forms U = 64 - T once, in seven bits.
+The six flops take clk with a load enable (a write of PD_THRESHOLD), not the
+register file's gated clock: the comparisons sit in the carrier, in the east
+strip, while the gated leaves lie in the north strip, and on run 022 flops
+spliced beside the carrier on those leaves failed setup by 186 ps and hold
+by 68 ps. On clk each flop joins a leaf beside it.
+The comparisons use U = 64 - T in seven bits. The six flops hold U modulo
+64, which is 0 for T = 0, so their reset value is still T = 0; a write
+stores the negated field and a read negates it back. U[6] is the NOR of the
+six flops, which are all zero only for T = 0. The subtraction thus stays out
+of the loop stage: on a placed estimate of ECO 1 on the routed top of run
+022, before the new nets were routed, the paths from the flops to the phase
+error had 11 ps of setup slack at SS with it and 118 ps without it.
 For a part with sign s and low five bits m, m xor s is the folded magnitude,
 and c is the carry out of (m xor s) + s + U[4:0].
 The part passes when U[6] or (U[5] and c), so T = 0 (U = 64) passes every

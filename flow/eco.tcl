@@ -316,6 +316,7 @@ foreach entry $new_flops {
   [$flop findITerm SE] connect [[$nearest_chain findITerm SE] getNet]
   $scan_input disconnect
   $scan_input connect [[$flop findITerm QN] getNet]
+  lappend endpoints [$flop getName]/SI [$nearest_chain getName]/SI
   puts "eco: [$flop getName] on leaf [[[$flop findITerm CLK] getNet] getName], ahead of [$nearest_chain getName] in the chain"
 }
 
@@ -337,9 +338,38 @@ proc legalize_new {movable} {
 
 legalize_new $added_cells
 
+# NEW NETS
+# New nets have no parasitics until they are routed. Each is given the wire
+# capacitance of its pins' bounding box, so that slew and delay on the long
+# ones are not taken as those of a bare pin (run 022: 434 ps of slew on a
+# threshold net that the repair never saw).
+set wire_loads 0
+foreach net [$block getNets] {
+  if {![string match ${prefix}_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+  set_load [expr {$length * $eco_wire_cap_ff_per_um}] [get_nets [$net getName]]
+  incr wire_loads
+}
+puts "eco: wire loads on $wire_loads new nets"
+
 # REPAIR
-# The changed endpoints are timed with the new nets unwired. Repair runs only
-# when one of them fails, and the routed parasitics keep it to those paths.
+# The changed endpoints, with the scan inputs that the new flops feed and
+# take, are timed with the new nets unwired. Repair runs only when one of
+# them fails or a pin is over its slew or load limit, and the routed
+# parasitics keep it to those paths.
 foreach inst $added_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -359,13 +389,22 @@ foreach entry $new_flops {
 set endpoints [lsort -unique $endpoints]
 set worst_setup 1e30
 set worst_hold 1e30
+# A reconnected cell that a later change left without loads is gone.
 foreach pin $endpoints {
-  set worst_setup [expr {min($worst_setup, [get_property [get_pins $pin] slack_max])}]
-  set worst_hold [expr {min($worst_hold, [get_property [get_pins $pin] slack_min])}]
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} {
+    if {[$block findInst [file dirname $pin]] ne "NULL"} {
+      fail "eco: endpoint $pin is not timed"
+    }
+    continue
+  }
+  set worst_setup [expr {min($worst_setup, [get_property $found slack_max])}]
+  set worst_hold [expr {min($worst_hold, [get_property $found slack_min])}]
 }
-puts [format "eco: %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps" [llength $endpoints] \
-  $worst_setup $worst_hold]
-if {$worst_setup < 0 || $worst_hold < 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
+  [llength $endpoints] $worst_setup $worst_hold $electrical]
+if {$worst_setup < 0 || $worst_hold < 0 || $electrical} {
   foreach port $case_held_ports {
     unset_case_analysis [get_ports $port]
   }

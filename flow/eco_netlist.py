@@ -413,36 +413,58 @@ def main():
     if removed:
         sys.exit(f"eco_netlist: registers {' '.join(removed[:5])} are gone from the new netlist")
 
-    changed = []
-    for endpoint in endpoints:
-        name, pin, net, base_name, base_net = endpoint
-        new_word = new.evaluate(net)
-        if base_net is None or base.evaluate(base_net) != new_word:
-            changed.append(endpoint)
+    # REFERENCE
+    # With its new registers at zero the new netlist should compute what the
+    # base computes (revision B: threshold 0 passes every symbol). A net of
+    # the new netlist then corresponds to the base nets of equal value under
+    # that reference, and its value with the new registers free is the one
+    # that those base nets must take.
+    reference_leaves = dict(leaves)
+    for name in new_flops:
+        key = ("register", register_base(name))
+        word, bit = leaves[key]
+        reference_leaves[key] = (MASK if "QN" in new_instances[name][1] else 0, bit)
+    reference = Netlist(new_instances, new_inputs, macro_outputs, cells, reference_leaves, new_constants)
+    reference.evaluate_all()
+    same = all(base_net is not None and base.evaluate(base_net) == reference.evaluate(net)
+               for name, pin, net, base_name, base_net in endpoints)
+    targets = {}
+    if new_flops and same:
+        for net in new.driver:
+            if net in new.leaf_of or net not in reference.word:
+                continue
+            choices = targets.setdefault(reference.word[net], {})
+            word = new.word[net]
+            if word not in choices or new.depth[net] < new.depth[choices[word]]:
+                choices[word] = net
+    elif new_flops:
+        print("eco_netlist: the new netlist with its new registers at zero differs from the base; "
+              "changes are made at the endpoints")
 
-    # Nets of the database by word and support. Among equal nets the one
-    # nearest its leaves is taken, which passes over repair buffers.
-    index = {}
-    for net in base.word:
-        if net in base.leaf_of or base.support[net] == 0 and net not in base_constants:
-            continue
-        key = (base.word[net], base.support[net])
-        if key not in index or base.depth[net] < base.depth[index[key]]:
-            index[key] = net
-    # A leaf of several registers in the database is taken from the one whose
-    # output has the fewest loads, so that a merged copy such as a delay line
-    # stage carries the new load rather than a wide datapath net.
+    # Nets of the database by word and support, filled in topological order
+    # as their values after the patches are known. Among equal nets the one
+    # nearest its leaves is taken, which passes over repair buffers. A leaf
+    # of several registers in the database is taken from the one whose output
+    # has the fewest loads, so that a merged copy such as a delay line stage
+    # carries the new load rather than a wide datapath net.
     base_leaf_nets = {}
     for net in base.leaf_of:
         word_key = (base.word[net], base.support[net])
         if word_key not in base_leaf_nets or len(base.loads.get(net, [])) < len(base.loads.get(base_leaf_nets[word_key], [])):
             base_leaf_nets[word_key] = net
-    index.update(base_leaf_nets)
+    index = dict(base_leaf_nets)
+    for net in base_constants:
+        index.setdefault((base.word[net], base.support[net]), net)
+
+    def add_to_index(net, key):
+        if key in base_leaf_nets:
+            return
+        if key not in index or base.depth[net] < base.depth[index[key]]:
+            index[key] = net
 
     lines = []
     created = {}
     counter = [0]
-
     def new_name(kind):
         counter[0] += 1
         return f"{arguments.prefix}_{kind}_{counter[0]}"
@@ -505,6 +527,120 @@ def main():
             lines.append(["connect", cell, pin, base_net])
         lines.append(["connect", cell, out_pin, created[net]])
         return created[net]
+
+    # The number of cells that realize would add for a net
+    def cost(net, seen):
+        if net in created or net in seen:
+            return 0
+        seen.add(net)
+        word, support = new.word[net], new.support[net]
+        if net in new.leaf_of and (word, support) in base_leaf_nets:
+            return 0
+        if support == 0 or (word, support) in index:
+            return 0
+        if (~word & MASK, support) in index:
+            return 1
+        if net not in new.driver:
+            return 0
+        name, out_pin = new.driver[net]
+        master, pins = new_instances[name]
+        return 1 + sum(cost(n, seen) for pin, n in pins.items() if pin in cells[master]["inputs"])
+
+    def fan_in(net, limit):
+        found = []
+        queue = [net]
+        seen = {net}
+        while queue and len(found) < limit:
+            current = queue.pop(0)
+            found.append(current)
+            if current in new.leaf_of or current not in new.driver:
+                continue
+            name, out_pin = new.driver[current]
+            master, pins = new_instances[name]
+            for pin, n in sorted(pins.items()):
+                if pin in cells[master]["inputs"] and n not in seen and n in new.word:
+                    seen.add(n)
+                    queue.append(n)
+        return found
+
+    # A patched net takes either a copy of its new cone, or one gate that
+    # combines its old value with a net of that cone: an AND where the new
+    # value only clears bits of the old (a mask such as the threshold), an OR
+    # where it only sets them (a read-back field). The cheaper one is taken.
+    def patch(net, old, target, new_net):
+        best = (cost(new_net, set()), None, None)
+        for other in fan_in(new_net, 400):
+            word = new.word[other]
+            if target & ~old == 0 and word & old == target:
+                best = min(best, (1 + cost(other, set()), "AND2x2_ASAP7_75t_R", other), key=lambda entry: entry[0])
+            if old & ~target == 0 and (word | old) == target:
+                best = min(best, (1 + cost(other, set()), "OR2x2_ASAP7_75t_R", other), key=lambda entry: entry[0])
+        if best[1] is None:
+            return realize(new_net)
+        source = realize(best[2])
+        cell = new_name("patch")
+        output = new_name("net")
+        lines.append(["net", output])
+        lines.append(["cell", cell, best[1]])
+        lines.append(["connect", cell, "A", net])
+        lines.append(["connect", cell, "B", source])
+        lines.append(["connect", cell, "Y", output])
+        return output
+
+    # PATCHES
+    # Base nets in topological order. A net whose value after the patches
+    # ahead of it differs from the one value of its correspondents takes that
+    # value: its loads move to the net that carries it, built from base nets
+    # wherever their values match. A net with no correspondent, or with
+    # several of different values, is left to the nets below it.
+    output_ports = {}
+    for name, (direction, net) in base_ports.items():
+        if direction == "OUTPUT" and net:
+            output_ports.setdefault(net, []).append(name)
+    value = {}
+    value_support = {}
+    patches = []
+    order = sorted((net for net in base.word if net not in base.leaf_of and net not in base_constants
+                    and net in base.driver), key=lambda net: base.depth[net])
+    for net in order:
+        name, out_pin = base.driver[net]
+        master, pins = base_instances[name]
+        inputs = {pin: n for pin, n in pins.items() if pin in cells[master]["inputs"]}
+        if any(n in value for n in inputs.values()):
+            words = {pin: value.get(n, base.word.get(n, 0)) for pin, n in inputs.items()}
+            word = eval(base.function(master, out_pin), {"MASK": MASK}, {"v": words})
+            support = 0
+            for n in inputs.values():
+                support |= value_support.get(n, base.support.get(n, 0))
+        else:
+            word, support = base.word[net], base.support[net]
+        carrier = net
+        choices = targets.get(base.word[net], {})
+        if len(choices) == 1 and word not in choices:
+            (target, new_net), = choices.items()
+            carrier = patch(net, word, target, new_net)
+            word, support = target, new.support[new_net]
+            patches.append(net)
+            for load, pin in base.loads.get(net, []):
+                lines.append(["reconnect", load, pin, carrier])
+            for port in output_ports.get(net, []):
+                lines.append(["port", port, carrier])
+        if word != base.word[net] or support != base.support[net]:
+            value[net] = word
+            value_support[net] = support
+        if support or net in base_constants:
+            if carrier in value or carrier not in base.word:
+                index.setdefault((word, support), carrier)
+            else:
+                add_to_index(carrier, (word, support))
+    print(f"eco_netlist: {len(patches)} base nets patched")
+
+    changed = []
+    for endpoint in endpoints:
+        name, pin, net, base_name, base_net = endpoint
+        new_word = new.evaluate(net)
+        if base_net is None or value.get(base_net, base.evaluate(base_net)) != new_word:
+            changed.append(endpoint)
 
     for name in new_flops:
         master, pins = new_instances[name]

@@ -1,6 +1,9 @@
 source flow/common.tcl
+source flow/route_changes.tcl
 set_thread_count $route_threads
-read_db $build/route.odb
+# The routed database: the route stage's, or at the top the clock wire
+# stage's.
+read_db $::env(DB)
 set ::clock_tree_built 1
 read_timing func
 read_stage_margins
@@ -18,33 +21,7 @@ puts "routed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# NET SIGNATURES
-# A net is routed again when any of its pins changed, moved or changed
-# master.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [cell_masters]
 remove_fillers
 set cells_before [llength [$block getInsts]]
 set signatures_before [net_signatures]
@@ -104,84 +81,12 @@ foreach port $case_held_ports {
   set_case_analysis 0 [get_ports $port]
 }
 
-# ECO PLACEMENT
-# Cells that kept their master and place are locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# ECO PLACEMENT AND ROUTING
+place_changes $masters_before
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# ECO ROUTING
-set signatures_after [net_signatures]
-set touched 0
-dict for {name pins} $signatures_after {
-  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
+fill_changes
+set touched [unroute_changes $signatures_before]
 puts "trim: $added cells added, $touched nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_trim.rpt
-# The router can stop with DRT-1231 on a pin of an untouched cell beside the
-# changes (run 019, the SE pin of a rotator flop). That cell is then mirrored
-# in its site, the wires of its nets are destroyed, and the route is run again.
-# The error names no pin and the stage log is written late, so each attempt
-# keeps its own log.
-set mirrored {R0 MY MY R0 MX R180 R180 MX}
-for {set attempt 1} {$touched && $attempt <= 4} {incr attempt} {
-  set route_log $build/logs/trim_route_$attempt.log
-  if {![catch {
-    tee -file $route_log [list detailed_route \
-      -output_drc $reports/trim_drc.rpt \
-      -output_maze $build/logs/trim_maze.log \
-      -droute_end_iter $detail_route_iterations \
-      -or_seed 42 \
-      -verbose 1]
-  } message]} {
-    break
-  }
-  set handle [open $route_log]
-  set lines [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $handle]]
-  close $handle
-  if {$attempt == 4 || ![llength $lines]} {
-    fail "detailed route: $message"
-  }
-  set name [lindex $lines end]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
-  if {$inst eq "NULL"} {
-    fail "detailed route: $message, no instance $name"
-  }
-  $inst setOrient [dict get $mirrored [$inst getOrient]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "trim: route attempt $attempt stopped at [$inst getName], mirrored to [$inst getOrient], its nets are routed again"
-}
+route_changes trim $touched
 
 write_db $build/trim.odb

@@ -17,4 +17,4 @@ lib = { slow = "build/crx_lane/crx_lane_ss.lib", typical = "build/crx_lane/crx_l
 start = "build/crx_top/final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 except = ["pd_threshold*"]
-reason = "ECO 1 adds the six flops of PD_THRESHOLD, each on the nearest existing leaf of its clock and spliced into an existing scan chain"
+reason = "ECO 1 adds the six flops of PD_THRESHOLD (pd_threshold_negated, which hold 64 - T modulo 64), each on the nearest existing leaf of clk and spliced into an existing scan chain"

@@ -84,3 +84,8 @@ set layer_adjustment 0.25
 set detail_route_iterations 64
 # Every gap needs a filler of its neighbours' threshold implant.
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# ECO
+# New nets of an ECO carry this wire capacitance per micron of their pins'
+# bounding box until they are routed: the platform's M2 to M5, with room for
+# detours.
+set eco_wire_cap_ff_per_um 0.2

@@ -103,6 +103,20 @@ set clock_balance_rounds 16
 set hold_margin_ps 10
 set max_hold_buffer_pct 20
 
+# CLOCK WIRES
+# On the routed database, a leaf with a register clock pin at or over the
+# limit at TT keeps its loads within reach of its driver; the rest go to
+# copies of the driver at the centres of their groups, fed from the driver's
+# input and through a repeater every feed length. A repeater adds a buffer
+# delay to its loads: with a feed of 80 um the register file's copies took
+# one each, launched the carrier's gain registers about 25 ps late and left
+# the top at -34.5 ps of setup (run 023), so no copy of this top is fed
+# through one.
+set clock_wire_slew_ps 60
+set clock_wire_reach_um 30
+set clock_wire_feed_um 130
+set clock_wire_buffer BUFx12_ASAP7_75t_L
+
 # ROUTING
 set route_threads 8
 set layer_adjustment 0.25
@@ -111,3 +125,8 @@ set layer_adjustment 0.25
 set detail_route_iterations 64
 # Every gap needs a filler of its neighbours' threshold implant.
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# ECO
+# New nets of an ECO carry this wire capacitance per micron of their pins'
+# bounding box until they are routed: the platform's M2 to M5, with room for
+# detours.
+set eco_wire_cap_ff_per_um 0.2

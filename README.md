@@ -65,7 +65,7 @@ flow and RTL made the run.
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
-| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; 2 survivors proved equivalent, 4 open | CI, runs/014 | af9c978 |
+| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; the 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it) | CI, runs/014, runs/021 | af9c978, 4ffe257 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 159 nets routed again; sign-off PASS with the frozen check | runs/020, runs/022 | 0f4921e |
 | ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 465 added, 134 removed, 0 moved, 809 nets routed again (over the limit); sign-off FAIL: setup -185.7 ps at SS, hold -68.3 ps at FF, clock slew 245.6 ps at TT; frozen, equivalence, DRC, LVS and IR pass | runs/022 | 0f4921e |
@@ -95,7 +95,9 @@ Closed:
 * Revisions B and C specified, patched, modelled and tested at the bench
   (A, B and C pass); ECO 2 applied on the routed lane and signed off.
 * The lane-edge hold question: the views do show the misses (run 017).
-* Two mutant survivors proved equivalent (run 014).
+* All six mutant survivors of the draw proved equivalent at the ports: two on
+  their module (run 014), four on harnesses of the top that hold the logic
+  masking them (run 021), each under the environment that record lists.
 
 Open (`signoff/pending`):
 
@@ -104,7 +106,7 @@ Open (`signoff/pending`):
   distance at the tree stage (run 022).
 * ECO 1 adds 465 cells at the top against 400, and the sign-off of the tops
   of B and C.
-* Four mutant survivors without a proof, the release and its tag. The
+* The release and its tag. The
   hand-off views of A, B and C are built by `make handoff` (run 022), but B
   and C carry the failing top of revision B.
 * The timing views of revision C's top are those of revision B, written
