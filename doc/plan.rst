@@ -524,14 +524,19 @@ Clock trees
   (``flow/cts_top.tcl``).
 - On the routed top, the clock wire stage (``flow/clock_wires.tcl``) takes
   every leaf with a register clock pin at or over the 60 ps slew limit at
-  TT. The loads within 30 um of the leaf's driver stay on it; the others are
-  grouped by distance, each group on a copy of the driver at its centre, fed
-  through a repeater every 80 um. The register file's gated clock is the
-  case: its flops lie beside the units that read them, from the middle of
-  the north strip to the carrier in the east strip, and the tree builder
-  hung them on leaves with up to 125 um of wire from one buffer (run 022).
-  Leaves within the limit are left as they are, so the rest of the tree
-  keeps its balance.
+  TT. The loads within 30 um of the leaf's driver stay on it. The others,
+  from all such leaves that hang on one net, are grouped by distance, and
+  each group goes to a BUFx12 at its centre fed from that net (the leaf
+  driver's input), so that its flops keep the number of buffers ahead of
+  them; the driver of that net is sized up to a BUFx24, and a copy further
+  than 140 um from it would be fed through repeaters. The register file's
+  gated clock is the case: its flops lie beside the units that read them,
+  from the middle of the north strip to the carrier in the east strip, and
+  the tree builder hung them on leaves with up to 125 um of wire from one
+  buffer (run 022). Leaves within the limit are left as they are, so the
+  rest of the tree keeps its balance. A copy adds its own delay and its feed
+  wire's to its flops, so the stage is judged by the setup of the paths they
+  launch (run 023).
 - The hclk tree is small and is left as built.
 
 Resets

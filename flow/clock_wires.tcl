@@ -22,8 +22,9 @@ set reports $build/reports
 # each group on a copy of the driver at its centre. A copy takes the driver's
 # input, so that its loads keep the number of buffers ahead of them, and one
 # further than the feed length from there is fed through repeaters on the
-# way. Leaves within the limit are not touched, so the rest of the tree keeps
-# its balance.
+# way. Far loads of leaves fed from one net are grouped together. Leaves
+# within the limit are not touched, so the rest of the tree keeps its
+# balance.
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -107,33 +108,44 @@ proc group_loads {loads origin reach} {
   return $groups
 }
 
-proc split_leaf {net reach feed} {
-  global clock_wire_buffer
+# The loads of a slow leaf beyond reach of its driver, by the net that feeds
+# the copies: the driver's input where the driver is a buffer, else its
+# output. Returns a dict of feed net name to {driver pin, loads}.
+proc far_loads {net reach far} {
   set driver [driver_of $net]
   if {$driver eq ""} {
     fail "clock leaf [$net getName] has no driver"
   }
   set origin [pin_centre $driver]
-  set master [[[$driver getInst] getMaster] getName]
-  if {![string match BUF* $master]} {
-    set master $clock_wire_buffer
-  }
-  # A gate's output is taken where the driver is not a buffer.
   set feed_net $net
-  set feed_origin $origin
   if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set input [[$driver getInst] findITerm A]
-    set feed_net [$input getNet]
-    set feed_origin [pin_centre $input]
+    set feed_net [[[$driver getInst] findITerm A] getNet]
   }
-  set far {}
+  set feed_driver [driver_of $feed_net]
+  if {$feed_driver eq ""} {
+    fail "clock net [$feed_net getName] has no driver"
+  }
+  set name [$feed_net getName]
+  if {![dict exists $far $name]} {
+    dict set far $name [list $feed_driver {}]
+  }
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver && [distance [pin_centre $iterm] $origin] > $reach} {
-      lappend far [list $iterm [pin_centre $iterm]]
+      dict set far $name [list $feed_driver [concat [lindex [dict get $far $name] 1] [list [list $iterm [pin_centre $iterm]]]]]
     }
   }
+  return $far
+}
+
+# The far loads of all slow leaves on one feed net are grouped together, so
+# that leaves whose flops lie in one place share a copy. A feed driver that
+# takes copies is sized up to the feed buffer, since its net now reaches them.
+proc add_copies {feed_name feed_driver loads reach feed} {
+  global block clock_wire_buffer clock_wire_feed_buffer
+  set feed_net [$block findNet $feed_name]
+  set feed_origin [pin_centre $feed_driver]
   set added 0
-  foreach group [group_loads $far $origin $reach] {
+  foreach group [group_loads $loads $feed_origin $reach] {
     lassign $group centre members
     # Repeaters at equal steps on the L from the feed, x first
     set length [distance $centre $feed_origin]
@@ -149,18 +161,23 @@ proc split_leaf {net reach feed} {
       } else {
         set point [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]]
       }
-      set source [add_wire_buffer $master $source {*}$point]
+      set source [add_wire_buffer $clock_wire_buffer $source {*}$point]
       incr added
     }
-    set out [add_wire_buffer $master $source {*}$centre]
+    set out [add_wire_buffer $clock_wire_buffer $source {*}$centre]
     incr added
     foreach member $members {
       set iterm [lindex $member 0]
       $iterm disconnect
       $iterm connect $out
     }
-    puts [format "clock wires: %s, %d loads from %.1f um to a copy at %.1f %.1f um, %d repeaters" [$net getName] \
-      [llength $members] [expr {$length / $::dbu}] [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}] [expr {$steps - 1}]]
+    puts [format "clock wires: %d loads from %s %.1f um away to a copy at %.1f %.1f um, %d repeaters" \
+      [llength $members] $feed_name [expr {$length / $::dbu}] [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}] [expr {$steps - 1}]]
+  }
+  set inst [$feed_driver getInst]
+  if {$added && [string match BUF* [[$inst getMaster] getName]]} {
+    puts "clock wires: [$inst getName] from [[$inst getMaster] getName] to $clock_wire_feed_buffer"
+    $inst swapMaster [[ord::get_db] findMaster $clock_wire_feed_buffer]
   }
   return $added
 }
@@ -177,8 +194,12 @@ global_route -start_incremental
 set clock_wire_count 0
 set reach [expr {$clock_wire_reach_um * $dbu}]
 set feed [expr {$clock_wire_feed_um * $dbu}]
+set far {}
 foreach name [lsort $leaves] {
-  split_leaf [$block findNet $name] $reach $feed
+  set far [far_loads [$block findNet $name] $reach $far]
+}
+dict for {name entry} $far {
+  add_copies $name {*}$entry $reach $feed
 }
 puts "clock wires: $clock_wire_count buffers added"
 

@@ -123,6 +123,7 @@ proc find_master {name} {
 
 set added_cells {}
 set new_flops {}
+set copies {}
 set released {}
 set endpoints {}
 set handle [open $build/eco_changes.tsv]
@@ -162,6 +163,9 @@ foreach line [split [read -nonewline $handle] \n] {
       lappend released [[$bterm getNet] getName]
       $bterm disconnect
       $bterm connect [find_net $net]
+    }
+    copies {
+      dict set copies [lindex $fields 1] [lrange $fields 2 end]
     }
   }
 }
@@ -338,6 +342,49 @@ proc legalize_new {movable} {
 
 legalize_new $added_cells
 
+# NEAREST COPIES
+# A new cell that reads a net with copies of equal value, such as a level of
+# the core reset's buffer tree, takes the copy whose driver is nearest to it,
+# so that its wire does not load the root of the tree (run 023: the threshold
+# flops' reset on the core reset flop's own output cost 98 ps of setup on
+# the register file's clock gate).
+proc driver_distance {net inst} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return 1e12
+  }
+  lassign [[$driver getInst] getLocation] x1 y1
+  lassign [$inst getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set rehung 0
+foreach inst $added_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || ![dict exists $copies [$net getName]]} {
+      continue
+    }
+    set best $net
+    # A copy that the dead logic took away is gone.
+    foreach name [dict get $copies [$net getName]] {
+      set other [$block findNet $name]
+      if {$other eq "NULL" || [$other getSigType] ni {SIGNAL} || [llength [$other getBTerms]]} {
+        continue
+      }
+      if {[driver_distance $other $inst] < [driver_distance $best $inst]} {
+        set best $other
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehung
+    }
+  }
+}
+puts "eco: $rehung new cell inputs moved to a nearer copy of their net"
+
 # NEW NETS
 # New nets have no parasitics until they are routed. Each is given the wire
 # capacitance of its pins' bounding box, so that slew and delay on the long
@@ -404,6 +451,9 @@ foreach pin $endpoints {
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
   [llength $endpoints] $worst_setup $worst_hold $electrical]
+# Setup is repaired only when a changed endpoint fails it, since the repair
+# works on every failing endpoint of the design (run 023: on the base's own
+# misses it resized 85 cells).
 if {$worst_setup < 0 || $worst_hold < 0 || $electrical} {
   foreach port $case_held_ports {
     unset_case_analysis [get_ports $port]
@@ -412,14 +462,18 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical} {
   foreach port $case_held_ports {
     set_case_analysis 0 [get_ports $port]
   }
-  repair_timing -setup -max_utilization $repair_max_utilization {*}$setup_repair_args
-  foreach port $case_held_ports {
-    unset_case_analysis [get_ports $port]
+  if {$worst_setup < 0} {
+    repair_timing -setup -max_utilization $repair_max_utilization {*}$setup_repair_args
   }
-  repair_timing -hold -max_utilization $repair_max_utilization -hold_margin $hold_margin_ps \
-    -max_buffer_percent $max_hold_buffer_pct
-  foreach port $case_held_ports {
-    set_case_analysis 0 [get_ports $port]
+  if {$worst_hold < 0} {
+    foreach port $case_held_ports {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_timing -hold -max_utilization $repair_max_utilization -hold_margin $hold_margin_ps \
+      -max_buffer_percent $max_hold_buffer_pct
+    foreach port $case_held_ports {
+      set_case_analysis 0 [get_ports $port]
+    }
   }
   set repaired {}
   foreach inst [$block getInsts] {

@@ -660,6 +660,28 @@ def main():
         elif base_net != target:
             lines.append(["reconnect", base_name, pin, target])
 
+    # EQUAL NETS
+    # A base net that new cells read may have copies of equal value, such as
+    # the outputs of a buffer tree. They are listed, so that the ECO stage can
+    # hang each new cell on the copy nearest to it once it is placed, rather
+    # than on the root of a high-fanout tree.
+    patched = set(patches)
+    copies = {}
+    for net in base.word:
+        if net in value or net in patched or net in base_constants or not base.support.get(net):
+            continue
+        copies.setdefault((base.word[net], base.support[net]), []).append(net)
+    read = []
+    for line in lines:
+        if line[0] == "connect" and line[3] in base.word and line[3] not in read:
+            read.append(line[3])
+    for net in read:
+        if net in value or net in patched:
+            continue
+        others = [other for other in copies.get((base.word[net], base.support[net]), []) if other != net]
+        if others:
+            lines.append(["copies", net] + sorted(others))
+
     with open(arguments.out, "w") as handle:
         for line in lines:
             handle.write("\t".join(line) + "\n")

@@ -111,11 +111,14 @@ set max_hold_buffer_pct 20
 # delay to its loads: with a feed of 80 um the register file's copies took
 # one each, launched the carrier's gain registers about 25 ps late and left
 # the top at -34.5 ps of setup (run 023), so no copy of this top is fed
-# through one.
+# through one. Four copies of one feed net, each on its own long wire, were
+# still 22 ps late (-14.8 ps); the far loads of one feed net now share their
+# copies, and the feed's driver is sized up to the feed buffer.
 set clock_wire_slew_ps 60
 set clock_wire_reach_um 30
-set clock_wire_feed_um 130
+set clock_wire_feed_um 140
 set clock_wire_buffer BUFx12_ASAP7_75t_L
+set clock_wire_feed_buffer BUFx24_ASAP7_75t_L
 
 # ROUTING
 set route_threads 8
