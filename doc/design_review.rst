@@ -307,21 +307,33 @@ plan, in the same form as the reviews above.
        their loads along the north strip, and the tree builder drives each
        last-level net of the gated clock with one BUFx12 over up to 165 um.
      - medium
-     - Open. The gated branches are to be split by distance at the tree
-       stage, or the leaf nets buffered by a scripted stage on the routed
-       database.
-     - Sign-off ``clocks`` of run 022 (listed in ``signoff/pending``).
+     - Closed. A clock wire stage on the routed top
+       (``flow/clock_wires.tcl``) keeps the loads within 30 um of a slow
+       leaf's driver and moves the rest, grouped by distance across the
+       leaves of one feed net, to copies of the driver fed from the driver's
+       input, whose own driver goes to BUFx24. Two earlier forms removed the
+       slew but launched the carrier's gain registers late (-34.5 ps and
+       -14.8 ps of setup on the final top); the stage is judged by the
+       paths that the moved flops launch.
+     - Sign-off ``clocks`` of run 023 passes (run 022: 175.3 ps on 40 pins).
    * - R22
      - ECO 1 on the final top of run 022 adds 465 cells and removes 134,
        against 400 added or moved. The changed cones of the 68 endpoints
        (the phase-error registers and the register read data) are mapped
        again whole.
      - medium
-     - Open. The ECO netlist must keep the unchanged part of each cone, and
-       the six threshold flops need a clock leaf beside the carrier, where
-       the chains place them (sign-off of revision B: setup -185.7 ps, hold
-       -68.3 ps, clock slew 245.6 ps).
-     - The ECO stage and sign-off of revision B in run 022.
+     - ``flow/eco_netlist.py`` now patches base nets in topological order
+       against the new netlist with its new registers at zero, by an AND or
+       OR with one net of the new cone where that is cheaper than a copy, and
+       lists the equal copies of each net that new cells read, so that the
+       ECO stage hangs each on the nearest (the core reset's root had cost
+       98 ps in a trial). Revision B's flops take clk with a load enable and
+       hold 64 - T modulo 64, so that they join a leaf beside the carrier
+       and the subtraction leaves the loop stage. ECO 1 adds 330 cells and
+       moves none. Open: sign-off of revision B fails equivalence, since the
+       random simulation of 4,096 words took bit 5 and bit 6 of six
+       symbols' phase error for equal (run 023).
+     - The ECO stage and sign-off of revision B in runs 022 and 023.
 
 Third review
 ------------

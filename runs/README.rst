@@ -373,6 +373,30 @@ sign-off's.
      -
      -
      -
+   * - :doc:`023-top-clock-wires`
+     - top
+     - 3
+     - sign-off (FAIL: levels only, the lane's GDS unjudged), clock wire stage on the routed top of run 022
+     - +8.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     -
+     - 5,042
+     -
+   * - :doc:`023-top-clock-wires`
+     - top B
+     - 3
+     - sign-off (FAIL: equiv, gatesim, slew, hold; 330 cells added)
+     -
+     -
+     - -2.3
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

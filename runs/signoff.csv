@@ -37,26 +37,26 @@ crx_lane_C,core_area_um2,9902.74
 crx_lane_C,die_area_um2,10377.5
 crx_lane_C,excepted_endpoints,0
 crx_lane_C,exceptions,2
-crx_lane_C,hold_slack_ns,0.009868
+crx_lane_C,hold_slack_ns,0.009421
 crx_lane_C,period_ns,0.909
-crx_lane_C,power_mw,29.0183
-crx_lane_C,setup_slack_ns,0.010141
+crx_lane_C,power_mw,29.0192
+crx_lane_C,setup_slack_ns,0.006943
 crx_lane_C,synth_cells,21963
 crx_lane_C,timed_endpoints,6508
-crx_lane_C,wire_length_um,130057
+crx_lane_C,wire_length_um,130045
 crx_top,bench_carrier_loop_cycles,8
 crx_top,bench_pol_symbols_per_cycle,4
 crx_top,bench_tap_loop_cycles,11
-crx_top,cell_area_um2,5040.8
+crx_top,cell_area_um2,5041.88
 crx_top,core_area_um2,65260.1
 crx_top,die_area_um2,66399.7
 crx_top,excepted_endpoints,956
 crx_top,exceptions,16
-crx_top,hold_slack_ns,0.004114
+crx_top,hold_slack_ns,0.004085
 crx_top,max_delays_ns,10.909
 crx_top,period_ns,0.909
-crx_top,power_mw,155.508
-crx_top,setup_slack_ns,0.00709
+crx_top,power_mw,39.6728
+crx_top,setup_slack_ns,0.00802
 crx_top,synth_cells,31764
 crx_top,timed_endpoints,16085
-crx_top,wire_length_um,367702
+crx_top,wire_length_um,367443

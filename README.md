@@ -11,22 +11,25 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Final top of run 022, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Final top of run 023, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
 **Status: not signed off.**
-The lanes of revisions A, B and C give SIGNOFF PASS (rebuilt in run 022 to
-the figures of runs 018 and 020).
-The top of revision A was rebuilt in run 022 with a clock trunk built and
-balanced by the tree stage, and reaches GDS with setup +7.1 ps at SS and hold
-+4.1 ps at FF by sign-off. Its sign-off fails only on clock slew at TT
-(175.3 ps against 60 ps on 40 clock pins of the register file's gated
-clock), and on the record, which still holds the figures of run 013.
-ECO 1 was applied to that top (revision B): it adds 465 cells against the
-400 allowed, and its sign-off fails setup, hold and slew around the six new
-threshold flops, which are clocked from leaves in the north strip.
+The lane of revision A gives SIGNOFF PASS (run 023, the figures of run
+018). The top of revision A, with a clock wire stage on the routed top that
+brings the register file's gated leaves within the 60 ps slew limit at TT,
+passed 28 checks in its first sign-off run of run 023, clocks among them,
+with setup +8.0 ps at SS and hold +4.1 ps, and failed only `levels`, since
+the lane's GDS had been written again and no lane run had judged it; the
+lane was then signed off again. A second run of the top, after the lane's, had not ended when this was written.
+The lane of revision C gives SIGNOFF PASS (ECO 2, 84 cells added).
+ECO 1 (revision B) now adds 330 cells and moves none, within the 400
+allowed, but its top fails sign-off: equivalence and the gate-level bench
+find six phase-error bits wired to the next bit, which the ECO netlist's
+random simulation took for equal, and slew on three new-net pins and a
+2.3 ps hold miss remain. The top of revision C carries the same faults.
 The open items are listed in `signoff/pending`.
 `make signoff` has not been run as one command on a clean checkout: its
-pieces were run one by one in run 022, from an empty build folder.
+pieces were run one by one in runs 022 and 023.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -52,23 +55,23 @@ flow and RTL made the run.
 | lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
-| top setup at SS, 909 ps | met | +7.1 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/022 | 0f4921e |
-| top hold at SS and FF | met | +4.1 ps (sign-off, worst of SS and FF) | runs/022 | 0f4921e |
-| top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | register leaves 418.5 to 505.0 ps at SS (spread 86 ps, 260 ps in run 019), port skew passes; clock slew 175.3 ps on 40 pins (open) | runs/022 | 0f4921e |
-| top phase-detector stage (ECO 1) | at least 100 ps at SS | +116.6 ps routed (`scripts/eco_room.tcl`) | runs/022 | 0f4921e |
-| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/022 | 0f4921e |
-| top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/022 | 0f4921e |
+| top setup at SS, 909 ps | met | +8.0 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/023 | 61b3619 |
+| top hold at SS and FF | met | +4.1 ps (sign-off, worst of SS and FF) | runs/023 | 61b3619 |
+| top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
+| top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023 | 61b3619 |
+| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/023 | 61b3619 |
+| top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/023 | 61b3619 |
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
-| top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/022 | 0f4921e |
-| flat timing across the levels | met | setup +7.1 ps at SS, +187.6 ps at FF; hold +5.7 ps at FF, -0.5 ps at SS on one input port path (rx_data[69]), func and shift | runs/022 | 0f4921e |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists, 9,382 flops (lane 4 x 368) | runs/022 | 0f4921e |
+| top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/023 | 61b3619 |
+| flat timing across the levels | met | setup +8.0 ps at SS, +187.6 ps at FF; hold +5.7 ps at FF, -0.5 ps at SS on one input port path (rx_data[69]), func and shift (open) | runs/023 | 61b3619 |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists of revision A, 9,382 flops (lane 4 x 368) | runs/023 | 61b3619 |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
 | mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; the 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it) | CI, runs/014, runs/021 | af9c978, 4ffe257 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
-| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 159 nets routed again; sign-off PASS with the frozen check | runs/020, runs/022 | 0f4921e |
-| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 465 added, 134 removed, 0 moved, 809 nets routed again (over the limit); sign-off FAIL: setup -185.7 ps at SS, hold -68.3 ps at FF, clock slew 245.6 ps at TT; frozen, equivalence, DRC, LVS and IR pass | runs/022 | 0f4921e |
+| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 161 nets routed again; SIGNOFF PASS crx_lane_C with the frozen check | runs/023 | 61b3619 |
+| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 330 added, 47 removed, 0 moved, 586 nets routed again; sign-off FAIL: equiv (6 phase-error bits), gate-level bench, slew on 3 pins (369.4 ps against 320 ps), hold -2.3 ps at SS; frozen, LVS, IR, clocks pass | runs/023 | 61b3619 |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -86,12 +89,19 @@ Closed:
 * The TAPS question (3) and the cells by unit in the plan (run 015).
 * The phase-detector stage: one spare carrier-loop cycle, 8 of 9 cycles
   (commit 03b70d2), with the model and bench of every revision, and
-  +116.6 ps routed at SS (run 022).
+  +114.7 ps routed at SS (run 023).
 * The top's clock trunk, balanced by construction against the lanes'
   insertion delay: routed register spread 86 ps at SS and 56 ps at FF, port
   skew met (run 022).
+* Clock slew at TT at the top: the clock wire stage on the routed top
+  splits the register file's long gated leaves by distance, and sign-off's
+  clocks check passes (run 023; 175.3 ps on 40 pins in run 022).
+* ECO 1 within the cell limit: the ECO netlist is cut at the changed nets
+  and the threshold flops take clk with a load enable, 330 cells added and
+  none moved (run 023; 465 in run 022).
 * Setup, hold, slew of data nets, IR drop, DRC and LVS of the top by
-  sign-off, and the top's DRT-1231 stop, which did not recur (run 022).
+  sign-off, and the top's DRT-1231 stop, which did not recur (runs 022 and
+  023).
 * Revisions B and C specified, patched, modelled and tested at the bench
   (A, B and C pass); ECO 2 applied on the routed lane and signed off.
 * The lane-edge hold question: the views do show the misses (run 017).
@@ -101,14 +111,14 @@ Closed:
 
 Open (`signoff/pending`):
 
-* Clock slew at TT on the leaves of the register file's gated clock at the
-  top (175.3 ps against 60 ps, 40 pins): the gated branches must be split by
-  distance at the tree stage (run 022).
-* ECO 1 adds 465 cells at the top against 400, and the sign-off of the tops
-  of B and C.
-* The release and its tag. The
-  hand-off views of A, B and C are built by `make handoff` (run 022), but B
-  and C carry the failing top of revision B.
+* ECO 1: the ECO netlist hangs bit 5 of six symbols' phase error on the
+  net of bit 6, since 4,096 random words did not tell them apart; the
+  matching needs more words or a proof of each match, then ECO 1, and the
+  sign-off of the tops of B and C, again (run 023).
+* Flat timing: hold -0.5 ps at SS on the input port path `rx_data[69]`,
+  where sign-off's hierarchical timing gives +4.1 ps (runs 022 and 023).
+* `make signoff` as one command on a clean checkout, the release and its
+  tag.
 * The timing views of revision C's top are those of revision B, written
   with revision A's lane views, since ECO 2 leaves the lane's ports as they
   are but the views were not written again.
