@@ -356,7 +356,30 @@ clean:
 # through placement, early sign-off of both levels and the project's own
 # checks. Each signoff run gets its own folder, since a run empties it.
 .PHONY: ci ci-scan ci-function ci-top-synth fourstate check-reset check-reset-selftest
-ci: ci-function fourstate check-reset ci-flow ci-top-synth early check-selftest ci-scan
+ci: ci-function fourstate check-reset ci-flow ci-top-synth early check-selftest ci-scan check-eco-netlist
+
+# The ECO netlist step on a case where the revision differs from the base in
+# one input pattern of 2^17, which random words miss: its first proof must
+# fail and give the counterexample, the second must pass with q's data input
+# patched, and with a prover that fails the step must stop.
+ECO_CASE := tests/cases/eco_netlist
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib*))))
+.PHONY: check-eco-netlist
+check-eco-netlist:
+	@mkdir -p build/checks/eco_netlist
+	@[ $(words $(ECO_LIBERTY)) = 15 ] || { echo "check-eco-netlist: $(words $(ECO_LIBERTY)) of 15 Liberty files found"; exit 1; }
+	python3 flow/eco_netlist.py --base $(ECO_CASE)/base.tsv --netlist $(ECO_CASE)/new.v --liberty $(ECO_LIBERTY) \
+	  --prefix eco_t --out build/checks/eco_netlist/changes.tsv > build/checks/eco_netlist/run.log 2>&1 || \
+	  { cat build/checks/eco_netlist/run.log; exit 1; }
+	@cat build/checks/eco_netlist/run.log
+	@grep -q "^eco_netlist: round 1: 1 proofs failed" build/checks/eco_netlist/run.log || { echo "check-eco-netlist: the first proof did not fail"; exit 1; }
+	@grep -q "^eco_netlist: proved in round 2" build/checks/eco_netlist/run.log || { echo "check-eco-netlist: not proved in round 2"; exit 1; }
+	@grep -q "^reconnect	q\$$_DFF_P_	D	eco_t_net_" build/checks/eco_netlist/changes.tsv || { echo "check-eco-netlist: q's data input is not patched"; exit 1; }
+	@if YOSYS=false python3 flow/eco_netlist.py --base $(ECO_CASE)/base.tsv --netlist $(ECO_CASE)/new.v --liberty $(ECO_LIBERTY) \
+	  --prefix eco_t --out build/checks/eco_netlist/no_prover.tsv > build/checks/eco_netlist/no_prover.log 2>&1; then \
+	  echo "check-eco-netlist: passed with no prover"; exit 1; fi
+	@grep -q "proof: yosys failed" build/checks/eco_netlist/no_prover.log || { cat build/checks/eco_netlist/no_prover.log; exit 1; }
+	@echo "check-eco-netlist: PASS (the false match was refused, then patched and proved; with no prover it stops)"
 
 # Shift through the placed lane's chains, and the check's self-test.
 ci-scan:
@@ -539,7 +562,7 @@ ECO_LEVEL_C := crx_lane
 ECO_LEVEL = $(ECO_LEVEL_$(REV))
 ECO_ARGS = LEVEL=$(ECO_LEVEL) BUILD=$(REV_BUILD)/$(ECO_LEVEL) DESIGN=$(REV_BUILD)/$(ECO_LEVEL).json \
   SETTINGS=flow/settings/$(ECO_LEVEL).tcl REV=$(REV) ECO_BASE=build/$(ECO_LEVEL)
-.PHONY: eco eco-sources eco-route eco-final
+.PHONY: eco eco-sources eco-route eco-repair eco-final
 
 eco: eco-sources
 	$(MAKE) $(ECO_ARGS) synth
@@ -565,11 +588,19 @@ eco-sources:
 	  $(MAKE) --no-print-directory rtl-rev REV=$(REV) && echo $$sum > $(REV_BUILD)/sources.sum; \
 	fi
 
+# eco.tcl changes and routes the database; the repair stage then times it on
+# its own extracted parasitics and repairs slew and hold where the ECO moved
+# them, so that a change to the repair leaves the ECO's route as it is.
 eco-route:
 	$(call stage,eco,$(BUILD)/synth.sum $(ECO_BASE)/final.sum flow/common.tcl flow/scan.tcl flow/eco.tcl flow/eco_netlist.py constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ECO,\
-	  REV=$(REV) DB_IN=$(ECO_BASE)/final.odb NETLIST=$(BUILD)/synth.v $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
+	  REV=$(REV) DB_IN=$(ECO_BASE)/final.odb NETLIST=$(BUILD)/synth.v YOSYS=$(YOSYS) $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_routed.odb)
+
+eco-repair: eco-route
+	$(call stage,eco_repair,$(BUILD)/eco.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/eco_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ECO REPAIR,\
+	  DB=$(BUILD)/eco_routed.odb SPEF=$(BUILD)/eco_routed.spef $(OPENROAD) flow/extract.tcl && \
+	  $(OPENROAD) flow/eco_repair.tcl,$(BUILD)/eco.odb)
 
 # final.tcl reads trim.odb, which here stands for the database of the ECO.
-eco-final: eco-route
-	$(call stage,final,$(BUILD)/eco.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
+eco-final: eco-repair
+	$(call stage,final,$(BUILD)/eco_repair.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
 	  ln -sfn eco.odb $(BUILD)/trim.odb && $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

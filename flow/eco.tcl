@@ -3,17 +3,18 @@ source flow/scan.tcl
 set_thread_count $route_threads
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
+# The routed parasitics of the base time every net that the ECO leaves, so
+# that only the changed paths can fail before routing. They are read ahead
+# of the SDC, as sign-off reads them: the port budgets take the register
+# nearest the mean clock arrival when the SDC is read (run 024).
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner [file rootname $::env(DB_IN)].spef
+}
 read_timing func
 set_propagated_clock [all_clocks]
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-
-# The routed parasitics of the base time every net that the ECO leaves, so
-# that only the changed paths can fail before routing.
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner [file rootname $::env(DB_IN)].spef
-}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build/reports
@@ -562,4 +563,5 @@ set report [open $reports/eco_changes.txt w]
 puts $report $summary
 close $report
 
-write_db $build/eco.odb
+# The routed ECO; eco_repair.tcl times it on its own parasitics.
+write_db $build/eco_routed.odb

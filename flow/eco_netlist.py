@@ -1,7 +1,9 @@
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 
 WIDTH = 4096
@@ -190,7 +192,10 @@ def read_verilog(path):
 # SIMULATION
 # Every register output, macro output and input port is a leaf with a word
 # of random bits, the same word in both netlists. Each net gets its word and
-# its support, the set of leaves it depends on.
+# its support, the set of leaves it depends on. The low bits of the words
+# take the counterexamples of failed proofs, one pattern per bit.
+
+PATTERNS = []
 
 
 def register_base(name):
@@ -244,7 +249,11 @@ class Netlist:
 
     def assign_leaf(self, net, key, leaves):
         if key not in leaves:
-            leaves[key] = (random.getrandbits(WIDTH), 1 << len(leaves))
+            word = random.getrandbits(WIDTH)
+            for position, pattern in enumerate(PATTERNS):
+                if key in pattern:
+                    word = word & ~(1 << position) | (pattern[key] << position)
+            leaves[key] = (word, 1 << len(leaves))
         self.word[net], self.support[net] = leaves[key]
         self.leaf_of[net] = key
 
@@ -288,24 +297,8 @@ class Netlist:
 # CHANGES
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="dump of the routed database")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist of the new revision")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    arguments = parser.parse_args()
+def generate(arguments, cells, base_instances, macro_outputs, base_ports, new_instances, new_ports):
     random.seed(arguments.seed)
-    sys.setrecursionlimit(100000)
-
-    cells = read_liberty(arguments.liberty)
-    base_instances, macro_outputs, base_ports = read_dump(arguments.base)
-    new_instances, new_ports, assigns = read_verilog(arguments.netlist)
-    if assigns:
-        sys.exit(f"eco_netlist: {len(assigns)} assign statements in {arguments.netlist}")
-
     base_inputs = {name: net for name, (direction, net) in base_ports.items() if direction == "INPUT" and net}
     base_outputs = {name: net for name, (direction, net) in base_ports.items() if direction == "OUTPUT" and net}
     base_constants = {}
@@ -681,6 +674,260 @@ def main():
         others = [other for other in copies.get((base.word[net], base.support[net]), []) if other != net]
         if others:
             lines.append(["copies", net] + sorted(others))
+
+    return {"lines": lines, "endpoints": endpoints, "changed": changed, "new_flops": new_flops,
+            "base": base, "new": new, "leaves": leaves, "base_outputs": base_outputs,
+            "base_constants": base_constants, "new_constants": new_constants}
+
+
+# PROOF
+# Random words can take two nets for equal that differ on a few input values
+# only (run 023: bit 5 of six symbols' phase error hung on the net of bit 6,
+# which differ only where the detector's sum leaves six bits, and 4,096
+# words never showed it). So every endpoint that a change reaches or a new
+# register feeds, every new register's data input and every pair of equal
+# copies that the ECO stage may swap is proved by SAT in yosys, on the cones
+# of the patched database and of the new netlist over their common leaves.
+# A failed proof gives its counterexample as a further simulation pattern and
+# the changes are made again. A proof that is not decided stops the stage.
+# Endpoints that no change reaches and no new register feeds are left to the
+# equivalence check of sign-off.
+
+PROOF_ROUNDS = 8
+PROOF_TIMEOUT_S = 300
+
+
+def verilog_function(text, wires):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda match: wires[match.group(0)], expression)
+    expression = re.sub(r"\b1\b", "1'b1", expression)
+    expression = re.sub(r"\b0\b", "1'b0", expression)
+    return expression
+
+
+class Cone:
+    """The combinational cones of one netlist, written as Verilog wires."""
+
+    def __init__(self, side, instances, cells, macro_outputs, leaf_of, constants, leaf_input, body):
+        self.side = side
+        self.instances = instances
+        self.cells = cells
+        self.leaf_of = leaf_of
+        self.constants = constants
+        self.leaf_input = leaf_input
+        self.body = body
+        self.wires = {}
+        self.driver = {}
+        for name, (master, pins) in instances.items():
+            for pin, net in pins.items():
+                if (pin in cells[master]["outputs"]) if master in cells else (pin in macro_outputs.get(master, set())):
+                    self.driver[net] = (name, pin)
+
+    def wire(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.wires:
+                stack.pop()
+                continue
+            if current in self.leaf_of:
+                value = self.leaf_input(self.leaf_of[current])
+            elif current in self.constants:
+                value = f"1'b{self.constants[current]}"
+            elif current not in self.driver:
+                value = "1'b0"                  # undriven reads 0, as in the simulation
+            else:
+                name, pin = self.driver[current]
+                master, pins = self.instances[name]
+                cell = self.cells.get(master)
+                if cell is None or pin not in cell["functions"] or \
+                        set(re.findall(r"[A-Za-z_]\w*", cell["functions"][pin])) - cell["inputs"]:
+                    sys.exit(f"eco_netlist: proof: {name}/{pin} ({master}) drives {current} and is no leaf")
+                inputs = {p: n for p, n in pins.items() if p in cell["inputs"]}
+                waiting = [n for n in inputs.values() if n not in self.wires]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                value = verilog_function(cell["functions"][pin], {p: self.wires[n] for p, n in inputs.items()})
+            wire = f"{self.side}{len(self.wires)}"
+            self.body.append(f"  wire {wire} = {value};")
+            self.wires[current] = wire
+            stack.pop()
+        return self.wires[net]
+
+
+def prove(result, cells, base_instances, new_instances, macro_outputs, arguments):
+    base, new = result["base"], result["new"]
+    lines = result["lines"]
+
+    # The database after the changes
+    patched = {name: (master, dict(pins)) for name, (master, pins) in base_instances.items()}
+    patched_leaves = dict(base.leaf_of)
+    output_nets = {name: net for name, net in result["base_outputs"].items()}
+    touched = set()
+    new_flop_data = []
+    copies = []
+    for line in lines:
+        kind = line[0]
+        if kind == "cell":
+            patched[line[1]] = (line[2], {})
+            touched.add(line[1])
+        elif kind == "connect":
+            patched[line[1]][1][line[2]] = line[3]
+        elif kind == "reconnect":
+            patched[line[1]][1][line[2]] = line[3]
+            touched.add(line[1])
+        elif kind == "port":
+            output_nets[line[1]] = line[2]
+        elif kind == "flop":
+            name = plain(line[1])
+            patched_leaves[line[4]] = ("register", register_base(name))
+            new_flop_data.append((name, line[3]))
+        elif kind == "copies":
+            copies += [(line[1], other) for other in line[2:]]
+
+    # Nets that a change reaches, forward through the combinational cells
+    loads = {}
+    for name, (master, pins) in patched.items():
+        for pin, net in pins.items():
+            if master in cells and pin in cells[master]["inputs"]:
+                loads.setdefault(net, []).append(name)
+    def combinational(master):
+        return master in cells and cells[master]["outputs"] and \
+            all(base.function(master, pin) is not None for pin in cells[master]["outputs"])
+    reached = set()
+    queue = []
+    for name in touched:
+        master, pins = patched[name]
+        if combinational(master):
+            queue += [net for pin, net in pins.items() if pin in cells[master]["outputs"]]
+    while queue:
+        net = queue.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for name in loads.get(net, []):
+            master, pins = patched[name]
+            if combinational(master):
+                queue += [n for pin, n in pins.items() if pin in cells[master]["outputs"]]
+
+    new_flop_support = 0
+    for name in result["new_flops"]:
+        new_flop_support |= result["leaves"][("register", register_base(name))][1]
+
+    # Pairs to prove: (what, net of the patched database, net of the new netlist or None)
+    pairs = []
+    for name, pin, net, base_name, base_net in result["endpoints"]:
+        if pin is None:
+            patched_net = output_nets.get(base_name)
+        else:
+            patched_net = patched[base_name][1].get(pin)
+        if patched_net is None:
+            sys.exit(f"eco_netlist: proof: endpoint {base_name} {pin or 'port'} has no net")
+        if patched_net in reached or patched_net != base_net or base_name in touched or \
+                new.support.get(net, 0) & new_flop_support:
+            pairs.append((f"{base_name} {pin or 'port'}", patched_net, net))
+    new_by_name = {name: pins for name, (master, pins) in new_instances.items()}
+    for name, data in new_flop_data:
+        pairs.append((f"{name} D", data, new_by_name[name]["D"]))
+    for net, other in copies:
+        pairs.append((f"copy {other} of {net}", net, other))
+
+    # A leaf is known by its bit of support, which a renamed or merged
+    # register shares with its partner in the other netlist.
+    leaves = result["leaves"]
+    keys_of = {}
+    for key, (word, bit) in leaves.items():
+        keys_of.setdefault(bit, []).append(key)
+    leaf_names = {}
+    def leaf_input(key):
+        bit = leaves[key][1]
+        if bit not in leaf_names:
+            leaf_names[bit] = f"l{len(leaf_names)}"
+        return leaf_names[bit]
+    body = []
+    patched_cone = Cone("b", patched, cells, macro_outputs, patched_leaves, result["base_constants"], leaf_input, body)
+    new_cone = Cone("n", new_instances, cells, macro_outputs, new.leaf_of, result["new_constants"], leaf_input, body)
+    outputs = []
+    for index, (what, patched_net, net) in enumerate(pairs):
+        first = patched_cone.wire(patched_net)
+        second = patched_cone.wire(net) if what.startswith("copy ") else new_cone.wire(net)
+        outputs.append(f"  assign d{index} = {first} ^ {second};")
+
+    stem = arguments.out + ".proof"
+    ports = [f"input {name}" for name in leaf_names.values()] + [f"output d{index}" for index in range(len(pairs))]
+    with open(stem + ".v", "w") as handle:
+        handle.write("// Written by flow/eco_netlist.py: the cones of the ECO's proofs.\n")
+        handle.write("module eco_proof(\n  " + ",\n  ".join(ports) + "\n);\n")
+        handle.write("\n".join(body + outputs) + "\nendmodule\n")
+    with open(stem + ".ys", "w") as handle:
+        handle.write(f"read_verilog {stem}.v\n")
+        for index in range(len(pairs)):
+            handle.write(f"log PROOF {index}\n")
+            handle.write(f"sat -prove d{index} 0 -show-inputs -timeout {PROOF_TIMEOUT_S} w:d{index} %ci*\n")
+    run = subprocess.run([os.environ.get("YOSYS", "yosys"), "-q", "-l", stem + ".log", stem + ".ys"],
+                         stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    if run.returncode:
+        sys.exit(f"eco_netlist: proof: yosys failed ({run.returncode}): {run.stderr.strip()[-400:]}")
+
+    # Each proof's part of the log, from its marker to the next
+    chunks = re.split(r"^PROOF (\d+)$", open(stem + ".log").read(), flags=re.M)
+    verdicts = {}
+    inputs = {name: keys_of[bit] for bit, name in leaf_names.items()}
+    for number, chunk in zip(chunks[1::2], chunks[2::2]):
+        index = int(number)
+        if "SAT proof finished - no model found: SUCCESS!" in chunk:
+            verdicts[index] = None
+        elif "SAT proof finished - model found: FAIL!" in chunk:
+            pattern = {}
+            for match in re.finditer(r"^\s+\\(l\d+)\s+(-?\d+)\s+\S+\s+([01])\s*$", chunk, flags=re.M):
+                for key in inputs[match.group(1)]:
+                    pattern[key] = int(match.group(3))
+            if not pattern:
+                sys.exit(f"eco_netlist: proof {index} ({pairs[index][0]}) failed with no counterexample read")
+            verdicts[index] = pattern
+        else:
+            sys.exit(f"eco_netlist: proof {index} ({pairs[index][0]}) was not decided; see {stem}.log")
+    if sorted(verdicts) != list(range(len(pairs))):
+        sys.exit(f"eco_netlist: proof: {len(pairs) - len(verdicts)} of {len(pairs)} proofs have no verdict in {stem}.log")
+    failed = [(pairs[index][0], pattern) for index, pattern in sorted(verdicts.items()) if pattern is not None]
+    print(f"eco_netlist: proof: {len(pairs) - len(failed)} of {len(pairs)} proved "
+          f"({sum(1 for what, a, b in pairs if what.startswith('copy '))} copies), {len(leaf_names)} leaves")
+    for what, pattern in failed[:10]:
+        print(f"eco_netlist: proof failed: {what}")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="dump of the routed database")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist of the new revision")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True, help="prefix of new cell and net names")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    sys.setrecursionlimit(100000)
+
+    cells = read_liberty(arguments.liberty)
+    base_instances, macro_outputs, base_ports = read_dump(arguments.base)
+    new_instances, new_ports, assigns = read_verilog(arguments.netlist)
+    if assigns:
+        sys.exit(f"eco_netlist: {len(assigns)} assign statements in {arguments.netlist}")
+
+    for attempt in range(1, PROOF_ROUNDS + 1):
+        result = generate(arguments, cells, base_instances, macro_outputs, base_ports, new_instances, new_ports)
+        failed = prove(result, cells, base_instances, new_instances, macro_outputs, arguments)
+        if not failed:
+            break
+        if len(PATTERNS) + len(failed) > WIDTH:
+            sys.exit("eco_netlist: more counterexamples than simulation bits")
+        PATTERNS.extend(pattern for what, pattern in failed)
+        print(f"eco_netlist: round {attempt}: {len(failed)} proofs failed, their counterexamples join the simulation")
+    else:
+        sys.exit(f"eco_netlist: the changes are not proved after {PROOF_ROUNDS} rounds")
+    print(f"eco_netlist: proved in round {attempt}, with {len(PATTERNS)} counterexample patterns")
+    lines, endpoints, changed, new_flops = result["lines"], result["endpoints"], result["changed"], result["new_flops"]
 
     with open(arguments.out, "w") as handle:
         for line in lines:

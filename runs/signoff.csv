@@ -55,7 +55,7 @@ crx_top,exceptions,16
 crx_top,hold_slack_ns,0.004085
 crx_top,max_delays_ns,10.909
 crx_top,period_ns,0.909
-crx_top,power_mw,39.6728
+crx_top,power_mw,155.508
 crx_top,setup_slack_ns,0.00802
 crx_top,synth_cells,31764
 crx_top,timed_endpoints,16085

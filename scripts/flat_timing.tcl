@@ -87,6 +87,20 @@ foreach lane $lanes {
   }
 }
 
+# PARASITICS
+# Each SPEF is read once, ahead of the SDC, as sign-off reads its parasitics
+# ahead of its constraints: the port budgets take the register nearest the
+# mean clock arrival when the SDC is read, and read before the parasitics
+# they took one whose unwired arrival was near the mean (run 024: hold on
+# rx_data[69] -0.5 ps here against +4.1 ps at sign-off). A second read of the
+# same nets with no timing update between them doubled their wire load, and
+# the lanes' SPEF must follow the top's, or the nets across the lane edge
+# lose their lane side.
+read_spef $top_spef
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+
 # CONSTRAINTS
 # The top SDC places its port budgets at the mean clock arrival, which here
 # counts the lanes' registers too.
@@ -110,17 +124,6 @@ if {$mode eq "shift"} {
     stop "no scan flop enables found"
   }
   set_case_analysis 1 $enables
-}
-
-# PARASITICS
-# Each SPEF is read once, after the SDC. A second read of the same nets with
-# no timing update between them doubled their wire load, and the lanes' SPEF
-# must follow the top's, or the nets across the lane edge lose their lane side.
-# The port budgets' reference register is therefore picked before the
-# parasitics, which moves only the paths at the top's ports.
-read_spef $top_spef
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
 }
 
 # The lane SDC gives the lane's sample SRAMs the wider derate of a typical-only
