@@ -330,10 +330,57 @@ plan, in the same form as the reviews above.
        98 ps in a trial). Revision B's flops take clk with a load enable and
        hold 64 - T modulo 64, so that they join a leaf beside the carrier
        and the subtraction leaves the loop stage. ECO 1 adds 330 cells and
-       moves none. Open: sign-off of revision B fails equivalence, since the
+       moves none. Sign-off of revision B then failed equivalence, since the
        random simulation of 4,096 words took bit 5 and bit 6 of six
-       symbols' phase error for equal (run 023).
-     - The ECO stage and sign-off of revision B in runs 022 and 023.
+       symbols' phase error for equal (run 023). ``flow/eco_netlist.py`` now
+       proves by SAT in Yosys every endpoint that a change reaches or a new
+       register feeds, every new register's data input and every pair of
+       equal copies that the ECO stage may swap; a failed proof's
+       counterexample joins the simulation words and the changes are made
+       again, and a proof that is not decided stops the stage. On ECO 1 the
+       first round failed on exactly the six bits of run 023 and the third
+       proved all 248 pairs (run 024). Endpoints that no change reaches and
+       no new register feeds are left to sign-off's equivalence check.
+     - ``make check-eco-netlist`` (CI): a revision that differs from its
+       base in one input pattern of 2^17 is refused in the first round and
+       patched and proved in the second, and with no prover the step
+       stops. The ECO stage and sign-off of revision B in runs 022 to 024.
+   * - R23
+     - The flow's timing sessions read the SDC ahead of the routed
+       parasitics, and the SDC's port budgets take the register nearest the
+       mean clock arrival when it is read, so the flow picked its reference
+       register from unwired arrivals. On the final top of revision A the
+       flow timed hold on ``rx_data[69]`` at +15.0 ps at SS, sign-off at
+       +4.1 ps; revision B's six flops then moved sign-off's reference
+       register, and the path to -2.3 ps, which no stage of the ECO saw
+       (run 023 gave the ECO's hold buffers as the cause, which was wrong).
+     - medium
+     - The ECO stage, the new ECO repair stage (``flow/eco_repair.tcl``,
+       on the routed ECO with its own extraction) and the flat timing check
+       read the parasitics first. A session of SS alone then gives +4.09 ps
+       on revision A and -2.29 ps on revision B, the figures of sign-off.
+       Open: the routed stages of revision A (clock wires, trim, final,
+       views, and ``scripts/clock_report.tcl``, ``scripts/eco_room.tcl``)
+       still read the SDC first; changing them rebuilds revision A, which
+       was not done. Their figures between registers do not depend on the
+       reference register; those of paths from and to ports do.
+     - Run 024: sessions of one and two corners on the final tops of
+       revisions A and B, against sign-off's ``timing`` reports.
+   * - R24
+     - With the parasitics read first, flat timing counts the lanes'
+       registers into the mean clock arrival and takes a reference register
+       12.5 ps ahead of the one the top takes alone: hold on ``rx_data[69]``
+       is -8.3 ps at SS flat against +4.1 ps at the top, and four rx_data
+       inputs miss (-8.3 to -5.4 ps). The -0.5 ps of runs 022 and 023 came
+       from the reading order.
+     - medium
+     - The ECO repair stage holds the ``rx_data`` inputs 16 ps earlier in
+       its own session (``eco_port_hold_ports``, ``eco_port_hold_extra_ps``
+       in the settings; sign-off reads the SDC as written), so that
+       revisions B and C are repaired to meet flat timing. Revision A keeps
+       the four misses (``flat_timing`` in ``signoff/pending``).
+     - Flat timing of revision A in run 024 (and of B and C, see the
+       README).
 
 Third review
 ------------

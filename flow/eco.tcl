@@ -459,7 +459,25 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical} {
   foreach port $case_held_ports {
     unset_case_analysis [get_ports $port]
   }
+  # Only the nets that the ECO changed are buffered here. The base's own
+  # nets stay as routed: in run 024 the length rule split two scan nets of
+  # the base (216 um each, within the slew limit as revision A routed them),
+  # and the split nets, routed again, came out at 363 and 349 ps of slew.
+  set kept {}
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+      set net [$block findNet $name]
+      if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+      }
+    }
+  }
   repair_design -max_utilization $repair_max_utilization {*}$repair_design_args
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  puts "eco: [llength $kept] unchanged nets of the base kept out of the slew and length repair"
   foreach port $case_held_ports {
     set_case_analysis 0 [get_ports $port]
   }
