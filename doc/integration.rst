@@ -335,6 +335,12 @@ B and C cannot be told apart from the registers.
 Each ECO is a script on a routed database.
 The clock tree, the SRAM macros, the ports, the pins and the outline are
 frozen, and each ECO adds or moves at most 400 cells per level.
+The ECO stage (``flow/eco.tcl``) maps the revision's netlist onto the routed
+database of the revision before, with every change proved against the
+revision's netlist before it is made (``flow/eco_netlist.py``), places and
+routes the changed nets only, and the ECO repair stage
+(``flow/eco_repair.tcl``) then repairs slew, setup and hold on the routed
+ECO's own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -344,16 +350,16 @@ frozen, and each ECO adds or moves at most 400 cells per level.
      - top database
    * - A
      - routed lane (run 018)
-     - routed top
+     - routed top (run 023)
    * - B
      - that of A
-     - A with ECO 1. The six flops of PD_THRESHOLD join the top's clk chains.
+     - A with ECO 1: 350 cells added, 46 removed, 11 resized, 1 moved (run
+       024). The six flops of PD_THRESHOLD join the leaf
+       ``clknet_leaf_13_clkroot_east_net_regs`` and four scan chains of
+       the east strip, which grow by six flops in all (9,388 flops).
    * - C
-     - A with ECO 2. 84 cells added and 1 removed, no flop (run 020).
+     - A with ECO 2: 84 cells added and 1 removed, no flop (run 024).
      - that of B, streamed out with the lanes of C
-
-The lane of revision C passes sign-off (run 020).
-ECO 1 waits for a final database of the top, which run 019 did not reach.
 
 Hand-off views
 --------------

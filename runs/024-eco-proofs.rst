@@ -205,3 +205,91 @@ parasitics yet, put a BUFx2 beside the driver (``wire11402``), which made it
 514 ps. The ECO stage now keeps every base net that the ECO does not change
 out of that repair (odb's do-not-touch flag, for the repair only).
 
+ECO 1 (revision B), second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run again from the ECO stage with that change (8 threads, a flat timing
+run and sign-off checks beside it at times):
+
+::
+
+    eco: 85 changed endpoints, worst setup 19.4 ps, worst hold -18.6 ps, 0 slew or load violations
+    eco: 40046 unchanged nets of the base kept out of the slew and length repair
+    eco B: 329 cells added, 46 removed, 0 resized, 0 moved, 582 nets routed again
+    eco repair: routed, worst setup -121.1 ps, worst hold 7.7 ps, 4 slew or load violations
+    eco repair: 193 inputs held 16.0 ps earlier, worst hold -2.6 ps
+    eco repair: 21 cells added, 15 resized, 79 nets routed again
+
+ECO stage 2,812 s, repair 2,967 s, final 186 s, GDS 26 s, views 150 s.
+The ECO's own repair now changed no net (it had split the two scan nets
+and buffered four more in the first pass), and put 11 hold buffers on the
+scan splices. On the routed ECO the phase-error path is again the worst
+(-121.1 ps) and the four slew pins are on new nets (worst
+``eco_b_cell_31/A1``, 367.2 ps); the repair took 7 buffers and one
+resize for slew, 2 buffers and 14 threshold-voltage swaps for setup, and 12
+hold buffers for the inputs held early. The final stage reports setup
++3.5 ps and hold +6.9 ps with both corners, and no pin over its slew or
+load limit.
+
+Counted from sign-off's frozen dumps of the start (revision A's final top)
+and of the final top, without fillers, decaps and taps: 350 cells added,
+46 removed, 11 resized, 1 moved (``_30291_``, sized up from INVx1 to INVx2
+and moved 0.27 um to the next row by the legalizer), against 400 added or
+moved.
+
+Sign-off of revisions B and C
+-----------------------------
+
+Both tops were signed off side by side (6 jobs each; DRC ended last):
+
+::
+
+    PASS  frozen       6 of 6 items passed, 216 s
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  gatesim      24 of 24 items passed, 1050 s
+    PASS  drc          3 of 3 items passed, 3364 s
+    SIGNOFF PASS crx_top_B: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+    SIGNOFF PASS crx_top_C: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup path of both is ``u_carrier.g_soft[5].pairs[42]`` at
++3.5 ps at SS; the phase-detector stage ends at +6.0 ps
+(``u_carrier.phase_error[12]``) against +114.7 ps in revision A. Hold is
++17.2 ps at SS and +6.9 ps at FF. The top of revision C is the routed top
+of revision B streamed with the lanes of revision C (``make top-gds-C``); the
+lane of revision C was not built again after the ECO stage's change above,
+whose changed code its ECO does not reach (its ECO ran no repair).
+
+Own checks on the netlists and parasitics of these sign-off runs:
+
+::
+
+    SCAN SHIFT PASS crx_top: 20 chains, 9388 flops        (revision B, and again with the lanes of C)
+    flat SS func: setup WNS 3.5 ps, hold WNS 8.7 ps, ... met (propagated clocks)      (B)
+    flat SS shift: setup WNS 4433.1 ps, hold WNS 7.3 ps, ... met (propagated clocks)  (B)
+    flat FF func: setup WNS 189.3 ps, hold WNS 6.9 ps, ... met (propagated clocks)    (B)
+    flat FF shift: setup WNS 5226.7 ps, hold WNS 6.9 ps, ... met (propagated clocks)  (B)
+    flat SS func: setup WNS 3.5 ps, hold WNS 8.5 ps, ... met (propagated clocks)      (C)
+    flat SS shift: setup WNS 4433.8 ps, hold WNS 8.3 ps, ... met (propagated clocks)  (C)
+    flat FF func: setup WNS 189.2 ps, hold WNS 6.9 ps, ... met (propagated clocks)    (C)
+    flat FF shift: setup WNS 5226.6 ps, hold WNS 6.9 ps, ... met (propagated clocks)  (C)
+
+``make handoff REV=B`` and ``REV=C`` wrote their 20 files each, with
+manifests naming commit fe75fbd. The picture of the top of revision B, with
+the ECO's cells in red, is ``pictures/crx_top_B_final.png``.
+
+Open after this run
+-------------------
+
+* Flat timing of revision A (four ``rx_data`` inputs, -8.3 ps at SS).
+* The routed stages of revision A read the SDC ahead of the parasitics
+  (design review R23).
+* The ECO repair stage buffers nets that have no parasitics until they are
+  routed again; in the first pass of ECO 1 that made one slew pin worse.
+  It is not run again after its route, so a miss it leaves shows only at
+  the final stage and at sign-off.
+* The ECO proof leaves endpoints that no change reaches and no new
+  register feeds to sign-off's equivalence check.
+* ``make signoff`` as one command on a clean checkout; the release and its
+  tag.

@@ -397,6 +397,42 @@ sign-off's.
      -
      -
      -
+   * - :doc:`024-eco-proofs`
+     - top
+     - 3
+     - sign-off PASS (29 checks), the unfinished run of 023 repeated
+     - +8.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     -
+     - 5,042
+     -
+   * - :doc:`024-eco-proofs`
+     - top B
+     - 3
+     - sign-off PASS (30 checks); ECO netlist proved, ECO repair stage; 350 cells added, 1 moved
+     - +3.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     -
+     -
+     -
+   * - :doc:`024-eco-proofs`
+     - top C
+     - 3
+     - sign-off PASS (29 checks), the top of B with the lanes of C
+     - +3.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

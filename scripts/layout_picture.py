@@ -23,6 +23,7 @@ COLOURS = {
 }
 OTHER = (150, 150, 150)
 MACRO = (60, 60, 60)
+ECO = (230, 20, 20)
 SCALE = 4.0  # pixels per um
 
 
@@ -57,7 +58,8 @@ def main():
                 continue
             x0, y0, x1, y1 = [(float(value) - die[index % 2]) * SCALE for index, value in enumerate(row[2:6])]
             first = row[1].split(".")[0].split("/")[0]
-            colour = MACRO if kind == "macro" else COLOURS.get(first, OTHER)
+            # Cells that an ECO added are red.
+            colour = MACRO if kind == "macro" else ECO if first.startswith("eco_") else COLOURS.get(first, OTHER)
             top = height - int(y1)
             bottom = max(height - int(y0), top + 1)
             image[top:bottom, int(x0):max(int(x1), int(x0) + 1)] = colour

@@ -13,23 +13,19 @@ symbol capture, tap store and an AHB-Lite register interface.
 
 ![Final top of run 023, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
-**Status: not signed off.**
-The lane of revision A gives SIGNOFF PASS (run 023, the figures of run
-018). The top of revision A, with a clock wire stage on the routed top that
-brings the register file's gated leaves within the 60 ps slew limit at TT,
-passed 28 checks in its first sign-off run of run 023, clocks among them,
-with setup +8.0 ps at SS and hold +4.1 ps, and failed only `levels`, since
-the lane's GDS had been written again and no lane run had judged it; the
-lane was then signed off again. A second run of the top, after the lane's, had not ended when this was written.
-The lane of revision C gives SIGNOFF PASS (ECO 2, 84 cells added).
-ECO 1 (revision B) now adds 330 cells and moves none, within the 400
-allowed, but its top fails sign-off: equivalence and the gate-level bench
-find six phase-error bits wired to the next bit, which the ECO netlist's
-random simulation took for equal, and slew on three new-net pins and a
-2.3 ps hold miss remain. The top of revision C carries the same faults.
-The open items are listed in `signoff/pending`.
+The top of revision B (run 024), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`.
+
+**Status: all three revisions signed off; flat timing of revision A open.**
+Sign-off gives SIGNOFF PASS for the lane and the top of revisions A, B and C
+(run 024: `crx_lane`, `crx_top`, `crx_lane_B`, `crx_top_B`, `crx_lane_C`,
+`crx_top_C`). ECO 1 adds 350 cells to the top and moves one, ECO 2 adds 84
+to the lane and moves none, against 400 each. Scan shift passes through all
+20 chains of each revision, and flat timing across the levels is met at SS
+and FF in both modes for revisions B and C. Flat timing of revision A misses
+hold by up to 8.3 ps at SS on four `rx_data` inputs, where the top alone
+meets it by 4.1 ps (`signoff/pending`).
 `make signoff` has not been run as one command on a clean checkout: its
-pieces were run one by one in runs 022 and 023.
+pieces were run one by one in runs 022 to 024.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -56,22 +52,23 @@ flow and RTL made the run.
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
 | top setup at SS, 909 ps | met | +8.0 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/023 | 61b3619 |
-| top hold at SS and FF | met | +4.1 ps (sign-off, worst of SS and FF) | runs/023 | 61b3619 |
+| top hold at SS and FF | met | +4.1 ps (sign-off, worst of SS and FF; SIGNOFF PASS in run 024) | runs/023, runs/024 | 61b3619 |
 | top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
 | top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023 | 61b3619 |
 | top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/023 | 61b3619 |
 | top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/023 | 61b3619 |
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
 | top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/023 | 61b3619 |
-| flat timing across the levels | met | setup +8.0 ps at SS, +187.6 ps at FF; hold +5.7 ps at FF, -0.5 ps at SS on one input port path (rx_data[69]), func and shift (open) | runs/023 | 61b3619 |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists of revision A, 9,382 flops (lane 4 x 368) | runs/023 | 61b3619 |
+| flat timing across the levels | met | A: setup +8.0 ps at SS, +189.5 ps at FF; hold +3.0 ps at FF (+2.8 in shift), -8.3 ps at SS on four `rx_data` inputs (-8.7 in shift), open. B: setup +3.5 ps at SS, hold +7.3 ps (worst of SS, FF, func and shift). C: setup +3.5 ps, hold +6.9 ps; met | runs/024 | fe75fbd |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in four chains of the top) | runs/023, runs/024 | 61b3619, fe75fbd |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
 | mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; the 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it) | CI, runs/014, runs/021 | af9c978, 4ffe257 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
-| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 161 nets routed again; SIGNOFF PASS crx_lane_C with the frozen check | runs/023 | 61b3619 |
-| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 330 added, 47 removed, 0 moved, 586 nets routed again; sign-off FAIL: equiv (6 phase-error bits), gate-level bench, slew on 3 pins (369.4 ps against 320 ps), hold -2.3 ps at SS; frozen, LVS, IR, clocks pass | runs/023 | 61b3619 |
+| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 161 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/024 | 6918120 |
+| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 350 added, 46 removed, 11 resized, 1 moved (sign-off's frozen dumps); 582 nets routed by the ECO and 79 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/024 | fe75fbd |
+| top setup and hold, revisions B and C | met at SS and FF | setup +3.5 ps at SS (`u_carrier.g_soft[5].pairs[42]`), the phase-detector stage +6.0 ps (`u_carrier.phase_error[12]`; +114.7 ps in A, the threshold mask of ECO 1 took the rest); hold +17.2 ps at SS, +6.9 ps at FF (sign-off) | runs/024 | fe75fbd |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -97,8 +94,16 @@ Closed:
   splits the register file's long gated leaves by distance, and sign-off's
   clocks check passes (run 023; 175.3 ps on 40 pins in run 022).
 * ECO 1 within the cell limit: the ECO netlist is cut at the changed nets
-  and the threshold flops take clk with a load enable, 330 cells added and
-  none moved (run 023; 465 in run 022).
+  and the threshold flops take clk with a load enable (run 023); 350 cells
+  added and one moved in run 024.
+* The ECO netlist is proved: every change that it makes is checked by SAT
+  against the revision's netlist, and a counterexample goes back into the
+  matching (run 024; run 023's six phase-error bits were found in the first
+  round). `make check-eco-netlist` runs in CI.
+* Revisions A, B and C signed off at both levels, with scan shift through
+  all 20 chains and, for B and C, flat timing met (run 024). The ECO's new
+  repair stage times the routed ECO on its own parasitics and reads the
+  SDC after them, as sign-off does.
 * Setup, hold, slew of data nets, IR drop, DRC and LVS of the top by
   sign-off, and the top's DRT-1231 stop, which did not recur (runs 022 and
   023).
@@ -111,12 +116,19 @@ Closed:
 
 Open (`signoff/pending`):
 
-* ECO 1: the ECO netlist hangs bit 5 of six symbols' phase error on the
-  net of bit 6, since 4,096 random words did not tell them apart; the
-  matching needs more words or a proof of each match, then ECO 1, and the
-  sign-off of the tops of B and C, again (run 023).
-* Flat timing: hold -0.5 ps at SS on the input port path `rx_data[69]`,
-  where sign-off's hierarchical timing gives +4.1 ps (runs 022 and 023).
+* Flat timing of revision A: hold -8.3 ps at SS on four `rx_data` inputs;
+  flat, the mean clock arrival counts the lanes' registers and the inputs'
+  reference register launches 12.5 ps earlier than the top's own (run 024).
+  Revisions B and C are repaired for it by the ECO repair stage; A would
+  need its trim stage run again.
+* The routed stages of revision A (clock wires, trim, final, views) read
+  the SDC ahead of the parasitics, so their port-path figures differ from
+  sign-off's (design review R23).
+* The ECO proof leaves endpoints that no change reaches and no new register
+  feeds to sign-off's equivalence check.
+* The ECO repair stage buffers nets that have no parasitics until they are
+  routed again, and is not run again after its own route: a miss it leaves
+  shows first at the final stage and at sign-off (run 024, first pass).
 * `make signoff` as one command on a clean checkout, the release and its
   tag.
 * The timing views of revision C's top are those of revision B, written
@@ -153,17 +165,19 @@ the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (lock, design, bench, mutants, coverage), the four-state simulation, the reset path check, the lane through placement with its floorplan and cell-count checks, top synthesis, early sign-off of both levels, the scan shift through the placed lane's chains, and the self-tests of the project's own checks |
+| `make ci` | the test command: function checks of both levels (lock, design, bench, mutants, coverage), the four-state simulation, the reset path check, the lane through placement with its floorplan and cell-count checks, top synthesis, early sign-off of both levels, the scan shift through the placed lane's chains, the ECO netlist check, and the self-tests of the project's own checks |
 | `make LEVEL=crx_lane gds` | the lane from synthesis to GDS |
 | `make LEVEL=crx_top gds` | the top to GDS, after the lane's views |
 | `make rtl-rev REV=B` (or `C`) | the RTL of a revision in `build/rev/REV` |
-| `make eco REV=B` (or `C`) | the ECO of a revision on the routed database of the one before, to GDS and views |
+| `make eco REV=B` (or `C`) | the ECO of a revision on the routed database of the one before (the ECO stage, then its repair stage on the routed ECO), to GDS and views |
+| `make check-eco-netlist` | the ECO netlist step on a case that random simulation misses: the first proof must fail, the second pass, and with no prover it must stop (part of `make ci`) |
 | `make signoff` | both levels to GDS, ECO 1 and ECO 2, the sign-off command on each level of each revision, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff REV=A` (or `B`, `C`) | GDS, abstract, Liberty, netlist, SPEF and SDC of each level of the revision in `build/handoff/REV/`, with a manifest of each file, its checksum, the folder it came from and the commit |
 | `python3 tools/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 The flow stages are synth, floorplan, pdn, global_place, place, cts,
 global_route, route, trim, final, gds and views, each with a checkpoint in
-`build/LEVEL/`.
+`build/LEVEL/`; the top adds wires between route and trim, and an ECO runs
+eco and eco_repair in place of the stages up to trim, in `build/rev/REV/LEVEL/`.
 `build/` holds every generated file and is never committed.
 Stages rebuild when the content of their inputs changes.
