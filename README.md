@@ -17,8 +17,8 @@ The top of revision B (run 024), with the cells of ECO 1 in red beside the carri
 
 **Status: all three revisions signed off; flat timing of revision A open.**
 Sign-off gives SIGNOFF PASS for the lane and the top of revisions A, B and C
-(run 024: `crx_lane`, `crx_top`, `crx_lane_B`, `crx_top_B`, `crx_lane_C`,
-`crx_top_C`). ECO 1 adds 350 cells to the top and moves one, ECO 2 adds 84
+(`crx_lane` in run 023; `crx_top`, `crx_lane_B`, `crx_top_B`, `crx_lane_C`
+and `crx_top_C` in run 024). ECO 1 adds 350 cells to the top and moves one, ECO 2 adds 84
 to the lane and moves none, against 400 each. Scan shift passes through all
 20 chains of each revision, and flat timing across the levels is met at SS
 and FF in both modes for revisions B and C. Flat timing of revision A misses
