@@ -25,6 +25,7 @@ FATAL := WARNING STA-0[0-9]{3}\] .*(not found|no valid objects)
 # A stage runs when the hash of its inputs differs from the one that its last
 # good run left in BUILD, or when its checkpoint is missing. File dates are
 # never read, so a build folder restored beside a fresh checkout stays valid.
+# Each stage that runs adds its wall time to BUILD/reports/stage_times.tsv.
 # Arguments: name, input files, settings sections, command, checkpoint.
 define stage
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
@@ -40,11 +41,13 @@ define stage
 	  if ! ( $(4) ) > $(BUILD)/logs/$(1).log 2>&1; then tail -n 30 $(BUILD)/logs/$(1).log; exit 1; fi; \
 	  if grep -E '$(FATAL)' $(BUILD)/logs/$(1).log; then echo "$(LEVEL) $(1): a constraint matches nothing"; exit 1; fi; \
 	  echo $$sum > $(BUILD)/$(1).sum; \
-	  echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  printf '%s\t%s\t%s\n' $(1) $$seconds "$$(date -u +%FT%TZ)" >> $(BUILD)/reports/stage_times.tsv; \
+	  echo "$(LEVEL) $(1): done in $$seconds s"; \
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts global_route route wires trim final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route route wires trim repair final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
 
 # FLOW STAGES
 synth:
@@ -114,9 +117,22 @@ trim: $(ROUTED)
 	  done && \
 	  DB=$(BUILD)/$(ROUTED).odb $(OPENROAD) flow/trim.tcl,$(BUILD)/trim.odb)
 
-final: trim
-	$(call stage,final,$(BUILD)/trim.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
-	  $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
+# At the top, the repair stage times the trimmed database on its own
+# extraction, with the SDC read after the parasitics as sign-off reads it,
+# and repairs hold on the sample inputs for flat timing.
+ifeq ($(LEVEL),crx_top)
+FINAL_SOURCE := repair
+repair: trim
+	$(call stage,repair,$(BUILD)/trim.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
+	  DB=$(BUILD)/trim.odb SPEF=$(BUILD)/repair_routed.spef $(OPENROAD) flow/extract.tcl && \
+	  STEP=repair DB=$(BUILD)/trim.odb SPEF=$(BUILD)/repair_routed.spef OUT=$(BUILD)/repair.odb $(OPENROAD) flow/routed_repair.tcl,$(BUILD)/repair.odb)
+else
+FINAL_SOURCE := trim
+endif
+
+final: $(FINAL_SOURCE)
+	$(call stage,final,$(BUILD)/$(FINAL_SOURCE).sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
+	  DB=$(BUILD)/$(FINAL_SOURCE).odb $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
 
 # GDS
 # The standard cells and the lane come from their GDS. The SRAMs have
@@ -488,8 +504,7 @@ flat-timing-%:
 # so one SPEF serves SS, TT and FF.
 HANDOFF_FROM_A := crx_lane=build/crx_lane crx_top=build/crx_top
 HANDOFF_FROM_B := crx_lane=build/crx_lane crx_top=build/rev/B/crx_top
-HANDOFF_FROM_C := crx_lane=build/rev/C/crx_lane crx_top=build/rev/B/crx_top
-HANDOFF_GDS_C := crx_top=build/rev/C/crx_top
+HANDOFF_FROM_C := crx_lane=build/rev/C/crx_lane crx_top=build/rev/C/crx_top
 HANDOFF_OUT = build/handoff/$(REV)
 handoff:
 	@case "$(REV)" in A|B|C) ;; *) echo "unknown revision $(REV)"; exit 1 ;; esac
@@ -499,9 +514,7 @@ handoff:
 	printf 'file\tsha256\tfrom\tcommit\n' > $(HANDOFF_OUT)/manifest.tsv; \
 	for pair in $(HANDOFF_FROM_$(REV)); do \
 	  level=$${pair%%=*}; from=$${pair#*=}; out=$(HANDOFF_OUT)/$$level; mkdir -p $$out; \
-	  gds_from=$$from; \
-	  for over in $(HANDOFF_GDS_$(REV)); do [ "$${over%%=*}" = $$level ] && gds_from=$${over#*=}; done; \
-	  for item in $$gds_from/final.gds $$from/$$level.lef $$from/$${level}_ss.lib $$from/$${level}_tt.lib \
+	  for item in $$from/final.gds $$from/$$level.lef $$from/$${level}_ss.lib $$from/$${level}_tt.lib \
 	      $$from/$${level}_ff.lib $$from/final.v $$from/final.spef $$from/final.sdc \
 	      constraints/$${level}_func.sdc constraints/$${level}_shift.sdc; do \
 	    [ -s $$item ] || { echo "handoff $(REV): $$item is missing"; exit 1; }; \
@@ -568,7 +581,7 @@ eco: eco-sources
 	$(MAKE) $(ECO_ARGS) synth
 	$(MAKE) $(ECO_ARGS) eco-final
 	$(MAKE) $(ECO_ARGS) -o final gds views
-	@if [ "$(REV)" = C ]; then $(MAKE) --no-print-directory top-gds-C; fi
+	@if [ "$(REV)" = C ]; then $(MAKE) --no-print-directory top-gds-C top-views-C; fi
 
 # The top of revision C is the routed top of revision B, streamed out with
 # the lanes of revision C.
@@ -578,6 +591,27 @@ top-gds-C:
 	ln -sfn $(CURDIR)/build/rev/B/crx_top/final.def build/rev/C/crx_top/final.def
 	cp build/rev/B/crx_top/final.sum build/rev/C/crx_top/final.sum
 	$(MAKE) LEVEL=crx_top BUILD=build/rev/C/crx_top BLOCK_BUILD=build/rev/C -o final gds
+
+# Its timing views are written with the lane views of revision C, from a
+# folder whose build/crx_lane is the lane of revision C, since the flow
+# reads a block's views from build/BLOCK.
+C_ROOT := build/rev/C/root
+.PHONY: top-views-C
+top-views-C:
+	mkdir -p $(C_ROOT)/build
+	ln -sfn $(CURDIR)/flow $(C_ROOT)/flow
+	ln -sfn $(CURDIR)/constraints $(C_ROOT)/constraints
+	ln -sfn $(CURDIR)/build/rev/C/crx_lane $(C_ROOT)/build/crx_lane
+	for file in final.odb final.v final.spef final.sdc; do \
+	  ln -sfn $(CURDIR)/build/rev/B/crx_top/$$file build/rev/C/crx_top/$$file || exit 1; \
+	done
+	$(MAKE) LEVEL=crx_top BUILD=build/rev/C/crx_top top-views-C-stage
+
+top-views-C-stage:
+	$(call stage,views,build/rev/B/crx_top/final.sum $(foreach corner,ss tt ff,build/rev/C/crx_lane/crx_lane_$(corner).lib) flow/common.tcl flow/views.tcl constraints/crx_top_func.sdc,VIEWS,\
+	  cd $(C_ROOT) && for corner in ss tt ff; do \
+	    BUILD=$(CURDIR)/$(BUILD) SETTINGS=$(CURDIR)/$(SETTINGS) VIEW_SOURCE=final VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	  done,$(BUILD)/crx_top.lef)
 
 eco-sources:
 	@case "$(REV)" in B|C) ;; *) echo "no ECO makes revision $(REV)"; exit 1 ;; esac
@@ -596,11 +630,10 @@ eco-route:
 	  REV=$(REV) DB_IN=$(ECO_BASE)/final.odb NETLIST=$(BUILD)/synth.v YOSYS=$(YOSYS) $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_routed.odb)
 
 eco-repair: eco-route
-	$(call stage,eco_repair,$(BUILD)/eco.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/eco_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ECO REPAIR,\
+	$(call stage,eco_repair,$(BUILD)/eco.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
 	  DB=$(BUILD)/eco_routed.odb SPEF=$(BUILD)/eco_routed.spef $(OPENROAD) flow/extract.tcl && \
-	  $(OPENROAD) flow/eco_repair.tcl,$(BUILD)/eco.odb)
+	  STEP=eco_repair DB=$(BUILD)/eco_routed.odb SPEF=$(BUILD)/eco_routed.spef OUT=$(BUILD)/eco.odb $(OPENROAD) flow/routed_repair.tcl,$(BUILD)/eco.odb)
 
-# final.tcl reads trim.odb, which here stands for the database of the ECO.
 eco-final: eco-repair
 	$(call stage,final,$(BUILD)/eco_repair.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
-	  ln -sfn eco.odb $(BUILD)/trim.odb && $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
+	  DB=$(BUILD)/eco.odb $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

@@ -355,17 +355,26 @@ plan, in the same form as the reviews above.
        register, and the path to -2.3 ps, which no stage of the ECO saw
        (run 023 gave the ECO's hold buffers as the cause, which was wrong).
      - medium
-     - The ECO stage, the new ECO repair stage (``flow/eco_repair.tcl``,
-       on the routed ECO with its own extraction) and the flat timing check
-       read the parasitics first. A session of SS alone then gives +4.09 ps
-       on revision A and -2.29 ps on revision B, the figures of sign-off.
-       Open: the routed stages of revision A (clock wires, trim, final,
-       views, and ``scripts/clock_report.tcl``, ``scripts/eco_room.tcl``)
-       still read the SDC first; changing them rebuilds revision A, which
-       was not done. Their figures between registers do not depend on the
-       reference register; those of paths from and to ports do.
+     - The ECO stage, the repair stage on a routed database
+       (``flow/routed_repair.tcl``, for each ECO and for revision A's top
+       after its trim, on the database's own extraction), the final stage,
+       ``scripts/clock_report.tcl``, ``scripts/eco_room.tcl`` and the flat
+       timing check read the parasitics first. A session of SS alone then
+       gives +4.09 ps on revision A and -2.29 ps on revision B, the figures
+       of sign-off. Left as they are: trim and the top's clock wire stage,
+       whose port repairs the top's repair stage now redoes in the right
+       order, and the views stage. With the parasitics read first the
+       clock-to-output arcs of the lane's 188 outputs come out 9.8 to
+       12.1 ps later at SS (6.9 to 8.0 ps at TT, 5.3 to 5.9 ps at FF), with
+       setup and hold arcs unchanged. The top takes those views as inputs
+       from its floorplan on, so the change waits for a rebuild of the top.
+       Flat timing, which reads no view, stays the judge of the lane edges:
+       it meets setup and hold there on every revision.
      - Run 024: sessions of one and two corners on the final tops of
-       revisions A and B, against sign-off's ``timing`` reports.
+       revisions A and B, against sign-off's ``timing`` reports. Run 025:
+       the lane's final stage in the new order left its views unchanged to
+       the byte; views written in the new order into a separate folder
+       differ as above.
    * - R24
      - With the parasitics read first, flat timing counts the lanes'
        registers into the mean clock arrival and takes a reference register

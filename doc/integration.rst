@@ -339,8 +339,9 @@ The ECO stage (``flow/eco.tcl``) maps the revision's netlist onto the routed
 database of the revision before, with every change proved against the
 revision's netlist before it is made (``flow/eco_netlist.py``), places and
 routes the changed nets only, and the ECO repair stage
-(``flow/eco_repair.tcl``) then repairs slew, setup and hold on the routed
-ECO's own parasitics.
+(``flow/routed_repair.tcl``, which also serves revision A's top after its
+trim) then repairs slew, setup and hold on the routed ECO's own
+parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -581,5 +581,5 @@ set report [open $reports/eco_changes.txt w]
 puts $report $summary
 close $report
 
-# The routed ECO; eco_repair.tcl times it on its own parasitics.
+# The routed ECO; routed_repair.tcl times it on its own parasitics.
 write_db $build/eco_routed.odb

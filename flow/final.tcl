@@ -1,9 +1,6 @@
 source flow/common.tcl
 set_thread_count $route_threads
-read_db $build/trim.odb
-set ::clock_tree_built 1
-read_timing func
-set_propagated_clock [all_clocks]
+read_db $::env(DB)
 set reports $build/reports
 
 # CHECKS
@@ -21,14 +18,19 @@ foreach net {VDD VSS} {
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-write_sdc -no_timestamp $build/final.sdc
 
 # EXTRACTION
+# The SDC follows the parasitics, as sign-off reads them, so that the port
+# budgets take sign-off's reference register (run 024).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build/final.spef
 }
+set ::clock_tree_built 1
+read_timing func
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $build/final.sdc
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_setup.txt

@@ -3,11 +3,14 @@ set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 read_db $database
 set ::clock_tree_built 1
-read_timing func
-set_propagated_clock [all_clocks]
+# Parasitics ahead of the SDC, as sign-off reads them.
 if {$spef ne ""} {
   read_spef $spef
+  read_timing func
+  set_propagated_clock [all_clocks]
 } else {
+  read_timing func
+  set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

@@ -66,10 +66,11 @@ foreach lib $block_libs {
 }
 
 # TIMING
-read_sdc constraints/${level}_func.sdc
+# Parasitics ahead of the SDC, as sign-off reads them.
 source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
 read_spef $spef
+read_sdc constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
 
 # ENDPOINTS
 set anchor_cells [get_cells -quiet [dict get $stage anchor]]

@@ -89,14 +89,14 @@ set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R D
 # bounding box until they are routed: the platform's M2 to M5, with room for
 # detours.
 set eco_wire_cap_ff_per_um 0.2
-# ECO REPAIR
+# ROUTED REPAIR
 # Hold margin of the repair on the routed ECO. A session of two corners and
 # sign-off's sessions of one take port reference registers whose arrivals
-# differ by about 0.5 ps (run 024); the margin covers that with room, and
+# differ by about 0.5 ps (run 024). The margin covers that with room, and
 # stays below the flow's own so that the repair reaches only the endpoints
-# that the ECO moved, not every one that the base left between the two.
-set eco_hold_margin_ps 5
+# that the ECO moved.
+set routed_hold_margin_ps 5
 # The lane's inputs keep their own budgets: flat timing of the lane edges
 # met hold at SS and FF (run 024).
-set eco_port_hold_ports {}
-set eco_port_hold_extra_ps 0
+set port_hold_ports {}
+set port_hold_extra_ps 0

@@ -133,17 +133,17 @@ set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R D
 # bounding box until they are routed: the platform's M2 to M5, with room for
 # detours.
 set eco_wire_cap_ff_per_um 0.2
-# ECO REPAIR
-# Hold margin of the repair on the routed ECO. A session of two corners and
-# sign-off's sessions of one take port reference registers whose arrivals
-# differ by about 0.5 ps (run 024); the margin covers that with room, and
-# stays below the flow's own so that the repair reaches only the endpoints
-# that the ECO moved, not every one that the base left between the two.
-set eco_hold_margin_ps 5
+# ROUTED REPAIR
+# Hold margin of the repair on a routed database: the top after its trim,
+# and each ECO. A session of two corners and sign-off's sessions of one take
+# port reference registers whose arrivals differ by about 0.5 ps (run 024).
+# The margin covers that with room, and stays below the flow's own so that
+# the repair of an ECO reaches only the endpoints that the ECO moved.
+set routed_hold_margin_ps 5
 # Inputs timed against the mean arrival of clk are repaired for hold with
 # this much more. Flat timing counts the lanes' registers into the mean, and
 # its reference register for rx_data lies 12.5 ps ahead of the one that the
 # top takes alone at SS (run 024: rx_data[69] +4.1 ps at the top, -8.3 ps
 # flat).
-set eco_port_hold_ports {rx_*}
-set eco_port_hold_extra_ps 16
+set port_hold_ports {rx_*}
+set port_hold_extra_ps 16

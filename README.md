@@ -177,7 +177,8 @@ the project's sign-off.
 
 The flow stages are synth, floorplan, pdn, global_place, place, cts,
 global_route, route, trim, final, gds and views, each with a checkpoint in
-`build/LEVEL/`; the top adds wires between route and trim, and an ECO runs
-eco and eco_repair in place of the stages up to trim, in `build/rev/REV/LEVEL/`.
+`build/LEVEL/`. The top adds wires between route and trim, and repair
+between trim and final. An ECO runs eco and eco_repair in place of the
+stages up to trim, in `build/rev/REV/LEVEL/`.
 `build/` holds every generated file and is never committed.
 Stages rebuild when the content of their inputs changes.
