@@ -383,13 +383,13 @@ plan, in the same form as the reviews above.
        inputs miss (-8.3 to -5.4 ps). The -0.5 ps of runs 022 and 023 came
        from the reading order.
      - medium
-     - The ECO repair stage holds the ``rx_data`` inputs 16 ps earlier in
-       its own session (``eco_port_hold_ports``, ``eco_port_hold_extra_ps``
-       in the settings; sign-off reads the SDC as written), so that
-       revisions B and C are repaired to meet flat timing. Revision A keeps
-       the four misses (``flat_timing`` in ``signoff/pending``).
-     - Flat timing of revision A in run 024 (and of B and C, see the
-       README).
+     - The repair stage on a routed database holds the ``rx_*`` inputs
+       16 ps earlier in its own session (``port_hold_ports`` and
+       ``port_hold_extra_ps`` in the settings; sign-off reads the SDC as
+       written). The ECOs ran it from run 024 on; revision A's top runs it
+       after its trim from run 025 on (20 hold buffers, 3 slew buffers).
+     - Flat timing of revision A: -8.3 ps at SS in run 024, met in run 025
+       (and B and C in both runs, see the README).
 
 Third review
 ------------

@@ -234,6 +234,11 @@ Each arc follows the late path at nominal delay, and the top derates the
 whole arc by 5%.
 At the lane edges these two approximations cancel for hold, and run 017 found
 the top's hold through the views within 3.4 ps of flat timing.
+The views are written with the SDC read ahead of the parasitics.
+Read the other way round, as sign-off reads them, the clock-to-output arcs
+come out 9.8 to 12.1 ps later at SS and 5.3 to 5.9 ps later at FF, with
+setup and hold arcs unchanged (run 025).
+Flat timing meets every lane edge of every revision with margin for that.
 
 The view gives the lane's clock insertion delay as its clock tree path.
 The top's tree takes the four lane clock pins off the clock net, hangs them
@@ -351,16 +356,18 @@ parasitics.
      - top database
    * - A
      - routed lane (run 018)
-     - routed top (run 023)
+     - routed top (run 023), with the repair stage of run 025
    * - B
      - that of A
-     - A with ECO 1: 350 cells added, 46 removed, 11 resized, 1 moved (run
-       024). The six flops of PD_THRESHOLD join the leaf
+     - A with ECO 1: 329 cells added, 46 removed, 13 resized, 1 moved (run
+       025). The six flops of PD_THRESHOLD join the leaf
        ``clknet_leaf_13_clkroot_east_net_regs`` and four scan chains of
        the east strip, which grow by six flops in all (9,388 flops).
    * - C
-     - A with ECO 2: 84 cells added and 1 removed, no flop (run 024).
-     - that of B, streamed out with the lanes of C
+     - A with ECO 2: 84 cells added and 1 removed, no flop (runs 024 and
+       025).
+     - that of B, streamed out with the lanes of C, with timing views
+       written with the lane views of C
 
 Hand-off views
 --------------
@@ -413,8 +420,9 @@ The commit carries ``+changes`` when the checkout differs from it outside
      - ``build/rev/B/crx_top``
    * - C
      - ``build/rev/C/crx_lane``
-     - ``build/rev/B/crx_top``, with ``final.gds`` from ``build/rev/C/crx_top``
+     - ``build/rev/C/crx_top``
 
-The top of revision C is therefore that of revision B in every view but its
-GDS, and its timing views were written with the lane views of revision A.
+The top of revision C has the netlist, parasitics, SDC and abstract of
+revision B. Its GDS holds the lanes of revision C, and its timing views are
+written with the lane views of revision C.
 Figures that touch the SRAMs rest on typical-only views and are estimates.

@@ -433,6 +433,66 @@ sign-off's.
      -
      -
      -
+   * - :doc:`025-routed-repair`
+     - lane
+     - 3
+     - sign-off PASS (29 checks), the final stage run again in the new reading order
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     -
+     - 3,338
+     -
+   * - :doc:`025-routed-repair`
+     - top
+     - 3
+     - repair stage on the routed top (23 cells); sign-off PASS (30 checks); flat timing met
+     - +7.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     - 5,044
+     -
+   * - :doc:`025-routed-repair`
+     - top B
+     - 3
+     - ECO 1 on the repaired top, 329 cells added, 1 moved; sign-off PASS (31 checks)
+     - +3.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     -
+     - 5,079
+     -
+   * - :doc:`025-routed-repair`
+     - lane C
+     - 3
+     - ECO 2 run again, 84 cells added; sign-off PASS (30 checks)
+     - +6.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+     - 3,345
+     -
+   * - :doc:`025-routed-repair`
+     - top C
+     - 3
+     - sign-off PASS (30 checks), the top of B with the lanes of C and their views
+     - +3.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     -
+     - 5,079
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -52,11 +52,11 @@ crx_top,core_area_um2,65260.1
 crx_top,die_area_um2,66399.7
 crx_top,excepted_endpoints,956
 crx_top,exceptions,16
-crx_top,hold_slack_ns,0.004085
+crx_top,hold_slack_ns,0.009671
 crx_top,max_delays_ns,10.909
 crx_top,period_ns,0.909
 crx_top,power_mw,155.508
-crx_top,setup_slack_ns,0.00802
+crx_top,setup_slack_ns,0.007903
 crx_top,synth_cells,31764
 crx_top,timed_endpoints,16085
 crx_top,wire_length_um,367443
@@ -68,11 +68,11 @@ crx_top_B,core_area_um2,65260.1
 crx_top_B,die_area_um2,66399.7
 crx_top_B,excepted_endpoints,980
 crx_top_B,exceptions,16
-crx_top_B,hold_slack_ns,0.006933
+crx_top_B,hold_slack_ns,0.008508
 crx_top_B,max_delays_ns,10.909
 crx_top_B,period_ns,0.909
 crx_top_B,power_mw,155.702
-crx_top_B,setup_slack_ns,0.003454
+crx_top_B,setup_slack_ns,0.003373
 crx_top_B,synth_cells,32400
 crx_top_B,timed_endpoints,16109
 crx_top_B,wire_length_um,373850
@@ -84,11 +84,11 @@ crx_top_C,core_area_um2,65260.1
 crx_top_C,die_area_um2,66399.7
 crx_top_C,excepted_endpoints,980
 crx_top_C,exceptions,16
-crx_top_C,hold_slack_ns,0.006933
+crx_top_C,hold_slack_ns,0.008508
 crx_top_C,max_delays_ns,10.909
 crx_top_C,period_ns,0.909
 crx_top_C,power_mw,155.902
-crx_top_C,setup_slack_ns,0.003454
+crx_top_C,setup_slack_ns,0.003373
 crx_top_C,synth_cells,32400
 crx_top_C,timed_endpoints,16109
 crx_top_C,wire_length_um,373850

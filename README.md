@@ -11,21 +11,21 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Final top of run 023, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Final top of run 025, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
-The top of revision B (run 024), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`.
+The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C: `runs/pictures/crx_lane_C_final.png`.
 
-**Status: all three revisions signed off; flat timing of revision A open.**
+**Status: all three revisions signed off at both levels, flat timing met on
+all three; `make signoff` not yet run as one command on a clean checkout.**
 Sign-off gives SIGNOFF PASS for the lane and the top of revisions A, B and C
-(`crx_lane` in run 023; `crx_top`, `crx_lane_B`, `crx_top_B`, `crx_lane_C`
-and `crx_top_C` in run 024). ECO 1 adds 350 cells to the top and moves one, ECO 2 adds 84
-to the lane and moves none, against 400 each. Scan shift passes through all
-20 chains of each revision, and flat timing across the levels is met at SS
-and FF in both modes for revisions B and C. Flat timing of revision A misses
-hold by up to 8.3 ps at SS on four `rx_data` inputs, where the top alone
-meets it by 4.1 ps (`signoff/pending`).
-`make signoff` has not been run as one command on a clean checkout: its
-pieces were run one by one in runs 022 to 024.
+(`crx_lane`, `crx_lane_B`, `crx_lane_C`, `crx_top`, `crx_top_B` and
+`crx_top_C`, all in run 025). ECO 1 adds 329 cells to the top and moves one,
+ECO 2 adds 84 to the lane and moves none, against 400 each. Scan shift passes
+through all 20 chains of each revision, and flat timing across the levels is
+met at SS and FF in both modes for revisions A, B and C (run 025).
+`signoff/pending` is empty. The pieces of `make signoff` were run one by one
+on a build folder kept from earlier runs, never as one command from a clean
+checkout, so the release and its tag wait.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -51,24 +51,24 @@ flow and RTL made the run.
 | lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
-| top setup at SS, 909 ps | met | +8.0 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/023 | 61b3619 |
-| top hold at SS and FF | met | +4.1 ps (sign-off, worst of SS and FF; SIGNOFF PASS in run 024) | runs/023, runs/024 | 61b3619 |
+| top setup at SS, 909 ps | met | +7.9 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/025 | ac373b0 |
+| top hold at SS and FF | met | +17.5 ps at SS, +9.7 ps at FF (sign-off; +4.1 ps in run 024, before the repair stage) | runs/025 | ac373b0 |
 | top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
-| top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023 | 61b3619 |
-| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/023 | 61b3619 |
+| top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023, runs/025 | 61b3619, ac373b0 |
+| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top: 0.91% (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/025 | ac373b0 |
 | top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/023 | 61b3619 |
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
 | top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/023 | 61b3619 |
-| flat timing across the levels | met | A: setup +8.0 ps at SS, +189.5 ps at FF; hold +3.0 ps at FF (+2.8 in shift), -8.3 ps at SS on four `rx_data` inputs (-8.7 in shift), open. B: setup +3.5 ps at SS, hold +7.3 ps (worst of SS, FF, func and shift). C: setup +3.5 ps, hold +6.9 ps; met | runs/024 | fe75fbd |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in four chains of the top) | runs/023, runs/024 | 61b3619, fe75fbd |
+| flat timing across the levels | met | A: setup +7.9 ps at SS, +188.9 ps at FF; hold +8.8 ps (worst of SS, FF, func and shift; -8.3 ps at SS in run 024). B: setup +3.4 ps at SS, hold +8.5 ps. C: setup +3.4 ps, hold +8.5 ps. Every lane-edge group and both loops listed | runs/025 | ac373b0 |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in four chains of the top) | runs/025 | ac373b0 |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
 | mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; the 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it) | CI, runs/014, runs/021 | af9c978, 4ffe257 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
-| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 161 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/024 | 6918120 |
-| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 350 added, 46 removed, 11 resized, 1 moved (sign-off's frozen dumps); 582 nets routed by the ECO and 79 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/024 | fe75fbd |
-| top setup and hold, revisions B and C | met at SS and FF | setup +3.5 ps at SS (`u_carrier.g_soft[5].pairs[42]`), the phase-detector stage +6.0 ps (`u_carrier.phase_error[12]`; +114.7 ps in A, the threshold mask of ECO 1 took the rest); hold +17.2 ps at SS, +6.9 ps at FF (sign-off) | runs/024 | fe75fbd |
+| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 161 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/024, runs/025 | 6918120, ac373b0 |
+| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 329 added, 46 removed, 13 resized, 1 moved (sign-off's frozen dumps); 574 nets routed by the ECO and 43 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C (350 added in run 024, on the top before its repair stage) | runs/025 | ac373b0 |
+| top setup and hold, revisions B and C | met at SS and FF | setup +3.4 ps at SS; the phase-detector stage +4.2 ps (`u_carrier.phase_error[12]`, flow extraction; +114.7 ps in A, the threshold mask of ECO 1 took the rest); hold +17.7 ps at SS, +8.5 ps at FF (sign-off) | runs/025 | ac373b0 |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -101,9 +101,12 @@ Closed:
   matching (run 024; run 023's six phase-error bits were found in the first
   round). `make check-eco-netlist` runs in CI.
 * Revisions A, B and C signed off at both levels, with scan shift through
-  all 20 chains and, for B and C, flat timing met (run 024). The ECO's new
-  repair stage times the routed ECO on its own parasitics and reads the
-  SDC after them, as sign-off does.
+  all 20 chains and flat timing met (run 025). The repair stage on a routed
+  database times it on its own parasitics and reads the SDC after them, as
+  sign-off does; it runs after each ECO and after the trim of revision A's
+  top, where it holds the sample inputs 16 ps earlier for flat timing.
+* The timing views of revision C's top are written with the lane views of
+  revision C (`make top-views-C`, run 025).
 * Setup, hold, slew of data nets, IR drop, DRC and LVS of the top by
   sign-off, and the top's DRT-1231 stop, which did not recur (runs 022 and
   023).
@@ -114,26 +117,23 @@ Closed:
   their module (run 014), four on harnesses of the top that hold the logic
   masking them (run 021), each under the environment that record lists.
 
-Open (`signoff/pending`):
+Open (`signoff/pending` is empty):
 
-* Flat timing of revision A: hold -8.3 ps at SS on four `rx_data` inputs;
-  flat, the mean clock arrival counts the lanes' registers and the inputs'
-  reference register launches 12.5 ps earlier than the top's own (run 024).
-  Revisions B and C are repaired for it by the ECO repair stage; A would
-  need its trim stage run again.
-* The routed stages of revision A (clock wires, trim, final, views) read
-  the SDC ahead of the parasitics, so their port-path figures differ from
-  sign-off's (design review R23).
+* `make signoff` as one command on a clean checkout, with the wall time of
+  each stage (the stage runner now writes them to
+  `build/LEVEL/reports/stage_times.tsv`), then the release and its tag.
+* The trim and clock wire stages and the views stage still read the SDC
+  ahead of the parasitics. At the top the repair stage redoes the port
+  repairs in sign-off's order. Written in that order the lane's views give
+  clock-to-output 9.8 to 12.1 ps later at SS; the top reads them from its
+  floorplan on, so the change waits for a rebuild of the top (design review
+  R23, run 025). Flat timing, which reads no views, meets every lane edge.
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
-* The ECO repair stage buffers nets that have no parasitics until they are
-  routed again, and is not run again after its own route: a miss it leaves
-  shows first at the final stage and at sign-off (run 024, first pass).
-* `make signoff` as one command on a clean checkout, the release and its
-  tag.
-* The timing views of revision C's top are those of revision B, written
-  with revision A's lane views, since ECO 2 leaves the lane's ports as they
-  are but the views were not written again.
+* The repair stage on a routed database buffers nets that have no
+  parasitics until they are routed again, and is not run again after its
+  own route: a miss it leaves shows first at the final stage and at
+  sign-off (run 024, first pass of ECO 1).
 
 ## Layout of the repository
 
