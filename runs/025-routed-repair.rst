@@ -209,6 +209,10 @@ C were drawn again (``pictures/crx_top_final.png``,
 ``pictures/crx_top_B_final.png``, ``pictures/crx_lane_C_final.png``; ECO
 cells in red).
 
+``make handoff REV=A``, ``REV=B`` and ``REV=C`` wrote their 20 files each,
+with manifests naming commit 0cfe4bf; revision C's top views come from
+``build/rev/C/crx_top``. CI passed on a clean clone of 0cfe4bf in 1,263 s.
+
 Not run, and open
 -----------------
 
