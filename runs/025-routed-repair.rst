@@ -213,13 +213,57 @@ cells in red).
 with manifests naming commit 0cfe4bf; revision C's top views come from
 ``build/rev/C/crx_top``. CI passed on a clean clone of 0cfe4bf in 1,263 s.
 
+The lane from a clean checkout
+------------------------------
+
+``make signoff`` was started on a clean clone of 25d7236 with an empty build
+folder, beside a CI run at first. The lane reached its GDS and views in
+3,696 s; the session ended while the top was in its early stages, so the
+command did not finish. Stage wall times from the stage runner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - s
+   * - synth
+     - 49
+   * - floorplan
+     - 22
+   * - pdn
+     - 44
+   * - global_place
+     - 203
+   * - place
+     - 79
+   * - cts
+     - 195
+   * - global_route
+     - 387
+   * - route
+     - 1,325
+   * - trim
+     - 1,162
+   * - final
+     - 99
+   * - views
+     - 121
+   * - gds
+     - 11
+
+Every checkpoint but one equals, to the byte, the one in the build folder
+that runs 018 to 025 left and that sign-off judged: the netlists, the
+placed, routed, trimmed and final databases, the abstract, the three
+timing views and the written SDC. ``global_route.odb`` differs in its bytes
+while the routed database that follows it does not, and the SPEF differs
+only in its date line.
+
 Not run, and open
 -----------------
 
-* ``make signoff`` as one command on a clean checkout. Every stage and
-  check above ran from the build folder of runs 022 to 024, stage by stage;
-  the stage runner now writes each stage's wall time to
-  ``build/LEVEL/reports/stage_times.tsv``.
+* ``make signoff`` as one command on a clean checkout, to the end. Every
+  stage and check above ran from the build folder of runs 022 to 024,
+  stage by stage; the clean run reached the lane's GDS and views only.
 * The views stage, trim and the clock wire stage still read the SDC first
   (see above).
 * The mutant proofs, the four-state run and the reset path check were not

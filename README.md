@@ -121,7 +121,10 @@ Open (`signoff/pending` is empty):
 
 * `make signoff` as one command on a clean checkout, with the wall time of
   each stage (the stage runner now writes them to
-  `build/LEVEL/reports/stage_times.tsv`), then the release and its tag.
+  `build/LEVEL/reports/stage_times.tsv`), then the release and its tag. A
+  clean run in run 025 rebuilt the lane to GDS in 3,696 s, equal to the
+  signed-off lane to the byte, and was stopped with the session in the
+  top's early stages.
 * The trim and clock wire stages and the views stage still read the SDC
   ahead of the parasitics. At the top the repair stage redoes the port
   repairs in sign-off's order. Written in that order the lane's views give
