@@ -218,7 +218,7 @@ The lane from a clean checkout
 
 ``make signoff`` was started on a clean clone of 25d7236 with an empty build
 folder, beside a CI run at first. The lane reached its GDS and views in
-3,696 s; the session ended while the top was in its early stages, so the
+3,696 s; the run was stopped with the session in the top's early stages, so the
 command did not finish. Stage wall times from the stage runner:
 
 .. list-table::
