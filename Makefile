@@ -440,12 +440,61 @@ SIGNOFF_ARGS ?=
 # the revision before, and each revision is signed off at both levels.
 SIGNOFF_CONFIGS := crx_lane crx_top crx_lane_B crx_top_B crx_lane_C crx_top_C
 
+# make signoff builds and judges everything from the sources. What does not
+# need another part's result runs beside it: ECO 2 and the lane's sign-off
+# beside the top's flow, the top's sign-off and own checks beside ECO 1. The
+# top's flow and then ECO 1 are the longest chain; they run at the normal
+# priority and the rest under SIGNOFF_NICE, so that the chain keeps its cores.
+# Each level is built by a serial make, as before. The wall time of the whole
+# command goes to build/signoff/wall_time.tsv, and a failing part does not
+# stop the others.
+# SIGNOFF_RECORD names the configurations whose run writes its figures to
+# runs/signoff.csv in place of comparing them, for a build that is known to
+# move them. Each configuration writes its own rows.
+SIGNOFF_NICE ?= nice -n 10
+SIGNOFF_PARTS ?= 6
+SIGNOFF_RECORD ?=
 signoff:
-	$(MAKE) LEVEL=crx_lane views gds
-	$(MAKE) LEVEL=crx_top gds
-	$(MAKE) eco REV=B
-	$(MAKE) eco REV=C
-	$(MAKE) signoff-run own-checks
+	@mkdir -p build/signoff; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARTS) -k signoff-all; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf 'make signoff\t%s\t%s\t%s\t%s\n' $$seconds $$status "$$(git rev-parse --short HEAD 2>/dev/null)" "$$(date -u +%FT%TZ)" \
+	  >> build/signoff/wall_time.tsv; \
+	echo "make signoff: status $$status in $$seconds s"; exit $$status
+
+.PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C own-checks-A own-checks-BC \
+  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+signoff-all: own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+
+build-lane-A:
+	$(MAKE) -j1 LEVEL=crx_lane views gds
+build-top-A: build-lane-A
+	$(MAKE) -j1 LEVEL=crx_top gds views
+build-eco-C: build-lane-A
+	$(SIGNOFF_NICE) $(MAKE) -j1 eco-level REV=C
+build-eco-B: build-top-A
+	$(MAKE) -j1 eco-level REV=B
+build-top-C: build-eco-B build-eco-C
+	$(MAKE) -j1 top-gds-C top-views-C
+
+# The level or levels that each configuration judges.
+SIGNOFF_NEEDS_crx_lane := build-lane-A
+SIGNOFF_NEEDS_crx_lane_B := build-lane-A
+SIGNOFF_NEEDS_crx_top := build-top-A
+SIGNOFF_NEEDS_crx_lane_C := build-eco-C
+SIGNOFF_NEEDS_crx_top_B := build-eco-B
+SIGNOFF_NEEDS_crx_top_C := build-top-C
+define signoff_config
+signoff-config-$(1): $$(SIGNOFF_NEEDS_$(1))
+	$$(SIGNOFF_NICE) $$(MAKE) --no-print-directory -j1 signoff-run SIGNOFF_CONFIGS=$(1) \
+	  SIGNOFF_ARGS="$$(SIGNOFF_ARGS) $$(if $$(filter $(1),$$(SIGNOFF_RECORD)),--record)"
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
+
+own-checks-A: signoff-config-crx_lane signoff-config-crx_top
+	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 own-checks OWN_REVS=
+own-checks-BC: own-checks-A signoff-config-crx_lane_B signoff-config-crx_top_B signoff-config-crx_lane_C signoff-config-crx_top_C
+	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 own-checks-revs OWN_REVS="B C"
 
 signoff-run:
 	@mkdir -p build/signoff; failed=0; \
@@ -475,11 +524,18 @@ own-checks:
 	$(MAKE) --no-print-directory count-cells || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
-	for rev in B C; do \
+	$(MAKE) --no-print-directory own-checks-revs || failed=1; \
+	$(MAKE) --no-print-directory fourstate check-reset || failed=1; \
+	exit $$failed
+
+# Scan shift and flat timing of the revisions that ECOs made.
+OWN_REVS ?= B C
+own-checks-revs:
+	@failed=0; \
+	for rev in $(OWN_REVS); do \
 	  $(MAKE) --no-print-directory scan-shift-$$rev || failed=1; \
 	  $(MAKE) --no-print-directory flat-timing-$$rev || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory fourstate check-reset || failed=1; \
 	exit $$failed
 
 # The netlists and parasitics of each revision as sign-off wrote them. The
@@ -575,13 +631,16 @@ ECO_LEVEL_C := crx_lane
 ECO_LEVEL = $(ECO_LEVEL_$(REV))
 ECO_ARGS = LEVEL=$(ECO_LEVEL) BUILD=$(REV_BUILD)/$(ECO_LEVEL) DESIGN=$(REV_BUILD)/$(ECO_LEVEL).json \
   SETTINGS=flow/settings/$(ECO_LEVEL).tcl REV=$(REV) ECO_BASE=build/$(ECO_LEVEL)
-.PHONY: eco eco-sources eco-route eco-repair eco-final
+.PHONY: eco eco-level eco-sources eco-route eco-repair eco-final
 
-eco: eco-sources
+eco: eco-level
+	@if [ "$(REV)" = C ]; then $(MAKE) --no-print-directory top-gds-C top-views-C; fi
+
+# The changed level alone.
+eco-level: eco-sources
 	$(MAKE) $(ECO_ARGS) synth
 	$(MAKE) $(ECO_ARGS) eco-final
 	$(MAKE) $(ECO_ARGS) -o final gds views
-	@if [ "$(REV)" = C ]; then $(MAKE) --no-print-directory top-gds-C top-views-C; fi
 
 # The top of revision C is the routed top of revision B, streamed out with
 # the lanes of revision C.
