@@ -462,7 +462,7 @@ signoff:
 	  >> build/signoff/wall_time.tsv; \
 	echo "make signoff: status $$status in $$seconds s"; exit $$status
 
-.PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C own-checks-A own-checks-BC \
+.PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C sources-B own-checks-A own-checks-BC \
   $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 signoff-all: own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 
@@ -476,10 +476,14 @@ build-eco-B: build-top-A
 	$(MAKE) -j1 eco-level REV=B
 build-top-C: build-eco-B build-eco-C
 	$(MAKE) -j1 top-gds-C top-views-C
+# The lane of revision B is the lane of A, judged against B's sources.
+sources-B:
+	$(MAKE) -j1 eco-sources REV=B
+build-eco-B: sources-B
 
 # The level or levels that each configuration judges.
 SIGNOFF_NEEDS_crx_lane := build-lane-A
-SIGNOFF_NEEDS_crx_lane_B := build-lane-A
+SIGNOFF_NEEDS_crx_lane_B := build-lane-A sources-B
 SIGNOFF_NEEDS_crx_top := build-top-A
 SIGNOFF_NEEDS_crx_lane_C := build-eco-C
 SIGNOFF_NEEDS_crx_top_B := build-eco-B
