@@ -441,19 +441,15 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS := crx_lane crx_top crx_lane_B crx_top_B crx_lane_C crx_top_C
 
 # make signoff builds and judges everything from the sources. What does not
-# need another part's result runs beside it: ECO 2 and the lane's sign-off
+# need another part's result runs beside it: ECO 2 and the lane's sign-offs
 # beside the top's flow, the top's sign-off and own checks beside ECO 1. The
 # top's flow and then ECO 1 are the longest chain; they run at the normal
 # priority and the rest under SIGNOFF_NICE, so that the chain keeps its cores.
-# Each level is built by a serial make, as before. The wall time of the whole
-# command goes to build/signoff/wall_time.tsv, and a failing part does not
-# stop the others.
-# SIGNOFF_RECORD names the configurations whose run writes its figures to
-# runs/signoff.csv in place of comparing them, for a build that is known to
-# move them. Each configuration writes its own rows.
-SIGNOFF_NICE ?= nice -n 10
+# Each level is built by a serial make, as before. A failed sign-off does not
+# stop the others, and the wall time of the whole command goes to
+# build/signoff/wall_time.tsv.
+SIGNOFF_NICE ?= nice -n 10 choom -n 500 --
 SIGNOFF_PARTS ?= 6
-SIGNOFF_RECORD ?=
 signoff:
 	@mkdir -p build/signoff; start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_PARTS) -k signoff-all; status=$$?; \
@@ -465,6 +461,11 @@ signoff:
 .PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C sources-B own-checks-A own-checks-BC \
   $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 signoff-all: own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if [ -f build/signoff/$$config.failed ]; then echo "$$config: not signed off"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 build-lane-A:
 	$(MAKE) -j1 LEVEL=crx_lane views gds
@@ -488,10 +489,21 @@ SIGNOFF_NEEDS_crx_top := build-top-A
 SIGNOFF_NEEDS_crx_lane_C := build-eco-C
 SIGNOFF_NEEDS_crx_top_B := build-eco-B
 SIGNOFF_NEEDS_crx_top_C := build-top-C
+
+# Beside a detailed route of the top, which takes about 20 GB, one sign-off
+# at a time: ECO 1's route was killed for memory with four beside it (run
+# 026). The sign-offs of B and C run together, when no flow stage is left.
+# SIGNOFF_NICE also makes the kernel take the sign-off's tools first when
+# memory runs out.
+SIGNOFF_AFTER_crx_lane_B := signoff-config-crx_lane
+SIGNOFF_AFTER_crx_lane_C := signoff-config-crx_lane_B
+SIGNOFF_AFTER_crx_top := signoff-config-crx_lane_C
+SIGNOFF_AFTER_crx_top_B := signoff-config-crx_top
+SIGNOFF_AFTER_crx_top_C := signoff-config-crx_top
 define signoff_config
-signoff-config-$(1): $$(SIGNOFF_NEEDS_$(1))
-	$$(SIGNOFF_NICE) $$(MAKE) --no-print-directory -j1 signoff-run SIGNOFF_CONFIGS=$(1) \
-	  SIGNOFF_ARGS="$$(SIGNOFF_ARGS) $$(if $$(filter $(1),$$(SIGNOFF_RECORD)),--record)"
+signoff-config-$(1): $$(SIGNOFF_NEEDS_$(1)) | $$(SIGNOFF_AFTER_$(1))
+	@rm -f build/signoff/$(1).failed
+	$$(SIGNOFF_NICE) $$(MAKE) --no-print-directory -j1 signoff-run SIGNOFF_CONFIGS=$(1) || touch build/signoff/$(1).failed
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 

@@ -174,7 +174,7 @@ the project's sign-off.
 | `make rtl-rev REV=B` (or `C`) | the RTL of a revision in `build/rev/REV` |
 | `make eco REV=B` (or `C`) | the ECO of a revision on the routed database of the one before (the ECO stage, then its repair stage on the routed ECO), to GDS and views |
 | `make check-eco-netlist` | the ECO netlist step on a case that random simulation misses: the first proof must fail, the second pass, and with no prover it must stop (part of `make ci`) |
-| `make signoff` | both levels to GDS, ECO 1 and ECO 2, the sign-off command on each level of each revision, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, ECO 1 and ECO 2, the sign-off command on each level of each revision, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path). Parts that need no other part's result run side by side, the rest of the work under `nice`; the wall time goes to `build/signoff/wall_time.tsv`. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not go together) |
 | `make handoff REV=A` (or `B`, `C`) | GDS, abstract, Liberty, netlist, SPEF and SDC of each level of the revision in `build/handoff/REV/`, with a manifest of each file, its checksum, the folder it came from and the commit |
 | `python3 tools/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
