@@ -490,11 +490,12 @@ SIGNOFF_NEEDS_crx_lane_C := build-eco-C
 SIGNOFF_NEEDS_crx_top_B := build-eco-B
 SIGNOFF_NEEDS_crx_top_C := build-top-C
 
-# Beside a detailed route of the top, which takes about 20 GB, one sign-off
-# at a time: ECO 1's route was killed for memory with four beside it (run
-# 026). The sign-offs of B and C run together, when no flow stage is left.
-# SIGNOFF_NICE also makes the kernel take the sign-off's tools first when
-# memory runs out.
+# A top's sign-off reads the lane's report, for its levels check and the
+# lanes' power, so the lanes are judged first. Beside a detailed route of
+# the top, which takes about 20 GB, one sign-off runs at a time: ECO 1's
+# route was killed for memory with four beside it (run 026). The sign-offs
+# of B and C run together, when no flow stage is left. SIGNOFF_NICE also
+# makes the kernel take the sign-off's tools first when memory runs out.
 SIGNOFF_AFTER_crx_lane_B := signoff-config-crx_lane
 SIGNOFF_AFTER_crx_lane_C := signoff-config-crx_lane_B
 SIGNOFF_AFTER_crx_top := signoff-config-crx_lane_C

@@ -493,6 +493,54 @@ sign-off's.
      -
      - 5,079
      -
+   * - :doc:`026-clean-build`
+     - lane
+     - 3
+     - clean checkout (run 025's sitting), equal to run 025's lane; sign-off PASS with ``--release`` (29 checks)
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     -
+     - 3,338
+     -
+   * - :doc:`026-clean-build`
+     - top
+     - 3
+     - clean checkout to views, final DEF, netlist and views equal to run 025's
+     - +7.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     - 5,044
+     -
+   * - :doc:`026-clean-build`
+     - lane C
+     - 3
+     - ECO 2 from the clean lane, equal to run 025's; sign-off PASS with ``--release`` (30 checks)
+     - +6.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+     - 3,345
+     -
+   * - :doc:`026-clean-build`
+     - top B
+     - 3
+     - ECO 1 killed for memory in its detailed route, beside four sign-offs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -16,16 +16,19 @@ symbol capture, tap store and an AHB-Lite register interface.
 The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C: `runs/pictures/crx_lane_C_final.png`.
 
 **Status: all three revisions signed off at both levels, flat timing met on
-all three; `make signoff` not yet run as one command on a clean checkout.**
+all three; the release run of `make signoff` on a clean checkout has not yet
+finished.**
 Sign-off gives SIGNOFF PASS for the lane and the top of revisions A, B and C
 (`crx_lane`, `crx_lane_B`, `crx_lane_C`, `crx_top`, `crx_top_B` and
 `crx_top_C`, all in run 025). ECO 1 adds 329 cells to the top and moves one,
 ECO 2 adds 84 to the lane and moves none, against 400 each. Scan shift passes
 through all 20 chains of each revision, and flat timing across the levels is
 met at SS and FF in both modes for revisions A, B and C (run 025).
-`signoff/pending` is empty. The pieces of `make signoff` were run one by one
-on a build folder kept from earlier runs, never as one command from a clean
-checkout, so the release and its tag wait.
+`signoff/pending` is empty. A clean checkout rebuilt revision A's lane and
+top and revision C's lane equal to the signed-off ones (run 026), and the
+release bars (`--release`) passed on the three lane configurations. The
+release itself, one `make signoff` to the end with every configuration under
+those bars, and its tag wait.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -119,12 +122,21 @@ Closed:
 
 Open (`signoff/pending` is empty):
 
-* `make signoff` as one command on a clean checkout, with the wall time of
-  each stage (the stage runner now writes them to
-  `build/LEVEL/reports/stage_times.tsv`), then the release and its tag. A
-  clean run in run 025 rebuilt the lane to GDS in 3,696 s, equal to the
-  signed-off lane to the byte, and was stopped with the session in the
-  top's early stages.
+* The release: `make signoff` to the end on a clean checkout with
+  `SIGNOFF_ARGS=--release`, then the release note and its tag. Run 026 took
+  the clean run of run 025 up again: revision A's top rebuilt from global
+  route on (13,040 s of stages in all) and came out equal to the signed-off
+  top, ECO 2 equal to revision C's signed-off lane, and `crx_lane`,
+  `crx_lane_B` and `crx_lane_C` passed under the release bars. ECO 1's
+  route was killed for memory with four sign-offs beside it, so the recipe
+  now runs one sign-off at a time beside a flow stage; ECO 1 and the
+  sign-offs of the tops are still to run in one sitting.
+* The top's clock tree stage is not repeatable to the byte:
+  `optimize_mirroring` after the multi-threaded repair flipped 15,954 cells
+  in run 026 against 15,956 in run 025 on the same input. The later
+  placement steps put the seven clock buffers concerned back, and the final
+  top was equal to the byte, but a rebuild is only shown equal after the
+  fact.
 * The trim and clock wire stages and the views stage still read the SDC
   ahead of the parasitics. At the top the repair stage redoes the port
   repairs in sign-off's order. Written in that order the lane's views give
