@@ -43,8 +43,11 @@ Sittings
        the record; write it in a run of your own``); stopped
    * - 4
      - efa8210
-     - the six sign-offs again, ECO 1
-     - ECO 1's stage killed for memory (see below)
+     - the sign-offs of ``crx_lane``, ``crx_lane_B``, ``crx_lane_C`` and
+       ``crx_top`` side by side, ECO 1
+     - ECO 1's stage killed for memory; the three lanes passed and
+       ``crx_top`` failed, since it ran beside the lane's sign-off (see
+       below); the command ended with status 2 after 3,082 s
 
 Revision A's top
 ----------------
@@ -126,7 +129,30 @@ Sign-off with the release bars
 
 ``signoff run --release`` gave SIGNOFF PASS for ``crx_lane`` (29 checks),
 ``crx_lane_B`` (29) and ``crx_lane_C`` (30, with the frozen check) in
-sitting 3, and the lock check compared the locked limits (2 of 2 items).
+sittings 3 and 4, and the lock check compared the locked limits (2 of 2
+items). The figures equal the record.
+
+In sitting 4 ``crx_top`` failed two checks:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail crx_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 39.684, recorded as 155.51 (within 3.11)
+
+Both come from the lane's own sign-off, which ran beside it and had emptied
+its folder: the levels check finds the run that judged the lane's GDS in
+the lane's report, and the top's power counts each lane with the power of
+that report (4 x 28.96 mW is the missing 115.8 mW). The recipe now runs the
+tops' sign-offs after the lanes' (b97ee9f, fab278d). Every other check of
+``crx_top`` passed, among them slack, IR, DRC and LVS.
+
+Run again by the recipe's own step (``make signoff-run
+SIGNOFF_CONFIGS=crx_top SIGNOFF_ARGS=--release``) once the lanes' reports
+stood, ``crx_top`` gave SIGNOFF PASS (30 checks, levels and record among
+them) with setup +7.9 ps, hold +9.7 ps and 155.52 mW, the figures of the
+record.
 
 ECO 1 and memory
 ----------------
@@ -152,8 +178,11 @@ Not run, and open
 
 * The release: ``make signoff`` to the end in one sitting, with SIGNOFF
   PASS under ``--release`` for all six configurations and the own checks.
-  Revision A's and C's levels are built and kept in the clean folder; the
-  next sitting rebuilds from ECO 1 on and runs every sign-off and own
-  check again.
+  Revision A's and C's levels are built and kept in the clean folder, and
+  ECO 1's ECO stage finished (2,543 s, the same report as run 025: 325
+  cells added, 46 removed, 574 nets routed again); its repair stage was
+  still running when this record was written. The next sitting rebuilds
+  from where the stages stop and runs every sign-off and own check again.
+* The own checks were not run on the clean build in this run.
 * The top's clock tree stage is not repeatable to the byte (above). It did
   not change the final top here.

@@ -508,7 +508,7 @@ sign-off's.
    * - :doc:`026-clean-build`
      - top
      - 3
-     - clean checkout to views, final DEF, netlist and views equal to run 025's
+     - clean checkout to views, final DEF, netlist and views equal to run 025's; sign-off PASS with ``--release`` (30 checks) once run after the lanes'
      - +7.9
      - 0
      - +9.7

@@ -26,7 +26,8 @@ through all 20 chains of each revision, and flat timing across the levels is
 met at SS and FF in both modes for revisions A, B and C (run 025).
 `signoff/pending` is empty. A clean checkout rebuilt revision A's lane and
 top and revision C's lane equal to the signed-off ones (run 026), and the
-release bars (`--release`) passed on the three lane configurations. The
+release bars (`--release`) passed on the three lane configurations and on
+revision A's top. The
 release itself, one `make signoff` to the end with every configuration under
 those bars, and its tag wait.
 
@@ -125,9 +126,10 @@ Open (`signoff/pending` is empty):
 * The release: `make signoff` to the end on a clean checkout with
   `SIGNOFF_ARGS=--release`, then the release note and its tag. Run 026 took
   the clean run of run 025 up again: revision A's top rebuilt from global
-  route on (13,040 s of stages in all) and came out equal to the signed-off
-  top, ECO 2 equal to revision C's signed-off lane, and `crx_lane`,
-  `crx_lane_B` and `crx_lane_C` passed under the release bars. ECO 1's
+  route on (13,040 s for all its stages) and came out equal to the
+  signed-off top, ECO 2 equal to revision C's signed-off lane, and `crx_lane`,
+  `crx_lane_B`, `crx_lane_C` and `crx_top` passed under the release bars
+  (the top once run after the lanes, whose reports it reads). ECO 1's
   route was killed for memory with four sign-offs beside it, so the recipe
   now runs one sign-off at a time beside a flow stage; ECO 1 and the
   sign-offs of the tops are still to run in one sitting.
