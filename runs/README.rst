@@ -541,6 +541,42 @@ sign-off's.
      -
      -
      -
+   * - :doc:`027-release-run`
+     - lane
+     - 3
+     - empty build folder to views in one sitting; sign-off PASS with ``--release`` (29 checks), figures equal to the record
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     -
+     - 3,338
+     -
+   * - :doc:`027-release-run`
+     - lane C
+     - 3
+     - ECO 2 on that lane (84 added, 1 removed); sign-off PASS with ``--release`` (30 checks)
+     - +6.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+     - 3,345
+     -
+   * - :doc:`027-release-run`
+     - top
+     - 3
+     - empty build folder to views (final stage's report)
+     - +7.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -24,12 +24,13 @@ Sign-off gives SIGNOFF PASS for the lane and the top of revisions A, B and C
 ECO 2 adds 84 to the lane and moves none, against 400 each. Scan shift passes
 through all 20 chains of each revision, and flat timing across the levels is
 met at SS and FF in both modes for revisions A, B and C (run 025).
-`signoff/pending` is empty. A clean checkout rebuilt revision A's lane and
-top and revision C's lane equal to the signed-off ones (run 026), and the
-release bars (`--release`) passed on the three lane configurations and on
-revision A's top. The
-release itself, one `make signoff` to the end with every configuration under
-those bars, and its tag wait.
+`signoff/pending` is empty. Run 027 started `make signoff
+SIGNOFF_ARGS=--release` on a clean clone with an empty build folder: every
+stage of revision A's lane and top and of ECO 2 ran, the final top reports
+the figures of run 025, and `crx_lane`, `crx_lane_B` and `crx_lane_C` gave
+SIGNOFF PASS under the release bars with every figure equal to the record.
+The rest of that command (ECO 1, the tops' sign-offs, the own checks) and
+the release tag wait.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -124,15 +125,13 @@ Closed:
 Open (`signoff/pending` is empty):
 
 * The release: `make signoff` to the end on a clean checkout with
-  `SIGNOFF_ARGS=--release`, then the release note and its tag. Run 026 took
-  the clean run of run 025 up again: revision A's top rebuilt from global
-  route on (13,040 s for all its stages) and came out equal to the
-  signed-off top, ECO 2 equal to revision C's signed-off lane, and `crx_lane`,
-  `crx_lane_B`, `crx_lane_C` and `crx_top` passed under the release bars
-  (the top once run after the lanes, whose reports it reads). ECO 1's
-  route was killed for memory with four sign-offs beside it, so the recipe
-  now runs one sign-off at a time beside a flow stage; ECO 1 and the
-  sign-offs of the tops are still to run in one sitting.
+  `SIGNOFF_ARGS=--release`, then the release note and its tag. In run 027
+  the command rebuilt revision A's lane (4,195 s) and top (14,414 s) and
+  ECO 2 (1,864 s) from an empty build folder in one sitting, and the three
+  lane configurations passed under the release bars; ECO 1, the sign-offs
+  of the tops and the own checks were still running when it was recorded.
+  Runs 025 and 026 had passed `crx_top` under the same bars on an earlier
+  clean build.
 * The top's clock tree stage is not repeatable to the byte:
   `optimize_mirroring` after the multi-threaded repair flipped 15,954 cells
   in run 026 against 15,956 in run 025 on the same input. The later
