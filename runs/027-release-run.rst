@@ -174,14 +174,25 @@ recipe gives:
      - 0.009421
      - 29.019
      - 831
+   * - ``crx_top``
+     - SIGNOFF PASS
+     - 30
+     - 0.007903
+     - 0.009671
+     - 155.52
+     - 3,365
 
 The seconds are the elapsed time of the report's last check. The sign-off
-of ``crx_top`` started at 05:26 UTC, after the top's views, beside ECO 1.
+of ``crx_top`` ran from 05:26 to 06:22 UTC beside ECO 1, after the lanes'
+sign-offs as the recipe orders it; its levels check found the lane's GDS
+judged by the lane's own run, and its drc check took 3,365 s of the 56
+minutes.
 
 The lock check compared the locked limits (2 of 2 items for ``crx_lane``),
 and the record check found every figure equal to ``runs/signoff.csv``
-(17 of 17 items for each lane): the lane rebuilt from nothing gives the
-figures that sign-off recorded, to the last digit that it prints. Sign-off's
+(17 of 17 items for each lane, 18 of 18 for ``crx_top``): the lane and the
+top rebuilt from nothing give the figures that sign-off recorded, to the
+last digit that it prints. Sign-off's
 frozen check on revision C's lane counted the ECO's changes as in run 025:
 
 ::
@@ -191,6 +202,7 @@ frozen check on revision C's lane counted the ECO's changes as in run 025:
 Running when this record was written
 ------------------------------------
 
-ECO 1 (revision B's top, from 05:27 UTC), the sign-off of ``crx_top``, and
-after them the top of revision C, the sign-offs of ``crx_top_B`` and
+ECO 1 (revision B's top, from 05:27 UTC; its ECO stage printed run 025's
+line, ``eco B: 325 cells added, 46 removed, 0 resized, 0 moved, 574 nets
+routed again``, at 06:27), and after it the top of revision C, the sign-offs of ``crx_top_B`` and
 ``crx_top_C`` and the own checks.

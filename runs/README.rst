@@ -568,14 +568,14 @@ sign-off's.
    * - :doc:`027-release-run`
      - top
      - 3
-     - empty build folder to views (final stage's report)
+     - empty build folder to views; sign-off PASS with ``--release`` (30 checks), figures equal to the record
      - +7.9
      - 0
      - +9.7
      - 0
      - 0
      -
-     -
+     - 5,044
      -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs

@@ -27,10 +27,10 @@ met at SS and FF in both modes for revisions A, B and C (run 025).
 `signoff/pending` is empty. Run 027 started `make signoff
 SIGNOFF_ARGS=--release` on a clean clone with an empty build folder: every
 stage of revision A's lane and top and of ECO 2 ran, the final top reports
-the figures of run 025, and `crx_lane`, `crx_lane_B` and `crx_lane_C` gave
-SIGNOFF PASS under the release bars with every figure equal to the record.
-The rest of that command (ECO 1, the tops' sign-offs, the own checks) and
-the release tag wait.
+the figures of run 025, and `crx_lane`, `crx_lane_B`, `crx_lane_C` and
+`crx_top` gave SIGNOFF PASS under the release bars with every figure equal
+to the record. The rest of that command (ECO 1, the sign-offs of revision
+B's and C's tops, the own checks) and the release tag wait.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -128,10 +128,10 @@ Open (`signoff/pending` is empty):
   `SIGNOFF_ARGS=--release`, then the release note and its tag. In run 027
   the command rebuilt revision A's lane (4,195 s) and top (14,414 s) and
   ECO 2 (1,864 s) from an empty build folder in one sitting, and the three
-  lane configurations passed under the release bars; ECO 1, the sign-offs
-  of the tops and the own checks were still running when it was recorded.
-  Runs 025 and 026 had passed `crx_top` under the same bars on an earlier
-  clean build.
+  lane configurations and revision A's top passed under the release bars;
+  ECO 1, the sign-offs of revision B's and C's tops and the own checks were
+  still running when it was recorded. The whole command takes near eight
+  hours on this machine.
 * The top's clock tree stage is not repeatable to the byte:
   `optimize_mirroring` after the multi-threaded repair flipped 15,954 cells
   in run 026 against 15,956 in run 025 on the same input. The later
