@@ -1,5 +1,5 @@
 027: make signoff from an empty build folder, release bars
-=========================================================
+==========================================================
 
 The build folder of runs 025 and 026 did not survive to this session, so
 the release run started again from nothing: a clone of ddb9034 in a folder
