@@ -199,10 +199,60 @@ frozen check on revision C's lane counted the ECO's changes as in run 025:
 
     cells_added 84, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 229
 
+Own checks of revision A
+------------------------
+
+After the two sign-offs, beside ECO 1 (``make own-checks``, from the
+command's log):
+
+::
+
+    check_floorplan crx_lane: 0 failed
+    check_floorplan crx_top: 0 failed
+    eco_room crx_lane: every endpoint has at least 100.0 ps at SS
+    eco_room crx_top: every endpoint has at least 100.0 ps at SS
+    level         cells    logic   flops  estimate  ceiling
+    crx_lane      21712    20456    1472     25000    75000
+    crx_top       31770    30373    3502     30900    42000
+    count_cells: 0 failed
+    SCAN SHIFT PASS crx_top: 20 chains, 9382 flops
+
+The floorplan checks include SLVT at 6.3% of the lane's cells and 3.1% of
+the top's, the outline at 1.60:1 and channels of 5.18 um. The mutant proofs
+passed and their self-test saw each proof fail on its mutant. The clock
+report of the final top gives register leaves from 417.7 to 505.5 ps at SS
+(spread 87.8 ps) and from 269.2 to 339.2 ps at FF (70.0 ps). Flat timing,
+the four-state run and the reset path check were still running when this
+record was written.
+
+ECO 1 (revision B's top) and revision C's top
+---------------------------------------------
+
+ECO 1 ran from 05:27 UTC beside the sign-off of ``crx_top`` and the own
+checks of revision A. Its ECO stage gave the counts of run 025, and its
+repair stage routed 43 nets again, as in run 025:
+
+::
+
+    eco B: 325 cells added, 46 removed, 0 resized, 0 moved, 574 nets routed again
+    eco_repair: routed, worst setup -130.1 ps, worst hold 8.4 ps, 2 slew or load violations
+    eco_repair: 193 inputs held 16.0 ps earlier, worst hold 6.6 ps
+    eco_repair: 4 cells added, 15 resized, 43 nets routed again
+    worst slack max 3.4
+    worst slack min 8.5
+
+The last two lines are the final stage's, the figures of run 025 (setup
++3.4 ps, hold +8.5 ps). Stage wall times: synth 66 s, eco 3,046 s,
+eco_repair 2,799 s, final 232 s, gds 23 s, views 115 s (6,281 s in all).
+Revision C's top (the routed top of B streamed with the lanes of C, and its
+views written with their views) took gds 21 s and views 135 s, and was done
+at 07:13 UTC.
+
 Running when this record was written
 ------------------------------------
 
-ECO 1 (revision B's top, from 05:27 UTC; its ECO stage printed run 025's
-line, ``eco B: 325 cells added, 46 removed, 0 resized, 0 moved, 574 nets
-routed again``, at 06:27), and after it the top of revision C, the sign-offs of ``crx_top_B`` and
-``crx_top_C`` and the own checks.
+The sign-offs of ``crx_top_B`` and ``crx_top_C``, side by side from
+07:14 UTC (the sign-off of ``crx_top`` took 56 minutes), and after them
+the own checks of revisions B and C. They had not finished when this record
+was written, and the session ends before they can; their results are not
+claimed here.
