@@ -219,11 +219,21 @@ command's log):
 
 The floorplan checks include SLVT at 6.3% of the lane's cells and 3.1% of
 the top's, the outline at 1.60:1 and channels of 5.18 um. The mutant proofs
-passed and their self-test saw each proof fail on its mutant. The clock
+ended ``PASS: filter_valid_reset, tap_arm_gate, regs_refused_start,
+gradient_valid_high, lane_request_reset``, and their self-test found the
+four planted differences different at the ports. The clock
 report of the final top gives register leaves from 417.7 to 505.5 ps at SS
-(spread 87.8 ps) and from 269.2 to 339.2 ps at FF (70.0 ps). Flat timing,
-the four-state run and the reset path check were still running when this
-record was written.
+(spread 87.8 ps) and from 269.2 to 339.2 ps at FF (70.0 ps). Flat timing
+across the levels at SS (each session 21 minutes, beside the two tops'
+sign-offs):
+
+::
+
+    flat SS func: setup WNS 7.9 ps, hold WNS 8.8 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+    flat SS shift: setup WNS 4432.5 ps, hold WNS 9.8 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+
+Flat timing at FF, the four-state run and the reset path check were still
+running when this record was written.
 
 ECO 1 (revision B's top) and revision C's top
 ---------------------------------------------
