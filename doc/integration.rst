@@ -271,12 +271,15 @@ their drops add.
      - run
    * - lane
      - 1.0%
-     - 0.52% (revisions A and C)
-     - 018, 020
+     - VDD 0.52% (3.6 mV), VSS 0.42%
+     - 027
    * - top
      - 2.0%
-     - VDD 1.40% (9.8 mV), VSS 1.22%, on the routed top before its trim stage
-     - 019
+     - VDD 0.86% (6.0 mV), VSS 0.91% (6.3 mV)
+     - 027
+
+These are sign-off's static figures for revision A. Those of revisions B
+and C differ by less than 0.01 of a point.
 
 Scan
 ----
@@ -295,18 +298,18 @@ Synchronizer flops are left out of the chains.
    * - 0 to 15
      - lane k holds chains 4k to 4k+3
      - clk
-     - 368 (run 013)
+     - 368
    * - 16, 17, 18
      - top
      - clk
-     - 1,113, 1,113, 1,114 (run 013)
+     - 1,132 each (1,138 in chain 18 of revisions B and C)
    * - 19
      - top
      - hclk
-     - 98 (run 013)
+     - 98
 
-The top figures were measured before the top was rebuilt in run 019 with its
-phase-error registers, so they will change.
+The figures are those of the scan shift run on the routed netlists of
+run 027.
 For a shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are
 pulsed at 100 MHz.
 The clock gates take their test enable from ``scan_en``.
@@ -361,8 +364,9 @@ parasitics.
      - that of A
      - A with ECO 1: 329 cells added, 46 removed, 13 resized, 1 moved (run
        025). The six flops of PD_THRESHOLD join the leaf
-       ``clknet_leaf_13_clkroot_east_net_regs`` and four scan chains of
-       the east strip, which grow by six flops in all (9,388 flops).
+       ``clknet_leaf_13_clkroot_east_net_regs`` and are spliced into
+       chain 18 at five places, so that chain grows from 1,132 to 1,138
+       flops (9,388 in all, run 027).
    * - C
      - A with ECO 2: 84 cells added and 1 removed, no flop (runs 024 and
        025).

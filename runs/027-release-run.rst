@@ -189,10 +189,31 @@ judged by the lane's own run, and its drc check took 3,365 s of the 56
 minutes.
 
 The lock check compared the locked limits (2 of 2 items for ``crx_lane``),
-and the record check found every figure equal to ``runs/signoff.csv``
-(17 of 17 items for each lane, 18 of 18 for ``crx_top``): the lane and the
-top rebuilt from nothing give the figures that sign-off recorded, to the
-last digit that it prints. Sign-off's
+and the record check passed against ``runs/signoff.csv`` (17 of 17 items
+for each lane, 18 of 18 for ``crx_top``). The lanes' figures equal the
+record to the six digits that it keeps. The top's slack figures equal it,
+but three of its figures differ a little, within the record check's
+tolerance, because the record of these three was last written in run 023,
+before the repair stage of run 025 added its cells (run 025 renewed only
+the slacks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``crx_top`` figure
+     - record
+     - run 027
+   * - ``cell_area_um2``
+     - 5,041.88
+     - 5,043.56
+   * - ``wire_length_um``
+     - 367,443
+     - 367,524
+   * - ``power_mw``
+     - 155.508
+     - 155.520
+
+Sign-off's
 frozen check on revision C's lane counted the ECO's changes as in run 025:
 
 ::
@@ -258,11 +279,242 @@ Revision C's top (the routed top of B streamed with the lanes of C, and its
 views written with their views) took gds 21 s and views 135 s, and was done
 at 07:13 UTC.
 
-Running when this record was written
-------------------------------------
+Second sitting
+--------------
 
-The sign-offs of ``crx_top_B`` and ``crx_top_C``, side by side from
-07:14 UTC (the sign-off of ``crx_top`` took 56 minutes), and after them
-the own checks of revisions B and C. They had not finished when this record
-was written, and the session ends before they can; their results are not
-claimed here.
+The session ended at about 08:05 UTC with the sign-offs of ``crx_top_B``
+and ``crx_top_C`` on their DRC check, flat timing at FF in the functional
+mode still running, and the four-state run, the reset path check and the
+own checks of revisions B and C not started. The build folder survived, and
+at 08:34 UTC the same command was started again in the same checkout:
+
+::
+
+    make signoff SIGNOFF_ARGS=--release
+
+Every stage of every level, both ECOs and revision C's top printed
+``inputs unchanged`` (52 stages) and did not run, since the stages compare
+the content of their inputs. The sign-off targets have no checkpoint, so
+all six sign-offs and every own check ran again from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - checks
+     - setup ns
+     - hold ns
+     - power mW
+     - longest check s
+     - done, UTC
+   * - ``crx_lane``
+     - SIGNOFF PASS
+     - 29
+     - 0.010153
+     - 0.010005
+     - 28.959
+     - 721
+     - 08:46
+   * - ``crx_lane_B``
+     - SIGNOFF PASS
+     - 29
+     - 0.010153
+     - 0.010005
+     - 28.959
+     - 715
+     - 08:58
+   * - ``crx_lane_C``
+     - SIGNOFF PASS
+     - 30
+     - 0.006943
+     - 0.009421
+     - 29.019
+     - 716
+     - 09:10
+   * - ``crx_top``
+     - SIGNOFF PASS
+     - 30
+     - 0.007903
+     - 0.009671
+     - 155.52
+     - 2,102
+     - 09:46
+   * - ``crx_top_B``
+     - SIGNOFF PASS
+     - 31
+     - 0.003373
+     - 0.008508
+     - 155.71
+     - 2,320
+     - 10:24
+   * - ``crx_top_C``
+     - SIGNOFF PASS
+     - 30
+     - 0.003373
+     - 0.008508
+     - 155.91
+     - 2,287
+     - 10:24
+
+The four configurations that had passed in the first sitting gave the same
+figures again. ``crx_top_B`` and ``crx_top_C`` ran side by side with the
+own checks of revision A, and DRC was the longest check of each. Every
+report carries the release bars, and the record check passed in each (17
+or 18 items), with the same small differences in the tops' area, wire
+length and power as above (``crx_top_B`` 5,078.94 um2 against 5,078.84,
+373,849 um against 373,850, 155.707 mW against 155.702).
+
+Sign-off's frozen check on revision B's top, against the routed top of A:
+
+::
+
+    cells_added 329, cells_removed 46, cells_resized 13, cells_moved 1, nets_rerouted 781
+    clock_tree: frozen.except allows 6 changes
+
+The frozen check of ``crx_top_C`` does not apply (revision C's top is the
+routed top of B, and its configuration freezes nothing), and that of
+``crx_lane_C`` counted 84 added, 1 removed, 0 resized, 0 moved and 229
+nets rerouted, as in the first sitting. The static IR drop is 0.86% on
+VDD and 0.91% on VSS at the top of revision A, against the top's 2.0%
+share, and 0.52% and 0.42% in the lane, against 1.0%.
+
+Own checks of revision A, second sitting
+----------------------------------------
+
+From 09:46 UTC, beside the sign-offs of the tops of B and C, ``make
+own-checks`` printed the lines of the first sitting again:
+
+::
+
+    check_floorplan crx_lane: 0 failed
+    check_floorplan crx_top: 0 failed
+    eco_room crx_lane: every endpoint has at least 100.0 ps at SS
+    eco_room crx_top: every endpoint has at least 100.0 ps at SS
+    PASS: filter_valid_reset, tap_arm_gate, regs_refused_start, gradient_valid_high, lane_request_reset
+    PASS: tap_write_enable, regs_refused_always, gradient_usable_high, lane0_request_reset
+    count_cells: 0 failed
+    SCAN SHIFT PASS crx_lane: 4 chains, 1472 flops
+    SCAN SHIFT PASS crx_top: 20 chains, 9382 flops
+    flat SS func: setup WNS 7.9 ps, hold WNS 8.8 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+    flat SS shift: setup WNS 4432.5 ps, hold WNS 9.8 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+    flat FF func: setup WNS 188.9 ps, hold WNS 9.1 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+    flat FF shift: setup WNS 5225.0 ps, hold WNS 9.1 ps, setup TNS 0.0 ps, hold TNS 0.0 ps, 0 setup and 0 hold violations, met (propagated clocks)
+    FOURSTATE PASS
+    reset path: PASS
+
+The second ``PASS`` line is the mutant proofs' self-test, which plants four
+differences and finds each of them. The top's chains hold 1,132, 1,132,
+1,132 and 98 flops, and each lane's four chains 368. The clock report gives
+the top's register leaves from 417.7 to 505.5 ps at SS (spread 87.8 ps) and
+from 269.2 to 339.2 ps at FF (70.0 ps), as in the first sitting. Each flat
+session took about 14 minutes.
+
+Own checks of revisions B and C
+-------------------------------
+
+After the six sign-offs and revision A's own checks, ``make
+own-checks-revs`` ran scan shift and flat timing on the netlists and
+parasitics that sign-off wrote for each revision. Revision C's top is the
+top of B, with the lanes of C.
+
+::
+
+    SCAN SHIFT PASS crx_lane: 4 chains, 1472 flops        (B, and again for C)
+    SCAN SHIFT PASS crx_top: 20 chains, 9388 flops        (B, and again for C)
+
+ECO 1's six flops went into chain 18 at five places, which shift 1,138
+flops against 1,132 in revision A. Flat timing, SS and FF in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - session
+     - setup WNS ps
+     - hold WNS ps
+     - violations
+   * - B
+     - SS func
+     - 3.4
+     - 9.1
+     - 0
+   * - B
+     - SS shift
+     - 4,429.6
+     - 8.9
+     - 0
+   * - B
+     - FF func
+     - 189.4
+     - 8.5
+     - 0
+   * - B
+     - FF shift
+     - 5,222.8
+     - 8.5
+     - 0
+   * - C
+     - SS func
+     - 3.4
+     - 10.2
+     - 0
+   * - C
+     - SS shift
+     - 4,430.7
+     - 10.2
+     - 0
+   * - C
+     - FF func
+     - 189.3
+     - 8.5
+     - 0
+   * - C
+     - FF shift
+     - 5,223.8
+     - 8.5
+     - 0
+
+Every session ended with status 0 and reported ``met (propagated
+clocks)``. The sessions of C took about 10 minutes each, those of B about
+13.
+
+Hand-off
+--------
+
+``make handoff REV=A``, ``REV=B`` and ``REV=C`` ran in the same checkout at
+10:35 UTC, after the six sign-offs. Each wrote 20 files and a manifest,
+with the commit ddb9034. The GDS of each level and revision has the sha256
+that sign-off's report lists for the GDS it judged, and the committed SDC
+of each mode the one that it lists for the constraints.
+
+Wall time
+---------
+
+The command's last line, and the line that it added to
+``build/signoff/wall_time.tsv``:
+
+::
+
+    make signoff: status 0 in 12746 s
+    make signoff	12746	0	ddb9034	2026-12-26T12:07:01Z
+
+The second sitting took 12,746 s, from 08:34 to 12:07 UTC. The first had
+run from 00:16 UTC until the session ended at about 08:05, near 7.8 hours,
+and left no line in that file since it was stopped. On this machine the
+whole command, run to the end in one sitting, would take near nine hours.
+The first sitting reached the sign-offs of revision B's and C's tops after
+7.0 hours. In the second sitting those two sign-offs took 38 minutes, and
+the own checks of B and C, which wait for those of A (93 minutes here,
+beside the sign-offs), took 48 minutes more. That is longer than a session
+here, so a release run needs two sittings until the top's route stages
+get faster.
+
+What was not run
+----------------
+
+* The GDS pictures in ``runs/pictures/`` are those of run 025; none was
+  drawn from run 027's databases.
+* The databases of run 027 were not compared byte for byte with those of
+  runs 025 and 026. The tops' slack figures equal the record, and their
+  area, wire length and power differ slightly from it, as listed above.

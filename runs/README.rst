@@ -568,7 +568,7 @@ sign-off's.
    * - :doc:`027-release-run`
      - top
      - 3
-     - empty build folder to views; sign-off PASS with ``--release`` (30 checks), figures equal to the record
+     - empty build folder to views; sign-off PASS with ``--release`` (30 checks), slacks equal to the record, area, wire length and power within its tolerance
      - +7.9
      - 0
      - +9.7
@@ -576,6 +576,30 @@ sign-off's.
      - 0
      -
      - 5,044
+     -
+   * - :doc:`027-release-run`
+     - top B
+     - 3
+     - ECO 1 on that top (329 added, 46 removed, 13 resized, 1 moved); second sitting of the same command, sign-off PASS with ``--release`` (31 checks)
+     - +3.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     -
+     - 5,079
+     -
+   * - :doc:`027-release-run`
+     - top C
+     - 3
+     - top B with the lanes of C; second sitting, sign-off PASS with ``--release`` (30 checks)
+     - +3.4
+     - 0
+     - +8.5
+     - 0
+     - 0
+     -
+     - 5,079
      -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs

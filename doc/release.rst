@@ -1,0 +1,175 @@
+Release 1.0
+===========
+
+Release 1.0 of Sunflower-CRX hands over three revisions of the block, each
+as a hard top ``crx_top`` with four placed copies of the lane ``crx_lane``.
+Revision A is the base design, revision B is A with ECO 1 in the top, and
+revision C is B with ECO 2 in the lane.
+The function is given in the specification, the ports and registers in the
+interface specification, and what the chip must provide in the integration
+notes.
+
+The release is tagged ``v1.0``.
+Its RTL, patches, constraints, flow and sign-off configuration are those of
+commit ddb9034, which run 027 built; the later commits change only the
+documents and run records.
+``make signoff`` and then ``make handoff REV=A``, ``REV=B`` and ``REV=C``
+write each level's GDS, LEF abstract, Liberty at SS, TT and FF, routed
+netlist, SPEF and the SDC of each mode, with a manifest of checksums.
+In run 027 the GDS of every level and revision in the hand-off folders has
+the checksum that sign-off's report lists for the GDS that it judged.
+
+Sign-off
+--------
+
+We ran ``make signoff SIGNOFF_ARGS=--release`` on a clone of commit ddb9034
+with an empty build folder (run 027).
+Every stage of every level and both ECOs ran from the sources in the first
+sitting.
+The session ended while the sign-offs of the tops of revisions B and C were
+still on their DRC check, and the same command was started again in the same
+folder.
+In the second sitting every stage found its inputs unchanged by content and
+did not run, and the command ran all six sign-offs and the project's own
+checks again from the start.
+The figures below are those of the second sitting.
+Where both sittings ran a sign-off, its figures are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - level and revision
+     - verdict
+     - setup ns
+     - hold ns
+     - power mW
+   * - ``crx_lane``
+     - lane, A
+     - SIGNOFF PASS
+     - 0.010153
+     - 0.010005
+     - 28.96
+   * - ``crx_lane_B``
+     - lane, B (the lane of A)
+     - SIGNOFF PASS
+     - 0.010153
+     - 0.010005
+     - 28.96
+   * - ``crx_lane_C``
+     - lane, C
+     - SIGNOFF PASS
+     - 0.006943
+     - 0.009421
+     - 29.02
+   * - ``crx_top``
+     - top, A
+     - SIGNOFF PASS
+     - 0.007903
+     - 0.009671
+     - 155.52
+   * - ``crx_top_B``
+     - top, B
+     - SIGNOFF PASS
+     - 0.003373
+     - 0.008508
+     - 155.71
+   * - ``crx_top_C``
+     - top, C
+     - SIGNOFF PASS
+     - 0.003373
+     - 0.008508
+     - 155.91
+
+Power rests on the SRAMs' typical-only views and the macro powers of the
+specification, so it is an estimate.
+
+The project's own checks ran in the same command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - revision A
+     - revisions B and C
+   * - floorplan (utilization, outline, channels, pins, macros, chains, layers, SLVT)
+     - 0 failed at both levels
+     - not run; sign-off's frozen check finds outline, pins and clock tree unchanged
+   * - ECO room of the two changed stages, at least 100 ps at SS
+     - met at both levels
+     - not run
+   * - cell count against the corrected plan
+     - 0 failed
+     -
+   * - mutant survivors proved equivalent at the ports
+     - PASS, with the self-test
+     -
+   * - scan shift through all 20 chains
+     - PASS, 9,382 flops
+     - PASS, 9,388 flops
+   * - flat timing, SS and FF, functional and shift
+     - met: setup +7.9 ps, hold +8.8 ps
+     - met: setup +3.4 ps, hold +8.5 ps in both
+   * - four-state run after reset
+     - PASS
+     -
+   * - reset path
+     - PASS
+     -
+
+ECOs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - level
+     - cells added
+     - removed
+     - resized
+     - moved
+     - nets routed again
+   * - ECO 1 (revision B)
+     - top
+     - 329
+     - 46
+     - 13
+     - 1
+     - 781
+   * - ECO 2 (revision C)
+     - lane
+     - 84
+     - 1
+     - 0
+     - 0
+     - 229
+
+The counts are those of sign-off's frozen check, against the routed database
+of the revision before.
+The clock tree, the SRAMs, the pins and the outline are unchanged, apart
+from the six flops of ECO 1 on an existing clock leaf, which the frozen
+check allows by name.
+
+Known limitations
+-----------------
+
+* Figures that touch the SRAMs rest on their abstracts and typical-only
+  views and are estimates. The SRAM cells are empty in the GDS.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+* One SPEF serves SS, TT and FF, because the kit's extraction rules have one
+  RC corner.
+* The top's clock tree stage is not repeatable to the byte (runs 026 and
+  027). The final top of run 027 gives the recorded slack figures.
+* The flow stages after routing read the SDC ahead of the parasitics, so the
+  lane's views give clock-to-output a little earlier than sign-off's order
+  would. Flat timing, which reads no views, meets every lane edge.
+* The ECO's own proof checks every change that it makes, and leaves
+  endpoints that no change reaches to sign-off's equivalence check.
+* The repair stage on a routed database buffers nets that have no
+  parasitics until they are routed again, and is not run again after its
+  own route. A miss that it leaves shows first at the final stage and at
+  sign-off.
+* ``make signoff`` would take near nine hours in one sitting on a 15-core
+  machine with 47 GB. Run 027 ran it in two sittings of the same command.

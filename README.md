@@ -15,22 +15,19 @@ symbol capture, tap store and an AHB-Lite register interface.
 
 The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C: `runs/pictures/crx_lane_C_final.png`.
 
-**Status: all three revisions signed off at both levels, flat timing met on
-all three; the release run of `make signoff` on a clean checkout has not yet
-finished.**
-Sign-off gives SIGNOFF PASS for the lane and the top of revisions A, B and C
-(`crx_lane`, `crx_lane_B`, `crx_lane_C`, `crx_top`, `crx_top_B` and
-`crx_top_C`, all in run 025). ECO 1 adds 329 cells to the top and moves one,
-ECO 2 adds 84 to the lane and moves none, against 400 each. Scan shift passes
-through all 20 chains of each revision, and flat timing across the levels is
-met at SS and FF in both modes for revisions A, B and C (run 025).
-`signoff/pending` is empty. Run 027 started `make signoff
-SIGNOFF_ARGS=--release` on a clean clone with an empty build folder: every
-stage of revision A's lane and top and of ECO 2 ran, the final top reports
-the figures of run 025, and `crx_lane`, `crx_lane_B`, `crx_lane_C` and
-`crx_top` gave SIGNOFF PASS under the release bars with every figure equal
-to the record. The rest of that command (ECO 1, the sign-offs of revision
-B's and C's tops, the own checks) and the release tag wait.
+**Status: revisions A, B and C signed off at both levels from one
+`make signoff` on a clean checkout (run 027); release 1.0.**
+Run 027 ran `make signoff SIGNOFF_ARGS=--release` on a clone of ddb9034
+with an empty build folder. It built every level and both ECOs from the
+sources, and, in a second sitting of the same command in the same folder
+(the stages found their inputs unchanged), gave SIGNOFF PASS under the
+release bars for `crx_lane`, `crx_lane_B`, `crx_lane_C`, `crx_top`,
+`crx_top_B` and `crx_top_C`. Its own checks pass: floorplan, ECO room,
+cell count, mutant proofs, scan shift through all 20 chains of every
+revision, flat timing at SS and FF in both modes for A, B and C, the
+four-state run and the reset path. ECO 1 adds 329 cells to the top and
+moves one, ECO 2 adds 84 to the lane and moves none, against 400 each.
+`signoff/pending` is empty. The release note is `doc/release.rst`.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -60,12 +57,12 @@ flow and RTL made the run.
 | top hold at SS and FF | met | +17.5 ps at SS, +9.7 ps at FF (sign-off; +4.1 ps in run 024, before the repair stage) | runs/025 | ac373b0 |
 | top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
 | top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023, runs/025 | 61b3619, ac373b0 |
-| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top: 0.91% (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/025 | ac373b0 |
+| top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top: 0.86% on VDD, 0.91% on VSS (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/027 | ddb9034 |
 | top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/023 | 61b3619 |
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
 | top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/023 | 61b3619 |
-| flat timing across the levels | met | A: setup +7.9 ps at SS, +188.9 ps at FF; hold +8.8 ps (worst of SS, FF, func and shift; -8.3 ps at SS in run 024). B: setup +3.4 ps at SS, hold +8.5 ps. C: setup +3.4 ps, hold +8.5 ps. Every lane-edge group and both loops listed | runs/025 | ac373b0 |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in four chains of the top) | runs/025 | ac373b0 |
+| flat timing across the levels | met | A: setup +7.9 ps at SS, +188.9 ps at FF; hold +8.8 ps (worst of SS, FF, func and shift; -8.3 ps at SS in run 024). B: setup +3.4 ps at SS, hold +8.5 ps. C: setup +3.4 ps, hold +8.5 ps. Every lane-edge group and both loops listed. The same figures again in run 027 | runs/025, runs/027 | ac373b0, ddb9034 |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in chain 18 of the top) | runs/027 | ddb9034 |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
@@ -118,20 +115,20 @@ Closed:
 * Revisions B and C specified, patched, modelled and tested at the bench
   (A, B and C pass); ECO 2 applied on the routed lane and signed off.
 * The lane-edge hold question: the views do show the misses (run 017).
+* The release run (run 027): `make signoff SIGNOFF_ARGS=--release` from an
+  empty build folder gave SIGNOFF PASS for all six configurations, and the
+  own checks passed. The command needed two sittings: the first built every
+  level and both ECOs (revision A's top alone 14,414 s) and passed four of
+  the six sign-offs before the session ended; the second found every stage
+  current and ran the sign-offs and own checks again from the start, in
+  12,746 s. The whole command would take near nine hours on this machine
+  in one sitting.
 * All six mutant survivors of the draw proved equivalent at the ports: two on
   their module (run 014), four on harnesses of the top that hold the logic
   masking them (run 021), each under the environment that record lists.
 
 Open (`signoff/pending` is empty):
 
-* The release: `make signoff` to the end on a clean checkout with
-  `SIGNOFF_ARGS=--release`, then the release note and its tag. In run 027
-  the command rebuilt revision A's lane (4,195 s) and top (14,414 s) and
-  ECO 2 (1,864 s) from an empty build folder in one sitting, and the three
-  lane configurations and revision A's top passed under the release bars;
-  ECO 1, the sign-offs of revision B's and C's tops and the own checks were
-  still running when it was recorded. The whole command takes near eight
-  hours on this machine.
 * The top's clock tree stage is not repeatable to the byte:
   `optimize_mirroring` after the multi-threaded repair flipped 15,954 cells
   in run 026 against 15,956 in run 025 on the same input. The later
