@@ -486,7 +486,17 @@ Hand-off
 10:35 UTC, after the six sign-offs. Each wrote 20 files and a manifest,
 with the commit ddb9034. The GDS of each level and revision has the sha256
 that sign-off's report lists for the GDS it judged, and the committed SDC
-of each mode the one that it lists for the constraints.
+of each mode the one that it lists for the constraints. The GDS lines of
+the three manifests, with the checksum cut to 16 digits:
+
+::
+
+    A crx_lane/final.gds f9cebe313cc01b46 build/crx_lane         ddb9034
+    A crx_top/final.gds  0a08aa935998fc9a build/crx_top          ddb9034
+    B crx_lane/final.gds f9cebe313cc01b46 build/crx_lane         ddb9034
+    B crx_top/final.gds  928ad9fc621fc554 build/rev/B/crx_top    ddb9034
+    C crx_lane/final.gds ef46a0014489d14b build/rev/C/crx_lane   ddb9034
+    C crx_top/final.gds  bb45d3ae26888c2b build/rev/C/crx_top    ddb9034
 
 Wall time
 ---------
