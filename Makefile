@@ -47,7 +47,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn global_place place cts global_route route wires trim repair final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
+.PHONY: synth floorplan pdn global_place place cts global_route route repair final gds views picture early check-floorplan count-cells check-selftest ci-flow clean
 
 # FLOW STAGES
 synth:
@@ -93,46 +93,20 @@ route: global_route
 	$(call stage,route,$(BUILD)/global_route.sum flow/common.tcl flow/detail_route.tcl,ROUTING|DETAILED ROUTING,\
 	  $(OPENROAD) flow/detail_route.tcl,$(BUILD)/route.odb)
 
-# At the top, the clock wire stage extracts the routed database and splits
-# the leaves whose register clock pins are over the slew limit at TT.
-ifeq ($(LEVEL),crx_top)
-ROUTED := wires
-wires: route
-	$(call stage,wires,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/clock_wires.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE|CLOCK WIRES|ROUTING|DETAILED ROUTING,\
-	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/wires_routed.spef $(OPENROAD) flow/extract.tcl && \
-	  DB=$(BUILD)/route.odb SPEF=$(BUILD)/wires_routed.spef VIEW_CORNER=tt $(OPENROAD) flow/clock_wires.tcl,$(BUILD)/wires.odb)
-else
-ROUTED := route
-endif
+# The repair stage times the routed database on its own extraction, repairs
+# slew, setup and hold, and routes only what changed, in rounds until
+# nothing is left or the rounds run out. At the top its first round also
+# splits the clock leaves whose register clock pins are over the slew limit
+# at TT.
+SPLIT_LEAVES_crx_top := 1
+SPLIT_LEAVES_crx_lane := 0
+repair: route
+	$(call stage,repair,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.sh flow/routed_repair.tcl flow/clock_wires.tcl flow/clock_copies.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|CLOCK WIRES|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
+	  LEAVES=$(SPLIT_LEAVES_$(LEVEL)) bash flow/routed_repair.sh repair $(BUILD)/route.odb $(BUILD)/repair.odb,$(BUILD)/repair.odb)
 
-# The trim stage extracts the routed database, measures the clock leaves at
-# each corner in a session of its own, and repairs slew, setup and hold on
-# the routed parasitics, routing only what changed.
-trim: $(ROUTED)
-	$(call stage,trim,$(BUILD)/$(ROUTED).sum flow/common.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/route_changes.tcl flow/trim.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING,\
-	  DB=$(BUILD)/$(ROUTED).odb SPEF=$(BUILD)/trim_routed.spef $(OPENROAD) flow/extract.tcl && \
-	  for corner in ss ff; do \
-	    DB=$(BUILD)/$(ROUTED).odb SPEF=$(BUILD)/trim_routed.spef VIEW_CORNER=$$corner LEAVES=$(BUILD)/reports/trim_leaves_$$corner.tsv \
-	      $(OPENROAD) flow/clock_leaves.tcl || exit 1; \
-	  done && \
-	  DB=$(BUILD)/$(ROUTED).odb $(OPENROAD) flow/trim.tcl,$(BUILD)/trim.odb)
-
-# At the top, the repair stage times the trimmed database on its own
-# extraction, with the SDC read after the parasitics as sign-off reads it,
-# and repairs hold on the sample inputs for flat timing.
-ifeq ($(LEVEL),crx_top)
-FINAL_SOURCE := repair
-repair: trim
-	$(call stage,repair,$(BUILD)/trim.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
-	  DB=$(BUILD)/trim.odb SPEF=$(BUILD)/repair_routed.spef $(OPENROAD) flow/extract.tcl && \
-	  STEP=repair DB=$(BUILD)/trim.odb SPEF=$(BUILD)/repair_routed.spef OUT=$(BUILD)/repair.odb $(OPENROAD) flow/routed_repair.tcl,$(BUILD)/repair.odb)
-else
-FINAL_SOURCE := trim
-endif
-
-final: $(FINAL_SOURCE)
-	$(call stage,final,$(BUILD)/$(FINAL_SOURCE).sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
-	  DB=$(BUILD)/$(FINAL_SOURCE).odb $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
+final: repair
+	$(call stage,final,$(BUILD)/repair.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
+	  DB=$(BUILD)/repair.odb $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
 
 # GDS
 # The standard cells and the lane come from their GDS. The SRAMs have
@@ -148,14 +122,15 @@ BLOCK_GDS = $(foreach block,$(call setting,hardened_blocks),$(BLOCK_BUILD)/$(blo
 setting = $(shell tclsh <<< 'source $(SETTINGS); puts [set $(1)]')
 
 gds: final
-	$(call stage,gds,$(BUILD)/final.sum $(BLOCK_GDS),GDS,\
+	$(call stage,gds,$(BUILD)/final.sum $(BLOCK_GDS) flow/gds_dates.py,GDS,\
 	  cp $(TECH_LEF) $(BUILD)/klayout_tech.lef && \
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	    --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
 	    --lef-files $(BUILD)/klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) && \
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(call setting,top_module) -rd in_def=$(BUILD)/final.def \
 	    -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(BUILD)/final.gds \
-	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,$(BUILD)/final.gds)
+	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py && \
+	  python3 flow/gds_dates.py $(BUILD)/final.gds,$(BUILD)/final.gds)
 
 # LAYOUT PICTURE
 PICTURE_STAGE ?= final
@@ -262,6 +237,25 @@ check-selftest-top:
 	$(call floorplan_baseline,crx_top)
 	$(call database_case,top_outline,crx_top,outline,outline .* outside)
 	$(call database_case,top_channel,crx_top,channel,channel of 12.00 um between lanes)
+
+# ROUTE CHECK SELF-TEST
+# Every stage that routes fails on a route that ends with violations. The
+# check must fail once on a routed lane with one cell placed over its
+# neighbour, whose pins then short. It needs a routed lane, so CI leaves it
+# out.
+ROUTE_FAULT_DB ?= build/crx_lane/route.odb
+ROUTE_FAULT_BUILD := build/flowtest/route
+.PHONY: check-route-selftest
+check-route-selftest:
+	@rm -rf $(ROUTE_FAULT_BUILD); mkdir -p $(ROUTE_FAULT_BUILD)/reports $(ROUTE_FAULT_BUILD)/logs
+	@if LEVEL=crx_lane BUILD=$(ROUTE_FAULT_BUILD) DB=$(ROUTE_FAULT_DB) $(OPENROAD) scripts/route_fault.tcl \
+	    > $(ROUTE_FAULT_BUILD)/fault.log 2>&1; then \
+	  echo "the route check passed a short"; exit 1; \
+	fi
+	@grep "^route fault:" $(ROUTE_FAULT_BUILD)/fault.log || true
+	@grep -E "^FLOW ERROR: detailed route fault_1: [1-9][0-9]* violations counted" $(ROUTE_FAULT_BUILD)/fault.log || \
+	  { echo "the route check failed without counting the violations"; tail -n 20 $(ROUTE_FAULT_BUILD)/fault.log; exit 1; }
+	@echo "the route check failed as it must"
 
 # FLAT TIMING
 # The final netlists of both levels linked flat, each lane copy with its own
@@ -702,13 +696,12 @@ eco-sources:
 # its own extracted parasitics and repairs slew and hold where the ECO moved
 # them, so that a change to the repair leaves the ECO's route as it is.
 eco-route:
-	$(call stage,eco,$(BUILD)/synth.sum $(ECO_BASE)/final.sum flow/common.tcl flow/scan.tcl flow/eco.tcl flow/eco_netlist.py constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ECO,\
+	$(call stage,eco,$(BUILD)/synth.sum $(ECO_BASE)/final.sum flow/common.tcl flow/scan.tcl flow/eco.tcl flow/eco_netlist.py flow/spef_drop.py constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ECO,\
 	  REV=$(REV) DB_IN=$(ECO_BASE)/final.odb NETLIST=$(BUILD)/synth.v YOSYS=$(YOSYS) $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_routed.odb)
 
 eco-repair: eco-route
-	$(call stage,eco_repair,$(BUILD)/eco.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
-	  DB=$(BUILD)/eco_routed.odb SPEF=$(BUILD)/eco_routed.spef $(OPENROAD) flow/extract.tcl && \
-	  STEP=eco_repair DB=$(BUILD)/eco_routed.odb SPEF=$(BUILD)/eco_routed.spef OUT=$(BUILD)/eco.odb $(OPENROAD) flow/routed_repair.tcl,$(BUILD)/eco.odb)
+	$(call stage,eco_repair,$(BUILD)/eco.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.sh flow/routed_repair.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
+	  ENDPOINTS=$(BUILD)/eco_endpoints.txt bash flow/routed_repair.sh eco_repair $(BUILD)/eco_routed.odb $(BUILD)/eco.odb,$(BUILD)/eco.odb)
 
 eco-final: eco-repair
 	$(call stage,final,$(BUILD)/eco_repair.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\

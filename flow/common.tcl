@@ -101,6 +101,74 @@ proc read_stage_margins {} {
   }
 }
 
+# Cells that drive a clock net are locked while cells are mirrored.
+# optimize_mirroring breaks ties between the stacked balance buffers of the
+# top's trunk in a different order from one run to the next, so the same
+# placed database gave 15,954, 15,955 and 15,956 mirrored cells (run 028).
+proc mirror_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        break
+      }
+    }
+  }
+  optimize_mirroring
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "mirroring: [llength $locked] clock cells held"
+}
+
+# DETAILED ROUTE
+# A route that ends with a violation in the router's own count or in its
+# report fails the stage. A route that stops returns its error, so that the
+# caller can retry.
+proc route_detailed {label} {
+  global build detail_route_iterations
+  set log $build/logs/${label}_route.log
+  set report $build/reports/${label}_drc.rpt
+  file delete -force $report
+  if {[catch {
+    tee -file $log [list detailed_route \
+      -output_drc $report \
+      -output_maze $build/logs/${label}_maze.log \
+      -droute_end_iter $detail_route_iterations \
+      -or_seed 42 \
+      -verbose 1]
+  } message]} {
+    return $message
+  }
+  check_route $label $log $report
+  return ""
+}
+
+proc check_route {label log report} {
+  set handle [open $log]
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} [read $handle]]
+  close $handle
+  if {![llength $counts]} {
+    fail "detailed route $label: no violation count in $log"
+  }
+  if {![file exists $report]} {
+    fail "detailed route $label: no report $report"
+  }
+  set handle [open $report]
+  set listed [regexp -all {violation type} [read $handle]]
+  close $handle
+  set counted [lindex $counts end]
+  if {$counted || $listed} {
+    fail "detailed route $label: $counted violations counted, $listed listed in $report"
+  }
+  puts "detailed route $label: no violations"
+}
+
 proc set_flow_dont_use {} {
   global allow_slvt
   set patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}

@@ -112,7 +112,7 @@ foreach port $case_held_ports {
   set_case_analysis 0 [get_ports $port]
 }
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # REPORTS

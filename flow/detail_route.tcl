@@ -11,11 +11,9 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -output_maze $build/logs/maze.log \
-  -droute_end_iter $detail_route_iterations \
-  -or_seed 42 \
-  -verbose 1
+set message [route_detailed route]
+if {$message ne ""} {
+  fail "detailed route: $message"
+}
 
 write_db $build/route.odb

@@ -2,16 +2,6 @@ source flow/common.tcl
 source flow/scan.tcl
 set_thread_count $route_threads
 read_db $::env(DB_IN)
-set ::clock_tree_built 1
-# The routed parasitics of the base time every net that the ECO leaves, so
-# that only the changed paths can fail before routing. They are read ahead
-# of the SDC, as sign-off reads them: the port budgets take the register
-# nearest the mean clock arrival when the SDC is read (run 024).
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner [file rootname $::env(DB_IN)].spef
-}
-read_timing func
-set_propagated_clock [all_clocks]
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
@@ -386,32 +376,71 @@ foreach inst $added_cells {
 }
 puts "eco: $rehung new cell inputs moved to a nearer copy of their net"
 
-# NEW NETS
-# New nets have no parasitics until they are routed. Each is given the wire
-# capacitance of its pins' bounding box, so that slew and delay on the long
-# ones are not taken as those of a bare pin (run 022: 434 ps of slew on a
-# threshold net that the repair never saw).
-set wire_loads 0
-foreach net [$block getNets] {
-  if {![string match ${prefix}_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
+# PARASITICS
+# The base's routed parasitics time every net that the ECO left as it was.
+# A base net that gained or lost a pin is dropped from them, since its old
+# network lacks the new branch: in run 025 the phase-error path was timed at
+# +19.9 ps here and came out at -130.1 ps routed, through a base gate whose
+# net now reached the new cells. Such nets, and the new ones, take the wire
+# capacitance of their pins' bounding box until they are routed. Clock nets
+# keep their network, since a leaf that lost all its wire would clock its
+# flops early. The SDC follows the parasitics, as sign-off reads them.
+set changed_nets [open $build/eco_changed_nets.txt w]
+set estimated {}
+set signatures_now [net_signatures]
+dict for {name pins} $signatures_before {
+  if {![dict exists $signatures_now $name]} {
+    puts $changed_nets $name
   }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
-  set_load [expr {$length * $eco_wire_cap_ff_per_um}] [get_nets [$net getName]]
-  incr wire_loads
 }
-puts "eco: wire loads on $wire_loads new nets"
+dict for {name pins} $signatures_now {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  if {[[$block findNet $name] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  puts $changed_nets $name
+  dict set estimated $name 1
+}
+close $changed_nets
+puts [exec python3 flow/spef_drop.py --spef [file rootname $::env(DB_IN)].spef \
+  --nets $build/eco_changed_nets.txt --out $build/eco_base.spef]
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build/eco_base.spef
+}
+set ::clock_tree_built 1
+read_timing func
+set_propagated_clock [all_clocks]
+
+# The nets without parasitics: those changed above, and those that the
+# repair below adds.
+proc estimate_wire_loads {} {
+  global block estimated eco_wire_cap_ff_per_um signatures_before
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "SIGNAL" || (![dict exists $estimated $name] && [dict exists $signatures_before $name])} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+    set_load [expr {$length * $eco_wire_cap_ff_per_um}] [get_nets $name]
+    incr count
+  }
+  return $count
+}
+puts "eco: wire loads on [estimate_wire_loads] nets without parasitics"
 
 # REPAIR
 # The changed endpoints, with the scan inputs that the new flops feed and
@@ -435,23 +464,32 @@ foreach entry $new_flops {
   lappend endpoints "[[lindex $entry 0] getName]/D"
 }
 set endpoints [lsort -unique $endpoints]
-set worst_setup 1e30
-set worst_hold 1e30
+set handle [open $build/eco_endpoints.txt w]
+puts $handle [join $endpoints \n]
+close $handle
+
 # A reconnected cell that a later change left without loads is gone.
-foreach pin $endpoints {
-  set found [get_pins -quiet $pin]
-  if {$found eq ""} {
-    if {[$block findInst [file dirname $pin]] ne "NULL"} {
-      fail "eco: endpoint $pin is not timed"
+proc endpoint_slack {label} {
+  global block endpoints
+  set worst_setup 1e30
+  set worst_hold 1e30
+  foreach pin $endpoints {
+    set found [get_pins -quiet $pin]
+    if {$found eq ""} {
+      if {[$block findInst [file dirname $pin]] ne "NULL"} {
+        fail "eco: endpoint $pin is not timed"
+      }
+      continue
     }
-    continue
+    set worst_setup [expr {min($worst_setup, [get_property $found slack_max])}]
+    set worst_hold [expr {min($worst_hold, [get_property $found slack_min])}]
   }
-  set worst_setup [expr {min($worst_setup, [get_property $found slack_max])}]
-  set worst_hold [expr {min($worst_hold, [get_property $found slack_min])}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: %s, %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
+    $label [llength $endpoints] $worst_setup $worst_hold $electrical]
+  return [list $worst_setup $worst_hold $electrical]
 }
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
-  [llength $endpoints] $worst_setup $worst_hold $electrical]
+lassign [endpoint_slack estimate] worst_setup worst_hold electrical
 # Setup is repaired only when a changed endpoint fails it, since the repair
 # works on every failing endpoint of the design (run 023: on the base's own
 # misses it resized 85 cells).
@@ -505,6 +543,8 @@ if {$worst_setup < 0 || $worst_hold < 0 || $electrical} {
     }
   }
   legalize_new $repaired
+  puts "eco: wire loads on [estimate_wire_loads] nets without parasitics"
+  endpoint_slack "estimate after repair"
 }
 
 filler_placement $filler_cells
@@ -543,12 +583,10 @@ dict for {master indices} $pin_access {
     }
   }
 }
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -output_maze $build/logs/eco_maze.log \
-  -droute_end_iter $detail_route_iterations \
-  -or_seed 42 \
-  -verbose 1
+set message [route_detailed eco]
+if {$message ne ""} {
+  fail "detailed route: $message"
+}
 
 # CHANGE REPORT
 set states_after [cell_states]

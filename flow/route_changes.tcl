@@ -34,9 +34,14 @@ proc cell_masters {} {
 }
 
 # ECO PLACEMENT
+# New and resized cells keep a site free on each side, so that none abuts a
+# cell whose pins the router has already reached. In the failed clean
+# rebuild of release 1.0, once the clock wire stage had legalized its copies,
+# the D pin of u_tap_update.bank[460] had no access point (DRT-1231).
 proc place_changes {masters_before} {
   global max_displacement
   set locked {}
+  set moving {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
@@ -45,9 +50,17 @@ proc place_changes {masters_before} {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend moving $name
     }
   }
+  if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  }
   detailed_placement -max_displacement $max_displacement
+  if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -81,27 +94,23 @@ proc unroute_changes {signatures_before} {
 
 # The router can stop with DRT-1231 on a pin of an untouched cell beside the
 # changes (run 019, the SE pin of a rotator flop). That cell is then mirrored
-# in its site, the wires of its nets are destroyed, and the route is run again.
-# The error names no pin and the stage log is written late, so each attempt
-# keeps its own log.
+# in its site, the wires of its nets are destroyed, and the route is run
+# again. The route that follows must still end clean, and the error names no
+# pin, so each attempt keeps its own log.
 proc route_changes {label touched} {
-  global build reports detail_route_iterations
+  global build reports
   set block [ord::get_db_block]
   global_route -end_incremental -congestion_report_file $reports/congestion_$label.rpt
+  if {!$touched} {
+    return
+  }
   set mirrored {R0 MY MY R0 MX R180 R180 MX}
-  for {set attempt 1} {$touched && $attempt <= 4} {incr attempt} {
-    set route_log $build/logs/${label}_route_$attempt.log
-    if {![catch {
-      tee -file $route_log [list detailed_route \
-        -output_drc $reports/${label}_drc.rpt \
-        -output_maze $build/logs/${label}_maze.log \
-        -droute_end_iter $detail_route_iterations \
-        -or_seed 42 \
-        -verbose 1]
-    } message]} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set message [route_detailed ${label}_$attempt]
+    if {$message eq ""} {
       return
     }
-    set handle [open $route_log]
+    set handle [open $build/logs/${label}_${attempt}_route.log]
     set lines [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $handle]]
     close $handle
     if {$attempt == 4 || ![llength $lines]} {

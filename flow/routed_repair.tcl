@@ -3,36 +3,52 @@ source flow/route_changes.tcl
 set_thread_count $route_threads
 
 # ROUTED REPAIR
-# A routed database timed on its own extracted parasitics: the top after its
-# trim, and each ECO after its route. The ECO stage times its new nets by
-# estimates, and its base nets that gain a load by the base's parasitics,
-# which lack the new branch (run 023: three pins over the slew limit at
-# sign-off, one of them an old wire buffer whose net took new loads). New
-# registers also move the mean clock arrival that the port budgets follow
-# (run 023: hold on rx_data[69] from +4.1 to -2.3 ps at SS).
+# A routed database timed on its own extracted parasitics: each level after
+# its route, and each ECO after its own. The parasitics come ahead of the
+# SDC, as sign-off reads them, so that the port budgets take the reference
+# register that sign-off takes (run 024). The flow's own repair keeps the
+# stage margins and its hold margin; an ECO's repair keeps neither, so that
+# it reaches only what the ECO moved. New registers of an ECO move the mean
+# clock arrival that the port budgets follow (run 023: hold on rx_data[69]
+# from +4.1 to -2.3 ps at SS).
 set step $::env(STEP)
+set round $::env(ROUND)
+set eco [string match eco* $step]
 read_db $::env(DB)
 set ::clock_tree_built 1
-# Parasitics ahead of the SDC, as sign-off reads them, so that the port
-# budgets take the reference register that sign-off takes (run 024).
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $::env(SPEF)
 }
 read_timing func
+if {!$eco} {
+  read_stage_margins
+}
 set_propagated_clock [all_clocks]
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
+set hold_target [expr {$eco ? $routed_hold_margin_ps : $hold_margin_ps}]
+set hold_floor [expr {$eco ? $routed_hold_margin_ps : 0.0}]
 
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "$step: routed, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
+puts [format "$step round $round: routed, worst setup %.1f ps, worst hold %.1f ps, %d slew or load violations" \
   $worst_setup $worst_hold $electrical]
-report_check_types -max_slew -max_capacitance -violators > $reports/${step}_routed_electrical.txt
-report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $reports/${step}_routed_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${step}_${round}_electrical.txt
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/${step}_${round}_setup.txt
+report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $reports/${step}_${round}_hold.txt
+if {[info exists ::env(ENDPOINTS)]} {
+  set handle [open $::env(ENDPOINTS)]
+  set pins [get_pins -quiet [split [read -nonewline $handle] \n]]
+  close $handle
+  puts [format "$step round $round: the ECO's %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps" \
+    [llength $pins] [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] \
+    [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]]
+}
 
 # PORT HOLD
 # In this session only, the inputs listed in the settings take their hold
@@ -43,13 +59,27 @@ if {[llength $port_hold_ports]} {
   set ports [get_ports $port_hold_ports]
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_extra_ps}] $ports
   set worst_hold [sta::worst_slack -min]
-  puts [format "$step: %d inputs held %.1f ps earlier, worst hold %.1f ps" \
+  puts [format "$step round $round: %d inputs held %.1f ps earlier, worst hold %.1f ps" \
     [llength $ports] $port_hold_extra_ps $worst_hold]
 }
 
-if {$worst_setup >= 0 && $worst_hold >= $routed_hold_margin_ps && !$electrical} {
-  puts "$step: nothing to repair"
-  file copy -force $::env(DB) $::env(OUT)
+# CLOCK WIRES
+set leaves {}
+if {[info exists ::env(LEAVES)]} {
+  set handle [open $::env(LEAVES)]
+  set leaves [split [read -nonewline $handle] \n]
+  close $handle
+}
+
+set summary [open $reports/${step}_${round}.txt w]
+# The flow's first round always repairs to its margins. Later rounds, and
+# every round of an ECO, repair only what fails.
+set needed [expr {($round == 1 && !$eco) || $worst_setup < 0 || $worst_hold < $hold_floor || $electrical || [llength $leaves]}]
+if {!$needed || $::env(ACTION) eq "check"} {
+  set verdict [expr {$needed ? "left to sign-off" : "nothing to repair"}]
+  puts "$step round $round: $verdict"
+  puts $summary "$step round $round: $verdict"
+  close $summary
   exit
 }
 
@@ -59,7 +89,15 @@ set cells_before [llength [$block getInsts]]
 set signatures_before [net_signatures]
 global_route -start_incremental
 
-# Slew and load on the routed parasitics; long wires are left as routed.
+if {[llength $leaves]} {
+  source flow/clock_copies.tcl
+  split_slow_leaves $leaves
+}
+
+# REPAIR
+# Nets that this stage splits have no parasitics until they are routed, so
+# long wires are left to the placed stages and only slew and load are
+# repaired here.
 foreach port $case_held_ports {
   unset_case_analysis [get_ports $port]
 }
@@ -67,20 +105,21 @@ repair_design -max_utilization $repair_max_utilization {*}[dict remove $repair_d
 foreach port $case_held_ports {
   set_case_analysis 0 [get_ports $port]
 }
-if {$worst_setup < 0} {
+if {!$eco || $worst_setup < 0} {
   repair_timing -setup -max_utilization $repair_max_utilization {*}$setup_repair_args
 }
-if {$worst_hold < $routed_hold_margin_ps} {
+if {$worst_hold < $hold_target} {
   foreach port $case_held_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_timing -hold -max_utilization $repair_max_utilization -hold_margin $routed_hold_margin_ps \
+  repair_timing -hold -max_utilization $repair_max_utilization -hold_margin $hold_target \
     -max_buffer_percent $max_hold_buffer_pct
   foreach port $case_held_ports {
     set_case_analysis 0 [get_ports $port]
   }
 }
 
+# ECO PLACEMENT AND ROUTING
 place_changes $masters_before
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 set resized 0
@@ -92,11 +131,13 @@ dict for {name master} $masters_before {
 }
 fill_changes
 set touched [unroute_changes $signatures_before]
-set summary "$step: $added cells added, $resized resized, $touched nets routed again"
-puts $summary
-set report [open $reports/$step.txt w]
-puts $report $summary
-close $report
-route_changes $step $touched
+set line "$step round $round: $added cells added, $resized resized, $touched nets routed again"
+puts $line
+puts $summary $line
+close $summary
+if {!$added && !$resized && !$touched} {
+  exit
+}
+route_changes ${step}_$round $touched
 
 write_db $::env(OUT)

@@ -19,10 +19,12 @@ if {$::env(VIEW_SOURCE) eq "place"} {
   read_timing func
   estimate_parasitics -placement
 } else {
+  # Parasitics ahead of the SDC, as sign-off reads them, so that the port
+  # budgets take sign-off's reference register (design review R23).
+  read_spef $build/final.spef
   set ::clock_tree_built 1
   read_timing func
   set_propagated_clock [all_clocks]
-  read_spef $build/final.spef
 }
 
 # TIMING VIEW

@@ -77,7 +77,7 @@ set hold_margin_ps 10
 set max_hold_buffer_pct 20
 
 # ROUTING
-set route_threads 8
+set route_threads 12
 set layer_adjustment 0.25
 
 # DETAILED ROUTING
@@ -96,6 +96,7 @@ set eco_wire_cap_ff_per_um 0.2
 # stays below the flow's own so that the repair reaches only the endpoints
 # that the ECO moved.
 set routed_hold_margin_ps 5
+set routed_repair_rounds 2
 # The lane's inputs keep their own budgets: flat timing of the lane edges
 # met hold at SS and FF (run 024).
 set port_hold_ports {}

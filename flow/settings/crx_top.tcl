@@ -121,7 +121,7 @@ set clock_wire_buffer BUFx12_ASAP7_75t_L
 set clock_wire_feed_buffer BUFx24_ASAP7_75t_L
 
 # ROUTING
-set route_threads 8
+set route_threads 12
 set layer_adjustment 0.25
 
 # DETAILED ROUTING
@@ -134,12 +134,13 @@ set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R D
 # detours.
 set eco_wire_cap_ff_per_um 0.2
 # ROUTED REPAIR
-# Hold margin of the repair on a routed database: the top after its trim,
-# and each ECO. A session of two corners and sign-off's sessions of one take
-# port reference registers whose arrivals differ by about 0.5 ps (run 024).
-# The margin covers that with room, and stays below the flow's own so that
-# the repair of an ECO reaches only the endpoints that the ECO moved.
+# Hold margin of the repair on a routed ECO. A session of two corners and
+# sign-off's sessions of one take port reference registers whose arrivals
+# differ by about 0.5 ps (run 024). The margin covers that with room, and
+# stays below the flow's own so that the repair of an ECO reaches only the
+# endpoints that the ECO moved.
 set routed_hold_margin_ps 5
+set routed_repair_rounds 2
 # Inputs timed against the mean arrival of clk are repaired for hold with
 # this much more. Flat timing counts the lanes' registers into the mean, and
 # its reference register for rx_data lies 12.5 ps ahead of the one that the

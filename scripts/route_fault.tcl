@@ -1,0 +1,49 @@
+source flow/common.tcl
+source flow/route_changes.tcl
+set_thread_count $route_threads
+read_db $::env(DB)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set block [ord::get_db_block]
+set reports $build/reports
+
+# SHORT
+# A logic cell is placed over its neighbour in the row, so that their pins
+# short on M1. The route of the changed nets cannot clear that, and the
+# stage's route check must fail.
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [string match {*x1_ASAP7*} [[$inst getMaster] getName]] \
+      && ![[$inst getMaster] isSequential]} {
+    lappend cells $inst
+  }
+}
+set victim [lindex $cells [expr {[llength $cells] / 2}]]
+lassign [$victim getLocation] x y
+set mover ""
+foreach inst $cells {
+  lassign [$inst getLocation] other_x other_y
+  if {$inst ne $victim && $other_y == $y && abs($other_x - $x) < 2000} {
+    set mover $inst
+    break
+  }
+}
+if {$mover eq ""} {
+  fail "no neighbour of [$victim getName] in its row"
+}
+remove_fillers
+global_route -start_incremental
+$mover setLocation $x $y
+set touched 0
+foreach inst [list $victim $mover] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "route fault: [$mover getName] placed over [$victim getName], $touched nets routed again"
+route_changes fault $touched
+puts "route fault: the route passed its check"
