@@ -102,7 +102,7 @@ SPLIT_LEAVES_crx_top := 1
 SPLIT_LEAVES_crx_lane := 0
 repair: route
 	$(call stage,repair,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.sh flow/routed_repair.tcl flow/clock_wires.tcl flow/clock_copies.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|CLOCK WIRES|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
-	  LEAVES=$(SPLIT_LEAVES_$(LEVEL)) bash flow/routed_repair.sh repair $(BUILD)/route.odb $(BUILD)/repair.odb,$(BUILD)/repair.odb)
+	  SPLIT_LEAVES=$(SPLIT_LEAVES_$(LEVEL)) bash flow/routed_repair.sh repair $(BUILD)/route.odb $(BUILD)/repair.odb,$(BUILD)/repair.odb)
 
 final: repair
 	$(call stage,final,$(BUILD)/repair.sum flow/common.tcl flow/final.tcl constraints/$(LEVEL)_func.sdc,ROUTING,\
@@ -241,8 +241,8 @@ check-selftest-top:
 # ROUTE CHECK SELF-TEST
 # Every stage that routes fails on a route that ends with violations. The
 # check must fail once on a routed lane with one cell placed over its
-# neighbour, whose pins then short. It needs a routed lane, so CI leaves it
-# out.
+# neighbour and a single router iteration. It needs a routed lane, so CI
+# leaves it out.
 ROUTE_FAULT_DB ?= build/crx_lane/route.odb
 ROUTE_FAULT_BUILD := build/flowtest/route
 .PHONY: check-route-selftest
@@ -297,6 +297,36 @@ flat-timing:
 	done; \
 	exit $$failed
 
+# VIEW TIMING
+# Each level's Liberty views in a wrapper of their own against the level on
+# sign-off's netlist and parasitics, per port group, and the top with the lane
+# views against flat timing at the lane edges. A view more than 5 ps
+# optimistic fails. A level is given as its sign-off configuration and the
+# folder of its views. Four sessions of two threads run at a time.
+VIEW_OUT ?= build/view
+VIEW_LANE ?= crx_lane:build/crx_lane
+VIEW_TOP ?= crx_top:build/crx_top
+VIEW_FLAT ?= build/flat
+
+.PHONY: view-table view-table-selftest
+view-table:
+	python3 scripts/view_table.py --lane $(VIEW_LANE) --top $(VIEW_TOP) --flat $(VIEW_FLAT) --out $(VIEW_OUT)
+
+# The views of each revision as the hand-off takes them, against the flat
+# reports of flat-timing-%.
+VIEW_LANE_B := crx_lane_B:build/crx_lane
+VIEW_TOP_B := crx_top_B:build/rev/B/crx_top
+VIEW_LANE_C := crx_lane_C:build/rev/C/crx_lane
+VIEW_TOP_C := crx_top_C:build/rev/C/crx_top
+view-table-%:
+	$(MAKE) --no-print-directory view-table VIEW_OUT=build/view/$* VIEW_FLAT=build/flat/$* \
+	  VIEW_LANE=$(VIEW_LANE_$*) VIEW_TOP=$(VIEW_TOP_$*)
+
+# A copy of the lane's SS view with one input group's setup arcs loosened to
+# 10 ps over sign-off must fail, naming that group.
+view-table-selftest:
+	python3 scripts/view_table.py --selftest --lane $(VIEW_LANE) --out $(VIEW_OUT)/selftest
+
 # SCAN SHIFT
 # The top links the lane netlist into its four lanes and shifts all 20 chains.
 SCAN_LANE_NETLIST ?= build/signoff/crx_lane/layout/final.v
@@ -305,11 +335,12 @@ SCAN_TOP_NETLIST ?= build/signoff/crx_top/layout/final.v
 
 scan-shift: scan-shift-crx_lane scan-shift-crx_top
 
+SCAN_OUT ?= build/scan
 scan-shift-crx_lane:
-	python3 scripts/scan_shift.py check crx_lane $(SCAN_LANE_NETLIST) --out build/scan/crx_lane/shift
+	python3 scripts/scan_shift.py check crx_lane $(SCAN_LANE_NETLIST) --out $(SCAN_OUT)/crx_lane/shift
 
 scan-shift-crx_top:
-	python3 scripts/scan_shift.py check crx_top $(SCAN_TOP_NETLIST) --lane $(SCAN_LANE_NETLIST) --out build/scan/crx_top/shift
+	python3 scripts/scan_shift.py check crx_top $(SCAN_TOP_NETLIST) --lane $(SCAN_LANE_NETLIST) --out $(SCAN_OUT)/crx_top/shift
 
 # Netlists of the placed databases, for a shift run before sign-off:
 # make scan-shift SCAN_LANE_NETLIST=build/scan/crx_lane/place.v SCAN_TOP_NETLIST=build/scan/crx_top/place.v
@@ -452,9 +483,9 @@ signoff:
 	  >> build/signoff/wall_time.tsv; \
 	echo "make signoff: status $$status in $$seconds s"; exit $$status
 
-.PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C sources-B own-checks-A own-checks-BC \
+.PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C sources-B own-checks-rtl own-checks-A own-checks-BC \
   $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
-signoff-all: own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+signoff-all: own-checks-rtl own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if [ -f build/signoff/$$config.failed ]; then echo "$$config: not signed off"; failed=1; fi; \
@@ -502,10 +533,16 @@ signoff-config-$(1): $$(SIGNOFF_NEEDS_$(1)) | $$(SIGNOFF_AFTER_$(1))
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 
+# The checks on the RTL alone run from the start, beside the lane's flow.
+# Those of revisions B and C run side by side once their sign-offs have
+# written the netlists and parasitics that they read, since they end the
+# longest chain.
+own-checks-rtl:
+	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 rtl-checks
 own-checks-A: signoff-config-crx_lane signoff-config-crx_top
-	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 own-checks OWN_REVS=
-own-checks-BC: own-checks-A signoff-config-crx_lane_B signoff-config-crx_top_B signoff-config-crx_lane_C signoff-config-crx_top_C
-	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 own-checks-revs OWN_REVS="B C"
+	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 own-checks
+own-checks-BC: signoff-config-crx_lane_B signoff-config-crx_top_B signoff-config-crx_lane_C signoff-config-crx_top_C
+	$(SIGNOFF_NICE) $(MAKE) --no-print-directory own-checks-revs OWN_REVS="B C"
 
 signoff-run:
 	@mkdir -p build/signoff; failed=0; \
@@ -528,25 +565,34 @@ own-checks:
 	    $(OPENROAD) scripts/eco_room.tcl > build/$$level/reports/eco_room.txt 2>&1 || failed=1; \
 	  grep -h -E "^(eco_room|FAIL|ECO ROOM)" build/$$level/reports/eco_room.txt; \
 	done; \
-	mkdir -p build/checks; python3 scripts/mutant_proof.py > build/checks/mutant_proof.log 2>&1 || failed=1; \
-	tail -n 3 build/checks/mutant_proof.log; \
-	python3 scripts/mutant_proof.py --selftest > build/checks/mutant_selftest_all.log 2>&1 || failed=1; \
-	tail -n 1 build/checks/mutant_selftest_all.log; \
 	$(MAKE) --no-print-directory count-cells || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
-	$(MAKE) --no-print-directory own-checks-revs || failed=1; \
+	$(MAKE) --no-print-directory view-table || failed=1; \
+	$(MAKE) --no-print-directory view-table-selftest || failed=1; \
+	exit $$failed
+
+.PHONY: rtl-checks
+rtl-checks:
+	@mkdir -p build/checks; failed=0; \
+	python3 scripts/mutant_proof.py > build/checks/mutant_proof.log 2>&1 || failed=1; \
+	tail -n 3 build/checks/mutant_proof.log; \
+	python3 scripts/mutant_proof.py --selftest > build/checks/mutant_selftest_all.log 2>&1 || failed=1; \
+	tail -n 1 build/checks/mutant_selftest_all.log; \
 	$(MAKE) --no-print-directory fourstate check-reset || failed=1; \
 	exit $$failed
 
-# Scan shift and flat timing of the revisions that ECOs made.
+# Scan shift and flat timing of the revisions that ECOs made, each revision
+# with four flat sessions at a time.
 OWN_REVS ?= B C
 own-checks-revs:
+	$(MAKE) --no-print-directory -j $(words $(OWN_REVS)) -k $(addprefix own-checks-rev-,$(OWN_REVS))
+
+own-checks-rev-%:
 	@failed=0; \
-	for rev in $(OWN_REVS); do \
-	  $(MAKE) --no-print-directory scan-shift-$$rev || failed=1; \
-	  $(MAKE) --no-print-directory flat-timing-$$rev || failed=1; \
-	done; \
+	$(MAKE) --no-print-directory scan-shift-$* || failed=1; \
+	$(MAKE) --no-print-directory flat-timing-$* FLAT_JOBS=4 || failed=1; \
+	$(MAKE) --no-print-directory view-table-$* || failed=1; \
 	exit $$failed
 
 # The netlists and parasitics of each revision as sign-off wrote them. The
@@ -556,7 +602,7 @@ REV_TOP_B := crx_top_B
 REV_LANE_C := crx_lane_C
 REV_TOP_C := crx_top_B
 scan-shift-%:
-	$(MAKE) --no-print-directory scan-shift \
+	$(MAKE) --no-print-directory scan-shift SCAN_OUT=build/scan/$* \
 	  SCAN_LANE_NETLIST=build/signoff/$(REV_LANE_$*)/layout/final.v SCAN_TOP_NETLIST=build/signoff/$(REV_TOP_$*)/layout/final.v
 
 flat-timing-%:

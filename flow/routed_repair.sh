@@ -1,10 +1,12 @@
 #!/bin/bash
-# Arguments: step, routed database, output database. LEAVES=1 splits slow
-# clock leaves in the first round, ENDPOINTS names an ECO's changed pins.
+# Arguments: step, routed database, output database. SPLIT_LEAVES=1 splits
+# slow clock leaves in the first round, ENDPOINTS names an ECO's changed
+# pins.
 set -euo pipefail
 step=$1
 current=$2
 out=$3
+unset LEAVES
 openroad="openroad -no_splash -exit"
 rounds=$(tclsh <<< "source $SETTINGS; puts \$routed_repair_rounds")
 
@@ -14,7 +16,7 @@ for round in $(seq 1 $((rounds + 1))); do
   spef=$BUILD/${step}_$round.spef
   DB=$current SPEF=$spef $openroad flow/extract.tcl
   leaves=()
-  if [ "$round" = 1 ] && [ "${LEAVES:-0}" = 1 ]; then
+  if [ "$round" = 1 ] && [ "${SPLIT_LEAVES:-0}" = 1 ]; then
     DB=$current SPEF=$spef VIEW_CORNER=tt LEAVES=$BUILD/reports/${step}_leaves.txt $openroad flow/clock_wires.tcl
     leaves=(LEAVES=$BUILD/reports/${step}_leaves.txt)
   fi

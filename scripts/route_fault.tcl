@@ -7,10 +7,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 set block [ord::get_db_block]
 set reports $build/reports
 
-# SHORT
-# A logic cell is placed over its neighbour in the row, so that their pins
-# short on M1. The route of the changed nets cannot clear that, and the
-# stage's route check must fail.
+# FAULT
+# A logic cell is placed over its neighbour in the row, and the router is
+# given a single iteration. On the routed lane of run 027 its first
+# iteration left 62 violations, which later ones cleared, so the route now
+# ends with violations and the stage's route check must fail.
 set cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [string match {*x1_ASAP7*} [[$inst getMaster] getName]] \
@@ -44,6 +45,7 @@ foreach inst [list $victim $mover] {
     }
   }
 }
-puts "route fault: [$mover getName] placed over [$victim getName], $touched nets routed again"
+set detail_route_iterations 1
+puts "route fault: [$mover getName] placed over [$victim getName], $touched nets routed again in one iteration"
 route_changes fault $touched
 puts "route fault: the route passed its check"
