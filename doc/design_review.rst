@@ -439,3 +439,124 @@ reviewed from the requirements and the plan alone.
      - The sizes now count 50 replay bits per lane, 103 tap bits and the
        symbol buses, at TAPS = 5 and at TAPS = 3.
      - None needed.
+
+Release 1.0 findings
+--------------------
+
+A clean clone of release 1.0 (commit 64ed607) with an empty build folder
+did not rebuild: the lanes passed with the recorded figures, and the top
+stopped at its trim stage with ODB-0390 after the clock wire stage had
+handed on 106 router violations. That rebuild and a reading of the
+release's flow gave eight findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F1
+     - The top's clock tree stage is not repeatable, so each rebuild is a
+       new layout: 15,954, 15,956 and 15,957 cells mirrored on one placed
+       database in runs 026, 027 and the failed rebuild.
+     - high
+     - Closed. The stage was run twice side by side on run 027's placed top
+       with a snapshot after each step: every step up to detailed placement
+       gave equal DEF files, and ``optimize_mirroring`` alone gave four
+       balance buffers of the trunk (stacked ``clkbal_*`` chains) other
+       orientations. Its tie-breaking between those stacked buffers changes
+       from run to run; the multi-threaded repair is not the cause. Every
+       cell that drives a clock net is now locked while cells are mirrored
+       (``mirror_cells`` in ``flow/common.tcl``, 505 cells at the top). No
+       single-threaded step was added.
+     - Run 028: the stage run three times on run 027's placed top, twice
+       side by side and once beside the route check self-test and the
+       release run, gives ``cts.odb`` with one checksum (6c78a69a...).
+   * - F2
+     - The clock wire stage hands on 106 router violations and trim then
+       stops. The stage had ended on a DRT-1231 stop at the D pin of
+       ``u_tap_update.bank[460]``, which its retry (mirroring the cell)
+       cleared, and nothing checked the route that followed.
+     - high
+     - Every stage that routes (route, repair, eco, eco_repair) now ends
+       with ``route_detailed`` (``flow/common.tcl``), which fails the stage
+       when the router's last violation count or its DRC report is not
+       zero. The ECO placement keeps a site free on each side of every new
+       or resized cell, so that no new cell abuts a cell whose pins the
+       router has already reached. The failed rebuild's database is not
+       available here, so the abutment is the cause we found in reading the
+       flow, not one we reproduced; the retry stays, and its route is held
+       to the same check.
+     - ``make check-route-selftest``: a routed lane with a cell placed over
+       its neighbour and one router iteration must fail the check (run
+       028). The release run of run 028 for the routes of every stage.
+   * - F3
+     - The GDS carries its write time, so two builds of one layout never
+       give one checksum, and the hand-off manifest's checksum names a
+       build, not a layout.
+     - medium
+     - The GDS stage clears the dates of the library and of every structure
+       after streaming (``flow/gds_dates.py``), as KLayout does with its time
+       stamps off.
+     - Run 028: the lane of run 027 streamed twice a minute apart gives one
+       checksum. Two clean builds of each level are the release test of
+       1.0.1.
+   * - F4
+     - Hand-off views disagree with sign-off: the views, trim and clock
+       wire stages read the SDC ahead of the routed parasitics (R23), and
+       the views are optimistic against sign-off per port group.
+     - high
+     - Every stage that has parasitics now reads them ahead of the SDC
+       (views, the repair stage with its clock wire session, the ECO stage).
+       ``make view-table`` compares each level's views, alone in a wrapper
+       against the level's SDC, with the level timed on sign-off's netlist
+       and parasitics, per port group, at SS and FF in both modes, and the
+       top through the lane views with flat timing at the lane edges; it
+       fails when a view is optimistic by more than 5 ps. On run 027's
+       build it fails at both levels (input hold up to 32.4 ps at SS in the
+       lane, output setup up to 15.2 ps, the top's ``rst_n`` under its
+       ``-ignore_clock_latency`` budget 410.9 ps). Open, in
+       ``signoff/pending``.
+     - ``make view-table`` and its self-test (a lane view with one input
+       group 10 ps optimistic must fail naming that group), run 028.
+   * - F5
+     - The release run needs two sittings, near nine hours.
+     - high
+     - The plan budgets the longest chain (Build time). The top's clock
+       wire, trim and repair stages, each with a detailed route of the whole
+       die, are one repair stage with one route; routing runs on 12 threads;
+       the checks on the RTL alone run from the start and those of B and C
+       do not wait for A's.
+     - Run 028 (stage times), and the release runs of 1.0.1.
+   * - F6
+     - A repair on a routed database is not timed again after its own
+       route, so a miss that it leaves shows first at sign-off.
+     - medium
+     - ``flow/routed_repair.sh`` runs the repair in rounds: each round
+       extracts and times what the last one routed, and the last prints
+       what is left.
+     - Run 028.
+   * - F7
+     - ECO 1's stage timed the phase-error path at +19.9 ps and the routed
+       ECO came out at -130.1 ps (run 025), so its repair spent the stage's
+       room.
+     - high
+     - Base nets that gained or lost a pin kept their old routed
+       parasitics, which lack the new branch. The ECO stage now reads the
+       base's parasitics without the nets that it changed
+       (``flow/spef_drop.py``), after its edits and ahead of the SDC, and
+       gives those nets and its new ones the wire capacitance of their pins'
+       bounding box.
+     - Run 028: on run 027's final top the estimate is -112.7 ps against
+       -130.1 ps routed in run 027 (17.4 ps apart).
+   * - F8
+     - The README and the release note said that release 1.0 is tagged, and
+       that the session ended, where the command was stopped after 7.8 hours
+       and the build folder was later found empty.
+     - low
+     - Each release is named by its commit. The run 027 record, the README
+       and the release note say what happened to the command and the folder.
+     - None needed.

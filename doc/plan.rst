@@ -828,6 +828,78 @@ Flip-flops and clock buffers are LVT.
 Logic is mapped to RVT and LVT, and SLVT is allowed where placed timing
 needs it, at most 25% of the cells at each level.
 
+Build time
+~~~~~~~~~~
+
+``make signoff`` must end in one sitting of six hours on a machine of 15
+cores and 47 GB.
+The longest chain is the lane of revision A, the top of revision A, ECO 1,
+the top of revision C, the sign-offs of ``crx_top_B`` and ``crx_top_C``
+(side by side) and the own checks of revisions B and C.
+Everything else runs beside that chain under ``nice``.
+Release 1.0 took about nine hours, because the top routed four times (the
+route, then the clock wire, trim and repair stages, each with a detailed
+route of the whole die) and ECO 1 twice.
+Each incremental detailed route of the top costs about 35 minutes at 8
+threads however small the change, since its first two iterations sweep the
+whole die.
+
+We budget the chain as follows (seconds, run 027 at 8 routing threads
+against the plan for release 1.0.1 at 12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - part of the chain
+     - run 027
+     - budget
+     - change
+   * - lane, synthesis to GDS and views
+     - 4,195
+     - 3,700
+     - one routed repair in place of trim, 12 routing threads
+   * - top, synthesis to clock tree
+     - 1,081
+     - 1,100
+     - clock cells held during mirroring, no thread added
+   * - top, global and detailed route
+     - 5,362
+     - 4,300
+     - 12 routing threads
+   * - top, routed repair to views
+     - 7,971
+     - 3,000
+     - clock wires, trim and repair in one stage with one route; a second
+       round adds about 2,300
+   * - ECO 1 to views
+     - 6,281
+     - 3,300
+     - the estimate drops stale parasitics, so the routed repair has nothing
+       left to route
+   * - top of revision C, GDS and views
+     - 156
+     - 160
+     -
+   * - sign-off of ``crx_top_B`` and ``crx_top_C``
+     - about 3,400
+     - 3,500
+     - unchanged (DRC is most of it)
+   * - own checks of revisions B and C
+     - about 900
+     - 900
+     - unchanged
+   * - chain
+     - about 29,300
+     - 19,960
+     -
+
+The top's stages took 13,040 s in run 026 and 14,414 s in run 027 on the
+same flow, so a spread of 10% on the flow's part of the chain (about
+1,500 s) leaves the budget at 21,500 s, just inside six hours.
+A second round of the top's routed repair would not fit, so the first
+round must leave nothing but what a re-timing confirms.
+
 Revisions
 ---------
 

@@ -9,7 +9,7 @@ The function is given in the specification, the ports and registers in the
 interface specification, and what the chip must provide in the integration
 notes.
 
-The release is tagged ``v1.0``.
+Release 1.0 is commit 64ed607.
 Its RTL, patches, constraints, flow and sign-off configuration are those of
 commit ddb9034, which run 027 built; the later commits change only the
 documents and run records.
@@ -26,9 +26,9 @@ We ran ``make signoff SIGNOFF_ARGS=--release`` on a clone of commit ddb9034
 with an empty build folder (run 027).
 Every stage of every level and both ECOs ran from the sources in the first
 sitting.
-The session ended while the sign-offs of the tops of revisions B and C were
-still on their DRC check, and the same command was started again in the same
-folder.
+The command was stopped after 7.8 hours, while the sign-offs of the tops of
+revisions B and C were still on their DRC check, and the same command was
+started again in the same folder.
 In the second sitting every stage found its inputs unchanged by content and
 did not run, and the command ran all six sign-offs and the project's own
 checks again from the start.

@@ -1,8 +1,8 @@
 027: make signoff from an empty build folder, release bars
 ==========================================================
 
-The build folder of runs 025 and 026 did not survive to this session, so
-the release run started again from nothing: a clone of ddb9034 in a folder
+The build folder of runs 025 and 026 was found empty, so the release run
+started again from nothing: a clone of ddb9034 in a folder
 of its own, with an empty ``build/``, and one command,
 
 ::
@@ -282,10 +282,11 @@ at 07:13 UTC.
 Second sitting
 --------------
 
-The session ended at about 08:05 UTC with the sign-offs of ``crx_top_B``
-and ``crx_top_C`` on their DRC check, flat timing at FF in the functional
-mode still running, and the four-state run, the reset path check and the
-own checks of revisions B and C not started. The build folder survived, and
+The command was stopped at about 08:05 UTC, after 7.8 hours, with the
+sign-offs of ``crx_top_B`` and ``crx_top_C`` on their DRC check, flat
+timing at FF in the functional mode still running, and the four-state run,
+the reset path check and the own checks of revisions B and C not started.
+The build folder was kept, and
 at 08:34 UTC the same command was started again in the same checkout:
 
 ::
@@ -510,8 +511,8 @@ The command's last line, and the line that it added to
     make signoff	12746	0	ddb9034	2026-12-26T12:07:01Z
 
 The second sitting took 12,746 s, from 08:34 to 12:07 UTC. The first had
-run from 00:16 UTC until the session ended at about 08:05, near 7.8 hours,
-and left no line in that file since it was stopped. On this machine the
+run from 00:16 UTC until the command was stopped at about 08:05, after
+7.8 hours, and left no line in that file. On this machine the
 whole command, run to the end in one sitting, would take near nine hours.
 The first sitting reached the sign-offs of revision B's and C's tops after
 7.0 hours. In the second sitting those two sign-offs took 38 minutes, and

@@ -15,19 +15,46 @@ symbol capture, tap store and an AHB-Lite register interface.
 
 The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C: `runs/pictures/crx_lane_C_final.png`.
 
-**Status: revisions A, B and C signed off at both levels from one
-`make signoff` on a clean checkout (run 027); release 1.0.**
-Run 027 ran `make signoff SIGNOFF_ARGS=--release` on a clone of ddb9034
-with an empty build folder. It built every level and both ECOs from the
-sources, and, in a second sitting of the same command in the same folder
-(the stages found their inputs unchanged), gave SIGNOFF PASS under the
-release bars for `crx_lane`, `crx_lane_B`, `crx_lane_C`, `crx_top`,
-`crx_top_B` and `crx_top_C`. Its own checks pass: floorplan, ECO room,
-cell count, mutant proofs, scan shift through all 20 chains of every
-revision, flat timing at SS and FF in both modes for A, B and C, the
-four-state run and the reset path. ECO 1 adds 329 cells to the top and
-moves one, ECO 2 adds 84 to the lane and moves none, against 400 each.
-`signoff/pending` is empty. The release note is `doc/release.rst`.
+**Status: release 1.0 is commit 64ed607, and its clean rebuild has failed.
+Release 1.0.1 is in work and not yet signed off.**
+
+Release 1.0 (commit 64ed607, with the RTL, constraints and flow of
+ddb9034) passed sign-off in run 027: `make signoff SIGNOFF_ARGS=--release`
+on a clone of ddb9034 with an empty build folder built every level and
+both ECOs, and in a second sitting of the same command in the same folder
+gave SIGNOFF PASS under the release bars for `crx_lane`, `crx_lane_B`,
+`crx_lane_C`, `crx_top`, `crx_top_B` and `crx_top_C`, with every own
+check passing. A second clean clone of 64ed607 did not rebuild it: the
+three lane configurations passed with the recorded figures, but the top's
+clock wire stage handed on 106 router violations after a DRT-1231 stop and
+its trim stage then stopped (ODB-0390). The findings and their outcome are
+F1 to F8 in `doc/design_review.rst`.
+
+Release 1.0.1 keeps the RTL, both ECOs, the targets and the locked limits.
+What it has reached so far (run 028):
+
+* The top's clock tree stage repeats: run three times on one placed top,
+  once beside other runs, it gives one checksum. `optimize_mirroring` broke
+  ties between stacked clock balance buffers differently in each run, and
+  clock cells are now locked while cells are mirrored.
+* Every stage that routes fails on a route that ends with violations, and
+  the check was seen to fail on a routed lane with a fault
+  (`make check-route-selftest`).
+* The GDS carries no dates, so two streams of one layout have one checksum.
+* Every stage with parasitics reads them ahead of the SDC. The views are
+  held against sign-off per port group by `make view-table`, which fails:
+  the views are optimistic by more than 5 ps at both levels
+  (`signoff/pending`).
+* The top's clock wire, trim and repair stages are one repair stage with
+  one route, which times its own result again after routing; the ECO
+  stage's estimate drops the stale parasitics of the nets that it changes
+  (-112.7 ps on the phase-error path of run 027's ECO 1, which routed at
+  -130.1 ps, where the old estimate gave +19.9 ps).
+* A release run of 1.0.1 from an empty build folder was started (run 028);
+  `make signoff` in one sitting within six hours and two clean builds with
+  equal GDS checksums are still to be shown.
+
+The figures in the table below are those of release 1.0.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -92,9 +119,10 @@ Closed:
 * The top's clock trunk, balanced by construction against the lanes'
   insertion delay: routed register spread 86 ps at SS and 56 ps at FF, port
   skew met (run 022).
-* Clock slew at TT at the top: the clock wire stage on the routed top
+* Clock slew at TT at the top: the first round of the top's repair stage
   splits the register file's long gated leaves by distance, and sign-off's
-  clocks check passes (run 023; 175.3 ps on 40 pins in run 022).
+  clocks check passes (run 023, as a clock wire stage of its own; 175.3 ps
+  on 40 pins in run 022).
 * ECO 1 within the cell limit: the ECO netlist is cut at the changed nets
   and the threshold flops take clk with a load enable (run 023); 350 cells
   added and one moved in run 024.
@@ -102,51 +130,39 @@ Closed:
   against the revision's netlist, and a counterexample goes back into the
   matching (run 024; run 023's six phase-error bits were found in the first
   round). `make check-eco-netlist` runs in CI.
-* Revisions A, B and C signed off at both levels, with scan shift through
-  all 20 chains and flat timing met (run 025). The repair stage on a routed
-  database times it on its own parasitics and reads the SDC after them, as
-  sign-off does; it runs after each ECO and after the trim of revision A's
-  top, where it holds the sample inputs 16 ps earlier for flat timing.
+* Revisions A, B and C of release 1.0 signed off at both levels, with scan
+  shift through all 20 chains and flat timing met (runs 025 and 027).
 * The timing views of revision C's top are written with the lane views of
   revision C (`make top-views-C`, run 025).
-* Setup, hold, slew of data nets, IR drop, DRC and LVS of the top by
-  sign-off, and the top's DRT-1231 stop, which did not recur (runs 022 and
-  023).
+* Setup, hold, slew of data nets, IR drop, DRC and LVS of the top of
+  release 1.0 by sign-off (runs 022, 023 and 027).
 * Revisions B and C specified, patched, modelled and tested at the bench
   (A, B and C pass); ECO 2 applied on the routed lane and signed off.
 * The lane-edge hold question: the views do show the misses (run 017).
-* The release run (run 027): `make signoff SIGNOFF_ARGS=--release` from an
-  empty build folder gave SIGNOFF PASS for all six configurations, and the
-  own checks passed. The command needed two sittings: the first built every
-  level and both ECOs (revision A's top alone 14,414 s) and passed four of
-  the six sign-offs before the session ended; the second found every stage
-  current and ran the sign-offs and own checks again from the start, in
-  12,746 s. The whole command would take near nine hours on this machine
-  in one sitting.
+* The top's clock tree stage repeats on one input (F1, run 028).
+* A routing stage fails on a route that ends with violations (F2, run 028;
+  `make check-route-selftest`).
+* The GDS carries no dates (F3, run 028).
 * All six mutant survivors of the draw proved equivalent at the ports: two on
   their module (run 014), four on harnesses of the top that hold the logic
   masking them (run 021), each under the environment that record lists.
 
-Open (`signoff/pending` is empty):
+Open:
 
-* The top's clock tree stage is not repeatable to the byte:
-  `optimize_mirroring` after the multi-threaded repair flipped 15,954 cells
-  in run 026 against 15,956 in run 025 on the same input. The later
-  placement steps put the seven clock buffers concerned back, and the final
-  top was equal to the byte, but a rebuild is only shown equal after the
-  fact.
-* The trim and clock wire stages and the views stage still read the SDC
-  ahead of the parasitics. At the top the repair stage redoes the port
-  repairs in sign-off's order. Written in that order the lane's views give
-  clock-to-output 9.8 to 12.1 ps later at SS; the top reads them from its
-  floorplan on, so the change waits for a rebuild of the top (design review
-  R23, run 025). Flat timing, which reads no views, meets every lane edge.
+* A clean rebuild of release 1.0 failed (see the status above). Release
+  1.0.1 must rebuild from an empty build folder in one sitting of
+  `make signoff` within six hours, twice, with equal GDS checksums for
+  every level and revision. The top's DRT-1231 stop of that rebuild is not
+  shown gone until then: the ECO placement now keeps a site free beside
+  every new cell (F2).
+* The delivered views are optimistic against sign-off per port group by
+  more than 5 ps at both levels (`make view-table`, `signoff/pending`, F4).
+* The release run took near nine hours in run 027. Release 1.0.1's flow
+  merges the top's post-route stages into one routed repair and routes on
+  12 threads (F5, the budget in the plan under Build time); its release
+  run is still to be timed.
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
-* The repair stage on a routed database buffers nets that have no
-  parasitics until they are routed again, and is not run again after its
-  own route: a miss it leaves shows first at the final stage and at
-  sign-off (run 024, first pass of ECO 1).
 
 ## Layout of the repository
 
@@ -183,15 +199,19 @@ the project's sign-off.
 | `make LEVEL=crx_top gds` | the top to GDS, after the lane's views |
 | `make rtl-rev REV=B` (or `C`) | the RTL of a revision in `build/rev/REV` |
 | `make eco REV=B` (or `C`) | the ECO of a revision on the routed database of the one before (the ECO stage, then its repair stage on the routed ECO), to GDS and views |
+| `make view-table` (`view-table-B`, `-C`) | the Liberty views of each level against sign-off's timing per port group, and the top through the lane views against flat timing at the lane edges; fails on a view more than 5 ps optimistic |
+| `make check-route-selftest` | the route check of the routing stages on a routed lane with a fault: must fail (needs `build/crx_lane/route.odb`) |
 | `make check-eco-netlist` | the ECO netlist step on a case that random simulation misses: the first proof must fail, the second pass, and with no prover it must stop (part of `make ci`) |
-| `make signoff` | both levels to GDS, ECO 1 and ECO 2, the sign-off command on each level of each revision, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, four-state, reset path). Parts that need no other part's result run side by side, the rest of the work under `nice`; the wall time goes to `build/signoff/wall_time.tsv`. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not go together) |
+| `make signoff` | both levels to GDS, ECO 1 and ECO 2, the sign-off command on each level of each revision, and the project's own checks (floorplan, clock tree, ECO room, mutant proofs, cell count, scan shift, flat timing, view table, four-state, reset path). Parts that need no other part's result run side by side, the rest of the work under `nice`; the wall time goes to `build/signoff/wall_time.tsv`. `SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` (the two do not go together) |
 | `make handoff REV=A` (or `B`, `C`) | GDS, abstract, Liberty, netlist, SPEF and SDC of each level of the revision in `build/handoff/REV/`, with a manifest of each file, its checksum, the folder it came from and the commit |
 | `python3 tools/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 The flow stages are synth, floorplan, pdn, global_place, place, cts,
-global_route, route, trim, final, gds and views, each with a checkpoint in
-`build/LEVEL/`. The top adds wires between route and trim, and repair
-between trim and final. An ECO runs eco and eco_repair in place of the
-stages up to trim, in `build/rev/REV/LEVEL/`.
+global_route, route, repair, final, gds and views, each with a checkpoint
+in `build/LEVEL/`. The repair stage times the routed database on its own
+extraction and repairs it in rounds, each timed again after its route; at
+the top its first round also splits slow clock leaves. An ECO runs eco and
+eco_repair in place of the stages up to repair, in `build/rev/REV/LEVEL/`.
+Every stage that routes fails on a route that ends with violations.
 `build/` holds every generated file and is never committed.
 Stages rebuild when the content of their inputs changes.
