@@ -516,7 +516,7 @@ release's flow gave eight findings.
        and parasitics, per port group, at SS and FF in both modes, and the
        top through the lane views with flat timing at the lane edges; it
        fails when a view is optimistic by more than 5 ps. On run 027's
-       build it fails at both levels (input hold up to 32.4 ps at SS in the
+       build it fails at both levels (input hold up to 33.2 ps at SS in the
        lane, output setup up to 15.2 ps, the top's ``rst_n`` under its
        ``-ignore_clock_latency`` budget 410.9 ps). Open, in
        ``signoff/pending``.

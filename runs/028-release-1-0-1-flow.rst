@@ -134,7 +134,7 @@ on sign-off's inputs gives the worst setup and hold of sign-off's report to
      - worst
    * - ``crx_lane``
      - 120 of 232
-     - input hold 32.4 ps at SS (``win_data``), output setup 15.2 ps at SS
+     - input hold 33.2 ps at SS (the ``win_*`` groups), output setup 15.2 ps at SS
    * - ``crx_top``
      - 95 of 168
      - ``rst_n`` setup 410.9 ps under its ``-ignore_clock_latency`` budget,
@@ -146,3 +146,113 @@ on sign-off's inputs gives the worst setup and hold of sign-off's report to
 Revisions B and C give the same pattern. Run 027's views were written with
 the SDC ahead of the parasitics, which explains 9.8 to 12.1 ps of the output
 setup (design review R23); the rest is open (``signoff/pending``).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` was started at 16:39 UTC on a clone
+of 0f10c18 with an empty build folder, beside the clock tree and route
+check runs above. The lane's repair stage stopped at once (the clock leaf
+flag ``LEAVES=0`` was read as a file name); after the fix (95e8d1a) the same
+command was started again in the same folder at 17:20, and the stages up to
+route found their inputs unchanged. This run therefore gives stage times,
+not the wall time of one sitting.
+
+Revision A's lane, stage times at 12 routing threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 027 (s)
+     - run 028 (s)
+   * - synth to place
+     - 397
+     - 478
+   * - cts
+     - 232
+     - 287
+   * - global_route
+     - 506
+     - 570
+   * - route
+     - 1,671
+     - 1,040
+   * - trim (run 027) or repair (run 028)
+     - 1,235
+     - 932
+   * - final, views, gds
+     - 154
+     - 147
+   * - lane in all
+     - 4,195
+     - 3,454
+
+The stages up to global route ran beside the three clock tree runs and the
+route check self-test, so they took longer than in run 027. The repair
+stage's rounds:
+
+::
+
+    repair round 1: routed, worst setup 4.0 ps, worst hold 7.1 ps, 0 slew or load violations
+    repair round 1: 19 cells added, 3 resized, 46 nets routed again
+    detailed route repair_1_1: no violations
+    repair round 2: routed, worst setup 11.6 ps, worst hold 10.0 ps, 0 slew or load violations
+    repair round 2: nothing to repair
+
+``crx_lane`` and ``crx_lane_B``: SIGNOFF PASS under ``--release`` (29
+checks each; record 17 of 17). Setup +11.557 ps at SS, hold +9.935 ps at
+FF, 28.97 mW, IR drop 0.52%, utilization 48.3% (run 027: +10.153 ps,
++10.005 ps, 28.96 mW).
+
+ECO 2 on this lane (beside the top's flow, under ``nice``): 84 cells added,
+1 removed, 0 resized, 0 moved, 160 nets routed again; eco 1,979 s,
+eco_repair 104 s. Its one changed endpoint:
+
+::
+
+    eco: estimate, 1 changed endpoints, worst setup 167.6 ps, worst hold 117.3 ps, 0 slew or load violations
+    eco_repair round 1: the ECO's 1 changed endpoints, worst setup 232.6 ps, worst hold 114.7 ps
+    eco_repair round 1: nothing to repair
+
+The estimate of this endpoint is 65 ps pessimistic in setup, where the
+bounding-box wire load overstates a short net's capacitance; hold is within
+2.6 ps.
+
+The view table's lane part on this lane, whose views now read the
+parasitics ahead of the SDC (worst optimism in ps over the port groups,
+func and shift alike; 136 of 232 checks over 5 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+   * - SS, run 027's views
+     - 2.1
+     - 33.2
+     - 15.2
+     - 1.8
+   * - FF, run 027's views
+     - 7.4
+     - 12.5
+     - 2.1
+     - 6.0
+   * - SS, run 028's views
+     - 1.8
+     - 33.8
+     - 3.9
+     - 13.2
+   * - FF, run 028's views
+     - 6.9
+     - 12.2
+     - -4.2
+     - 11.7
+
+The later clock-to-output of the new order closes the output setup gap
+and opens one in output hold by about the same amount, since one delay arc
+of the view serves both checks. The input hold arcs are about 34 ps
+optimistic at SS.
