@@ -509,19 +509,28 @@ release's flow gave eight findings.
        wire stages read the SDC ahead of the routed parasitics (R23), and
        the views are optimistic against sign-off per port group.
      - high
-     - Every stage that has parasitics now reads them ahead of the SDC
-       (views, the repair stage with its clock wire session, the ECO stage).
+     - Every stage that has parasitics now reads them ahead of the SDC.
        ``make view-table`` compares each level's views, alone in a wrapper
        against the level's SDC, with the level timed on sign-off's netlist
-       and parasitics, per port group, at SS and FF in both modes, and the
+       and parasitics, per port group at SS and FF in both modes, and the
        top through the lane views with flat timing at the lane edges; it
-       fails when a view is optimistic by more than 5 ps. On run 027's
-       build it fails at both levels (input hold up to 33.2 ps at SS in the
-       lane, output setup up to 15.2 ps, the top's ``rst_n`` under its
-       ``-ignore_clock_latency`` budget 410.9 ps). Open, in
-       ``signoff/pending``.
-     - ``make view-table`` and its self-test (a lane view with one input
-       group 10 ps optimistic must fail naming that group), run 028.
+       fails on a view more than 5 ps optimistic. On run 027's build it
+       failed at both levels (input hold 33.2 ps at SS in the lane, the
+       top's ``rst_n`` 410.9 ps). The reading order alone moved the lane's
+       output setup from 15.2 to 3.9 ps and its output hold from 1.8 to
+       13.2 ps (run 028). ``write_timing_model`` works with the derates
+       taken out, the views were written with a sharp clock edge, a single
+       clock-to-output arc served both checks, driver delays were counted
+       twice, and a latency-free bound has no arc. The views stage now
+       measures every check arc, drive delay and early and late output arc
+       under sign-off's conditions and writes them over the model's. Open:
+       at the lane edges the top through the lane views is still up to
+       40.2 ps optimistic in setup into the lanes, since the check arcs are
+       scalar and the top's slews at the lane pins reach 181.6 ps
+       (``signoff/pending``).
+     - ``make view-table`` on run 027's final databases with the new views
+       stage: both levels pass, worst +1.5 ps (run 028). Its self-test on
+       the new lane view fails naming ``win_mem_we``, as it must.
    * - F5
      - The release run needs two sittings, near nine hours.
      - high

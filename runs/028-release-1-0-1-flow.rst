@@ -256,3 +256,75 @@ The later clock-to-output of the new order closes the output setup gap
 and opens one in output hold by about the same amount, since one delay arc
 of the view serves both checks. The input hold arcs are about 34 ps
 optimistic at SS.
+
+Views measured under sign-off's conditions
+------------------------------------------
+
+Reading the parasitics first did not make the lane's views agree with
+sign-off (table above). On run 027's lane, ``write_timing_model``'s own
+trace of the hold path into ``win_data[40]`` gives 3.99 ps at the port and
+191.07 ps of capture clock, where the same session's ``report_checks``
+gives 3.79 ps and 200.6 ps: the model works with the SDC's derates taken
+out, and the parent derates no check arc. The clock port had no driver in
+that session, so the clock root buffer took 34.0 ps from a sharp edge
+against 41.8 ps behind sign-off's BUFx2 (91 ps of slew). The only
+clock-to-output arc is the late one, so the parent's early derate of it
+cannot reach the early path (``eq_y[5]``: 507.4 ps late, 440.1 ps early
+at sign-off). A second timing group of equal kind is dropped by OpenSTA
+unless it carries a ``when`` condition. The top's ``rst_n`` is bounded by
+``set_max_delay -ignore_clock_latency`` and reaches no captured pin on its
+worst path, so the model gave it no arc.
+
+The views stage (commit 8c632a4) now writes the model as before, then
+restores the SDC's derates and clock drivers and measures, for each pin and
+edge, the setup and hold check from its worst path, the drive delay that
+the parent adds at the pin, and the late and early clock-to-output delay at
+the port's own load. These are written over the model's values; the early
+output arc is a copy of the late table under ``when : "VDD"``. Inputs
+bounded without clock latency get a data arc. The test controls are left
+free, so the arcs cover the shift paths too.
+
+``make view-table`` on views written this way from run 027's final
+databases (worst optimism, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - release 1.0 views
+     - new views
+   * - ``crx_lane``
+     - SS
+     - 33.2 (input hold)
+     - 1.0 (``scan_out`` hold)
+   * - ``crx_lane``
+     - FF
+     - 12.5 (input hold)
+     - 0.6
+   * - ``crx_top``
+     - SS
+     - 464.4 (``rst_n`` setup, shift)
+     - 1.5 (``ahb_hreadyout`` hold)
+   * - ``crx_top``
+     - FF
+     - 290.2 (``rst_n`` setup, shift)
+     - 0.8
+
+The session on sign-off's inputs still gives sign-off's worst slack in all
+16 cases. The self-test on the new lane view fails as it must:
+
+::
+
+    FAIL crx_lane win_mem_we setup SS func: view 181.8 ps, sign-off 171.8 ps, optimistic by 10.0 ps
+    view_table self-test: PASS, the loosened copy failed naming win_mem_we setup
+
+Timing run 027's top on sign-off's inputs with the new lane views against
+flat timing leaves the lane edges as follows: hold within 4.4 ps at SS and
+FF, output setup within 5.1 ps (``rpl_*`` at FF), input setup 15.9 ps
+(``win_*``) to 40.2 ps (``cfg_*``) optimistic at SS and 5.9 to 28.0 ps at
+FF. At ``u_lane0/cfg_radius[10]`` the top's slew is 181.6 ps, against about
+14 ps from the BUFx2 of the lane's own SDC, and the views' check arcs are
+scalar, so they cannot follow the slew. That stays open. The release run of
+this record was started before the change, so its top is built against
+lane views written only in the new reading order.

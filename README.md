@@ -41,10 +41,13 @@ What it has reached so far (run 028):
   the check was seen to fail on a routed lane with a fault
   (`make check-route-selftest`).
 * The GDS carries no dates, so two streams of one layout have one checksum.
-* Every stage with parasitics reads them ahead of the SDC. The views are
-  held against sign-off per port group by `make view-table`, which fails:
-  the views are optimistic by more than 5 ps at both levels
-  (`signoff/pending`).
+* Every stage with parasitics reads them ahead of the SDC, and the views
+  stage measures each arc under sign-off's conditions. `make view-table`
+  holds each level's views against sign-off per port group: both levels
+  pass (worst +1.5 ps) when the new stage writes them from run 027's
+  final databases, where release 1.0's views were up to 410.9 ps
+  optimistic. At the lane edges the top through the lane views is still
+  up to 40.2 ps optimistic in setup into the lanes (`signoff/pending`).
 * The top's clock wire, trim and repair stages are one repair stage with
   one route, which times its own result again after routing; the ECO
   stage's estimate drops the stale parasitics of the nets that it changes
@@ -155,8 +158,11 @@ Open:
   every level and revision. The top's DRT-1231 stop of that rebuild is not
   shown gone until then: the ECO placement now keeps a site free beside
   every new cell (F2).
-* The delivered views are optimistic against sign-off per port group by
-  more than 5 ps at both levels (`make view-table`, `signoff/pending`, F4).
+* At the lane edges the top timed through the lane views is up to 40.2 ps
+  optimistic against flat timing in setup into the lanes, because the
+  views' check arcs are scalar and the top's slews at the lane pins are
+  large (`make view-table`, `signoff/pending`, F4). The new views stage
+  has not yet been through a top build and sign-off.
 * The release run took near nine hours in run 027. Release 1.0.1's flow
   merges the top's post-route stages into one routed repair and routes on
   12 threads (F5, the budget in the plan under Build time); its release
