@@ -1,3 +1,38 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is in work and not yet signed off. It keeps the RTL, both
+ECOs, the targets and the locked limits of release 1.0, and changes the
+flow so that a clean checkout rebuilds the block in one sitting and the
+hand-off views agree with sign-off. Its findings and their outcome are F1
+to F8 in the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - clock tree stage of the top repeats on one input
+     - shown: three runs, one checksum (run 028)
+   * - every routing stage fails on router violations
+     - shown: the self-test fails on a routed lane with a fault (run 028)
+   * - GDS without dates
+     - shown on one lane streamed twice (run 028); two clean builds of
+       every level still to be compared
+   * - views within 5 ps of sign-off per port group
+     - both levels pass on run 027's databases (worst +1.5 ps); the lane
+       edges at the top are up to 40.2 ps optimistic in setup into the lanes
+   * - ``make signoff`` in one sitting within six hours
+     - the flow merges the top's post-route stages and routes on 12
+       threads; not yet timed in one sitting
+   * - routed repairs timed again after their route
+     - in the flow (run 028)
+   * - ECO 1 estimate within 20 ps of its routed timing
+     - -112.7 ps against -130.1 ps routed on run 027's top; the routed ECO
+       of 1.0.1 still to be compared
+   * - two clean release runs with equal GDS checksums
+     - not yet run
+
 Release 1.0
 ===========
 
