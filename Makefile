@@ -101,7 +101,7 @@ route: global_route
 SPLIT_LEAVES_crx_top := 1
 SPLIT_LEAVES_crx_lane := 0
 repair: route
-	$(call stage,repair,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.sh flow/routed_repair.tcl flow/clock_wires.tcl flow/clock_copies.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|CLOCK WIRES|ROUTING|DETAILED ROUTING|ROUTED REPAIR,\
+	$(call stage,repair,$(BUILD)/route.sum flow/common.tcl flow/extract.tcl flow/route_changes.tcl flow/routed_repair.sh flow/routed_repair.tcl flow/clock_wires.tcl flow/clock_copies.tcl constraints/$(LEVEL)_func.sdc,PLACEMENT|CLOCK TREE|CLOCK WIRES|ROUTING|DETAILED ROUTING|ECO|ROUTED REPAIR,\
 	  SPLIT_LEAVES=$(SPLIT_LEAVES_$(LEVEL)) bash flow/routed_repair.sh repair $(BUILD)/route.odb $(BUILD)/repair.odb,$(BUILD)/repair.odb)
 
 final: repair

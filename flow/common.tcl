@@ -126,6 +126,26 @@ proc mirror_cells {} {
   puts "mirroring: [llength $locked] clock cells held"
 }
 
+# Gives a net without parasitics the wire capacitance of its pins' bounding
+# box until it is routed. Returns 1 where the net has two pins or more.
+proc bounding_box_load {net} {
+  global eco_wire_cap_ff_per_um
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set_load [expr {$length * $eco_wire_cap_ff_per_um}] [get_nets [$net getName]]
+  return 1
+}
+
 # DETAILED ROUTE
 # A route that ends with a violation in the router's own count or in its
 # report fails the stage. A route that stops returns its error, so that the

@@ -416,27 +416,14 @@ set_propagated_clock [all_clocks]
 # The nets without parasitics: those changed above, and those that the
 # repair below adds.
 proc estimate_wire_loads {} {
-  global block estimated eco_wire_cap_ff_per_um signatures_before
+  global block estimated signatures_before
   set count 0
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] ne "SIGNAL" || (![dict exists $estimated $name] && [dict exists $signatures_before $name])} {
       continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs] < 2} {
-      continue
-    }
-    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
-    set_load [expr {$length * $eco_wire_cap_ff_per_um}] [get_nets $name]
-    incr count
+    incr count [bounding_box_load $net]
   }
   return $count
 }

@@ -89,9 +89,20 @@ set cells_before [llength [$block getInsts]]
 set signatures_before [net_signatures]
 global_route -start_incremental
 
+# The copies' clock nets take the wire capacitance of their pins' bounding
+# box until they are routed, so that the repair sees their registers' clock
+# arrivals. On run 028's routed top the worst hold went from -21.1 ps to
+# -40.1 ps once the copies' nets carried their loads.
 if {[llength $leaves]} {
   source flow/clock_copies.tcl
   split_slow_leaves $leaves
+  set estimated 0
+  foreach net [$block getNets] {
+    if {![dict exists $signatures_before [$net getName]] && [$net getSigType] eq "CLOCK"} {
+      incr estimated [bounding_box_load $net]
+    }
+  }
+  puts "$step round $round: wire loads on $estimated new clock nets"
 }
 
 # REPAIR
