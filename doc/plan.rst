@@ -844,61 +844,76 @@ Each incremental detailed route of the top costs about 35 minutes at 8
 threads however small the change, since its first two iterations sweep the
 whole die.
 
-We budget the chain as follows (seconds, run 027 at 8 routing threads
-against the plan for release 1.0.1 at 12):
+We budget the chain as follows (seconds; run 027 at 8 routing threads, the
+plan for release 1.0.1 at 12, and run 028, the first run of that flow, in
+two sittings of one folder and beside other runs):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 36 12 12 12 28
 
    * - part of the chain
      - run 027
      - budget
+     - run 028
      - change
    * - lane, synthesis to GDS and views
      - 4,195
      - 3,700
+     - 3,454
      - one routed repair in place of trim, 12 routing threads
    * - top, synthesis to clock tree
      - 1,081
      - 1,100
+     - 1,197
      - clock cells held during mirroring, no thread added
    * - top, global and detailed route
      - 5,362
      - 4,300
+     - 4,169
      - 12 routing threads
    * - top, routed repair to views
      - 7,971
      - 3,000
-     - clock wires, trim and repair in one stage with one route; a second
-       round adds about 2,300
+     - 5,403
+     - clock wires, trim and repair in one stage; run 028 needed a second
+       round (2,300 s)
    * - ECO 1 to views
      - 6,281
      - 3,300
-     - the estimate drops stale parasitics, so the routed repair has nothing
-       left to route
+     -
+     - the estimate drops stale parasitics, so the routed repair has
+       nothing left to route
    * - top of revision C, GDS and views
      - 156
      - 160
      -
+     -
    * - sign-off of ``crx_top_B`` and ``crx_top_C``
      - about 3,400
      - 3,500
+     -
      - unchanged (DRC is most of it)
    * - own checks of revisions B and C
-     - about 900
-     - 900
-     - unchanged
+     - about 2,900
+     - 1,500
+     -
+     - B and C side by side, four flat sessions each, RTL checks moved to
+       the start
    * - chain
-     - about 29,300
-     - 19,960
+     - about 31,300
+     - 20,560
+     -
      -
 
 The top's stages took 13,040 s in run 026 and 14,414 s in run 027 on the
 same flow, so a spread of 10% on the flow's part of the chain (about
-1,500 s) leaves the budget at 21,500 s, just inside six hours.
-A second round of the top's routed repair would not fit, so the first
-round must leave nothing but what a re-timing confirms.
+1,500 s) leaves the budget at 22,100 s, just over six hours. Two things
+must therefore hold: the top's routed repair ends in its first round, and
+ECO 1's repair finds nothing to route. Run 028 missed the first: its second
+round repaired two scan inputs that the first round's route had left at
+-10.4 and -5.4 ps, after the clock wire copies moved their clocks, and the
+copies' new nets now carry a wire load in the first round.
 
 Revisions
 ---------

@@ -328,3 +328,79 @@ FF. At ``u_lane0/cfg_radius[10]`` the top's slew is 181.6 ps, against about
 scalar, so they cannot follow the slew. That stays open. The release run of
 this record was started before the change, so its top is built against
 lane views written only in the new reading order.
+
+Revision A's top in the release run
+-----------------------------------
+
+The top was built against the lane views of this run (parasitics first,
+before the views change above). Stage times, beside ECO 2 and the lanes'
+sign-offs under ``nice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 027 (s)
+     - run 028 (s)
+   * - synth to place
+     - 581
+     - 580
+   * - cts
+     - 500
+     - 617
+   * - global_route
+     - 1,739
+     - 1,879
+   * - route
+     - 3,623
+     - 2,290
+   * - wires, trim and repair (run 027) or repair (run 028)
+     - 7,609
+     - see below
+
+The clock tree stage mirrored 15,682 cells with 506 clock cells held, and
+left setup +10.7 ps and hold +9.3 ps on the placement estimate. Global
+route ended at setup +7.4 ps and hold -15.9 ps at FF
+(``u_lane0/grad_data[72]`` into ``u_tap_update.g_sum[4].lane0[8]``), where
+the hold repair stopped with RSZ-0064 after 83 buffers.
+
+The repair stage's rounds:
+
+::
+
+    clock wires: routed, worst register clock slew 154.2 ps at TT, 43 of 3508 pins at or over 60.0 ps, on 7 leaves
+    repair round 1: routed, worst setup -8.4 ps, worst hold -14.8 ps, 54 slew or load violations
+    repair round 1: 193 inputs held 16.0 ps earlier, worst hold -21.1 ps
+    repair round 1: 1173 cells added, 30 resized, 2130 nets routed again
+    detailed route repair_1_1: no violations
+    repair round 2: routed, worst setup 8.5 ps, worst hold -10.4 ps, 0 slew or load violations
+    repair round 2: 22 cells added, 3 resized, 49 nets routed again
+
+Two of the seven slow leaves were the lanes' clock feeds
+(``clktrunk_lanes_west_net`` and ``clktrunk_lanes_east_net``), whose lane
+clock pins the views give as register clock pins. Each lane then hangs on
+a copy of its own. In run 027 those pins were under the limit.
+The round 1 repair took 1,139 hold buffers, against 94 in run 027's trim,
+for 631 endpoints. After its route the scan inputs of
+``store_access_data[16]`` and ``[18]`` missed hold by 10.4 and 5.4 ps, and
+round 2 repaired them. The first round had timed the clock wire copies'
+new nets without any wire. From commit b0e72b6 they take the bounding-box
+load of the ECO stage before the repair: in the first round's session on
+this top the worst hold then reads -40.1 ps against -21.1 ps, so the
+repair sees what the copies move. That change was not in this run.
+
+The third round found nothing left:
+
+::
+
+    repair round 3: routed, worst setup 12.6 ps, worst hold 9.9 ps, 0 slew or load violations
+    repair round 3: 193 inputs held 16.0 ps earlier, worst hold 9.3 ps
+    repair round 3: nothing to repair
+
+Repair stage 5,076 s (two routed rounds and a timing round; the second
+route ran beside CI), final 197 s, gds 24 s, views 106 s: 10,769 s for the
+top's stages against 14,414 s in run 027. The final stage reports setup
++12.6 ps and hold +9.9 ps. ``crx_lane_C`` passed sign-off under
+``--release`` (30 checks; setup +8.847 ps, hold +9.804 ps). The layout
+pictures of this run's final lane and top are
+``runs/pictures/crx_lane_final.png`` and ``runs/pictures/crx_top_final.png``.

@@ -601,6 +601,42 @@ sign-off's.
      -
      - 5,079
      -
+   * - :doc:`028-release-1-0-1-flow`
+     - lane
+     - 3
+     - release 1.0.1 flow, empty build folder, two sittings; sign-off PASS with ``--release`` (29 checks)
+     - +11.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     - 3,336
+     - 48.3%
+   * - :doc:`028-release-1-0-1-flow`
+     - lane C
+     - 3
+     - ECO 2 on that lane (84 added, 1 removed); sign-off PASS with ``--release`` (30 checks)
+     - +8.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     -
+     - 3,343
+     -
+   * - :doc:`028-release-1-0-1-flow`
+     - top
+     - 3
+     - final stage after two rounds of the routed repair (flow extraction)
+     - +12.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -11,9 +11,9 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Final top of run 025, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Final top of run 028 (release 1.0.1 flow), with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
-The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C: `runs/pictures/crx_lane_C_final.png`.
+The lane of run 028: `runs/pictures/crx_lane_final.png`. The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C (run 025): `runs/pictures/crx_lane_C_final.png`.
 
 **Status: release 1.0 is commit 64ed607, and its clean rebuild has failed.
 Release 1.0.1 is in work and not yet signed off.**
