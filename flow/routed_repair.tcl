@@ -41,12 +41,18 @@ puts [format "$step round $round: routed, worst setup %.1f ps, worst hold %.1f p
 report_check_types -max_slew -max_capacitance -violators > $reports/${step}_${round}_electrical.txt
 report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $reports/${step}_${round}_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $reports/${step}_${round}_hold.txt
+# Each name is looked up alone, since a list of them loses the escapes of
+# the bus brackets (run 028 found 20 of 84).
 if {[info exists ::env(ENDPOINTS)]} {
   set handle [open $::env(ENDPOINTS)]
-  set pins [get_pins -quiet [split [read -nonewline $handle] \n]]
+  set names [split [read -nonewline $handle] \n]
   close $handle
-  puts [format "$step round $round: the ECO's %d changed endpoints, worst setup %.1f ps, worst hold %.1f ps" \
-    [llength $pins] [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] \
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins -quiet $name]
+  }
+  puts [format "$step round $round: %d of the ECO's %d changed endpoints timed, worst setup %.1f ps, worst hold %.1f ps" \
+    [llength $pins] [llength $names] [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_max}]] \
     [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_min}]]]
 }
 
