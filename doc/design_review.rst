@@ -560,7 +560,10 @@ release's flow gave eight findings.
        gives those nets and its new ones the wire capacitance of their pins'
        bounding box.
      - Run 028: on run 027's final top the estimate is -112.7 ps against
-       -130.1 ps routed in run 027 (17.4 ps apart).
+       -130.1 ps routed in run 027 (17.4 ps apart). On run 028's top the
+       ECO stage repaired its estimate to +14.7 ps and the routed ECO's
+       changed endpoints came out at -4.1 ps (18.8 ps apart), which the
+       repair stage then took up.
    * - F8
      - The README and the release note said that release 1.0 is tagged, and
        that the session ended, where the command was stopped after 7.8 hours

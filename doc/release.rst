@@ -28,8 +28,9 @@ to F8 in the design review.
    * - routed repairs timed again after their route
      - in the flow (run 028)
    * - ECO 1 estimate within 20 ps of its routed timing
-     - -112.7 ps against -130.1 ps routed on run 027's top; the routed ECO
-       of 1.0.1 still to be compared
+     - +14.7 ps estimated after the ECO stage's repair, -4.1 ps routed on
+       run 028's top (18.8 ps apart); -112.7 ps against -130.1 ps on run
+       027's top
    * - two clean release runs with equal GDS checksums
      - not yet run
 

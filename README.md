@@ -52,10 +52,18 @@ What it has reached so far (run 028):
   one route, which times its own result again after routing; the ECO
   stage's estimate drops the stale parasitics of the nets that it changes
   (-112.7 ps on the phase-error path of run 027's ECO 1, which routed at
-  -130.1 ps, where the old estimate gave +19.9 ps).
-* A release run of 1.0.1 from an empty build folder was started (run 028);
-  `make signoff` in one sitting within six hours and two clean builds with
-  equal GDS checksums are still to be shown.
+  -130.1 ps, where the old estimate gave +19.9 ps). On run 028's top the
+  ECO stage repaired its estimate to +14.7 ps and the routed ECO came out
+  at -4.1 ps.
+* Run 028, a release run of the new flow from an empty build folder in two
+  sittings of one folder: the lane in 3,454 s and the top's stages in
+  10,769 s (4,195 s and 14,414 s in run 027); `crx_lane`, `crx_lane_B`
+  and `crx_lane_C` SIGNOFF PASS under `--release` (lane setup +11.6 ps,
+  hold +9.9 ps); the top's final stage at setup +12.6 ps and hold +9.9 ps
+  after two repair rounds. The session ended before the top's sign-off,
+  ECO 1's repair and the rest were done. `make signoff` in one sitting
+  within six hours and two clean builds with equal GDS checksums are still
+  to be shown; the plan's budget (Build time) is 22,100 s with the spread.
 
 The figures in the table below are those of release 1.0.
 
