@@ -430,3 +430,8 @@ and gives the same worst figures. Its first round then took 4 cells, 3
 resizes and 14 nets to route again; the session ended before that route
 finished, so the ECO's final figures, its sign-off and revision C's top are
 not part of this run.
+
+``crx_top`` passed sign-off under ``--release`` on this top (30 checks;
+levels, goals and record pass): setup +12.599 ps, hold +9.928 ps,
+155.87 mW, IR drop 0.87% (run 027: +7.903 ps, +9.671 ps, 155.52 mW). Its
+DRC took 4,552 s beside ECO 1.

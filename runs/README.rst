@@ -628,7 +628,7 @@ sign-off's.
    * - :doc:`028-release-1-0-1-flow`
      - top
      - 3
-     - final stage after two rounds of the routed repair (flow extraction)
+     - two rounds of the routed repair; sign-off PASS with ``--release`` (30 checks)
      - +12.6
      - 0
      - +9.9

@@ -59,9 +59,10 @@ What it has reached so far (run 028):
   sittings of one folder: the lane in 3,454 s and the top's stages in
   10,769 s (4,195 s and 14,414 s in run 027); `crx_lane`, `crx_lane_B`
   and `crx_lane_C` SIGNOFF PASS under `--release` (lane setup +11.6 ps,
-  hold +9.9 ps); the top's final stage at setup +12.6 ps and hold +9.9 ps
-  after two repair rounds. The session ended before the top's sign-off,
-  ECO 1's repair and the rest were done. `make signoff` in one sitting
+  hold +9.9 ps) and `crx_top` SIGNOFF PASS under `--release` (setup
+  +12.6 ps, hold +9.9 ps, 155.87 mW) after two repair rounds. The session
+  ended before ECO 1's repair, the sign-offs of B and C and the own checks
+  were done. `make signoff` in one sitting
   within six hours and two clean builds with equal GDS checksums are still
   to be shown; the plan's budget (Build time) is 22,100 s with the spread.
 
