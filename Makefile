@@ -143,9 +143,15 @@ picture:
 # CI writes them from the placed lane for the early runs (VIEW_SOURCE=place).
 VIEW_SOURCE ?= final
 export VIEW_SOURCE
+# The three sessions run side by side, each with its own log, and the
+# stage fails if any of them fails.
+view_sessions = pids=; for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner $(1) flow/views.tcl > $(CURDIR)/$(BUILD)/logs/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in ss tt ff; do cat $(CURDIR)/$(BUILD)/logs/views_$$corner.log; done; exit $$status
 views: $(VIEW_SOURCE)
 	$(call stage,views,$(BUILD)/$(VIEW_SOURCE).sum flow/common.tcl flow/views.tcl constraints/$(LEVEL)_func.sdc,VIEWS,\
-	  VIEW_CORNER=ss $(OPENROAD) flow/views.tcl && VIEW_CORNER=tt $(OPENROAD) flow/views.tcl && VIEW_CORNER=ff $(OPENROAD) flow/views.tcl,$(BUILD)/$(LEVEL).lef)
+	  $(call view_sessions,$(OPENROAD)),$(BUILD)/$(LEVEL).lef)
 
 crx_lane-%:
 	$(MAKE) LEVEL=crx_lane $*
@@ -484,8 +490,10 @@ signoff:
 	echo "make signoff: status $$status in $$seconds s"; exit $$status
 
 .PHONY: signoff-all build-lane-A build-top-A build-eco-B build-eco-C build-top-C sources-B own-checks-rtl own-checks-A own-checks-BC \
+  build-top-A-views build-eco-B-views build-top-C-views \
   $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
-signoff-all: own-checks-rtl own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+signoff-all: own-checks-rtl own-checks-A own-checks-BC $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) \
+  build-top-A-views build-eco-B-views build-top-C-views
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if [ -f build/signoff/$$config.failed ]; then echo "$$config: not signed off"; failed=1; fi; \
@@ -495,13 +503,21 @@ signoff-all: own-checks-rtl own-checks-A own-checks-BC $(addprefix signoff-confi
 build-lane-A:
 	$(MAKE) -j1 LEVEL=crx_lane views gds
 build-top-A: build-lane-A
-	$(MAKE) -j1 LEVEL=crx_top gds views
+	$(MAKE) -j1 LEVEL=crx_top gds
 build-eco-C: build-lane-A
-	$(SIGNOFF_NICE) $(MAKE) -j1 eco-level REV=C
+	$(SIGNOFF_NICE) $(MAKE) -j1 eco-level eco-views REV=C
 build-eco-B: build-top-A
 	$(MAKE) -j1 eco-level REV=B
 build-top-C: build-eco-B build-eco-C
-	$(MAKE) -j1 top-gds-C top-views-C
+	$(MAKE) -j1 top-gds-C
+# No sign-off reads the top's own views, so they are written beside the
+# longest chain (ECO 1, then the sign-offs of B and C).
+build-top-A-views: build-top-A
+	$(SIGNOFF_NICE) $(MAKE) -j1 LEVEL=crx_top views
+build-eco-B-views: build-eco-B
+	$(SIGNOFF_NICE) $(MAKE) -j1 eco-views REV=B
+build-top-C-views: build-top-C
+	$(SIGNOFF_NICE) $(MAKE) -j1 top-views-C
 # The lane of revision B is the lane of A, judged against B's sources.
 sources-B:
 	$(MAKE) -j1 eco-sources REV=B
@@ -539,9 +555,10 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_config,$(config))))
 # longest chain.
 own-checks-rtl:
 	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 rtl-checks
-own-checks-A: signoff-config-crx_lane signoff-config-crx_top
+own-checks-A: signoff-config-crx_lane signoff-config-crx_top build-top-A-views
 	$(SIGNOFF_NICE) $(MAKE) --no-print-directory -j1 own-checks
-own-checks-BC: signoff-config-crx_lane_B signoff-config-crx_top_B signoff-config-crx_lane_C signoff-config-crx_top_C
+own-checks-BC: signoff-config-crx_lane_B signoff-config-crx_top_B signoff-config-crx_lane_C signoff-config-crx_top_C \
+  build-eco-B-views build-top-C-views
 	$(SIGNOFF_NICE) $(MAKE) --no-print-directory own-checks-revs OWN_REVS="B C"
 
 signoff-run:
@@ -688,16 +705,18 @@ ECO_LEVEL_C := crx_lane
 ECO_LEVEL = $(ECO_LEVEL_$(REV))
 ECO_ARGS = LEVEL=$(ECO_LEVEL) BUILD=$(REV_BUILD)/$(ECO_LEVEL) DESIGN=$(REV_BUILD)/$(ECO_LEVEL).json \
   SETTINGS=flow/settings/$(ECO_LEVEL).tcl REV=$(REV) ECO_BASE=build/$(ECO_LEVEL)
-.PHONY: eco eco-level eco-sources eco-route eco-repair eco-final
+.PHONY: eco eco-level eco-views eco-sources eco-route eco-repair eco-final
 
-eco: eco-level
+eco: eco-level eco-views
 	@if [ "$(REV)" = C ]; then $(MAKE) --no-print-directory top-gds-C top-views-C; fi
 
-# The changed level alone.
+# The changed level alone, and its views.
 eco-level: eco-sources
 	$(MAKE) $(ECO_ARGS) synth
 	$(MAKE) $(ECO_ARGS) eco-final
-	$(MAKE) $(ECO_ARGS) -o final gds views
+	$(MAKE) $(ECO_ARGS) -o final gds
+eco-views:
+	$(MAKE) $(ECO_ARGS) -o final views
 
 # The top of revision C is the routed top of revision B, streamed out with
 # the lanes of revision C.
@@ -725,9 +744,7 @@ top-views-C:
 
 top-views-C-stage:
 	$(call stage,views,build/rev/B/crx_top/final.sum $(foreach corner,ss tt ff,build/rev/C/crx_lane/crx_lane_$(corner).lib) flow/common.tcl flow/views.tcl constraints/crx_top_func.sdc,VIEWS,\
-	  cd $(C_ROOT) && for corner in ss tt ff; do \
-	    BUILD=$(CURDIR)/$(BUILD) SETTINGS=$(CURDIR)/$(SETTINGS) VIEW_SOURCE=final VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	  done,$(BUILD)/crx_top.lef)
+	  cd $(C_ROOT) && $(call view_sessions,BUILD=$(CURDIR)/$(BUILD) SETTINGS=$(CURDIR)/$(SETTINGS) VIEW_SOURCE=final $(OPENROAD)),$(BUILD)/crx_top.lef)
 
 eco-sources:
 	@case "$(REV)" in B|C) ;; *) echo "no ECO makes revision $(REV)"; exit 1 ;; esac

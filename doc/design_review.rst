@@ -572,3 +572,12 @@ release's flow gave eight findings.
      - Each release is named by its commit. The run 027 record, the README
        and the release note say what happened to the command and the folder.
      - None needed.
+   * - F9
+     - The RTL checks of ``make signoff`` failed in runs 028 and 029: the
+       mutant proof ``gradient_valid_high`` did not end within its 1,200 s
+       beside the flow (859 and 921 s alone, runs 021 and 027), so it was
+       undecided and failed. Run 028's record did not list it.
+     - medium
+     - The proofs' time-out is one hour (``scripts/mutant_proof.py``); a
+       proof that still does not end stays undecided and fails.
+     - The RTL checks of the next release run.

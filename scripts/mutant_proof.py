@@ -176,7 +176,11 @@ MUTANTS = {
 }
 
 DEPTH = 24
-TIMEOUT = 1200
+# gradient_valid_high took 859 and 921 s alone (runs 021 and 027) and did
+# not end within 1,200 s beside the flow of make signoff (runs 028 and 029),
+# where the proofs run under nice from the start. An hour leaves room for
+# that; a proof that still does not end is undecided and fails.
+TIMEOUT = 3600
 
 # One thread for each tool, so that a proof runs on two cores: the two
 # elaborations, then the base case and the induction.

@@ -84,6 +84,15 @@ set layer_adjustment 0.25
 set detail_route_iterations 64
 # Every gap needs a filler of its neighbours' threshold implant.
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# VIEWS
+# Pin transitions (ps) at which the timing views measure their arcs: data
+# pins for the check arcs, clock pins for the check and clock-to-output arcs.
+# In run 028 the top drove the lanes' data pins with up to 321 ps at SS
+# and 244 ps at FF, and their clock pins with 25 and 16 ps.
+set view_data_slews {5 20 50 100 200 320}
+set view_clock_slews {10 30 60 100 150}
+array set view_reference_slews {data 20 clock 30}
+
 # ECO
 # New nets of an ECO carry this wire capacitance per micron of their pins'
 # bounding box until they are routed: the platform's M2 to M5, with room for
