@@ -154,6 +154,9 @@ set routed_repair_rounds 2
 # this much more. Flat timing counts the lanes' registers into the mean, and
 # its reference register for rx_data lies 12.5 ps ahead of the one that the
 # top takes alone at SS (run 024: rx_data[69] +4.1 ps at the top, -8.3 ps
-# flat).
-set port_hold_ports {rx_*}
+# flat). The scan inputs of the clk chains are timed the same way: on run
+# 028's top, scan_in[16] to u_distribution.input_data[98] held at least
+# +9.9 ps in the top's sign-off and -2.5 ps in flat timing at FF.
+# scan_in[19] starts the bus chain on hclk.
+set port_hold_ports [list rx_* {*}[lmap bit [lsearch -all [lrepeat 19 x] x] {format {scan_in[%d]} $bit}]]
 set port_hold_extra_ps 16

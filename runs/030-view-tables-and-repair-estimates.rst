@@ -1,0 +1,196 @@
+030: check tables in the timing views, and what the routed repair times
+=======================================================================
+
+Experiments on run 028's final and routed databases (commit 95e8d1a's
+build), beside the release run of run 029, with the flow of commit 8214042
+and working copies that followed it. The machine has 15 cores and 47 GB;
+the load stood between 15 and 49 while these ran, so no time below is a
+budget figure.
+
+Slews at the lane pins
+----------------------
+
+Run 027's view table left the lane edges up to 40.2 ps optimistic in setup
+into the lanes. A session of run 028's top on sign-off's netlist and
+parasitics, with the lane views of that run, gave these transitions at the
+lane pins (worst of the four lanes, rise or fall):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - SS worst (ps)
+     - FF worst (ps)
+   * - ``clk``
+     - 25.7
+     - 16.4
+   * - ``win_*``
+     - 302.8
+     - 225.8
+   * - ``tap_*``
+     - 320.9
+     - 244.4
+   * - ``cfg_*``
+     - 209.5
+     - 199.8
+   * - ``rst_n``
+     - 166.8
+     - 153.7
+
+The lane's own sign-off drives every input with a ``BUFx2``. The lane alone
+on sign-off's netlist and parasitics at SS, with a ramp on its data inputs
+in place of that driver, gave these worst slacks of the ``cfg_radius`` group
+(ps):
+
+::
+
+    driver      setup   hold
+    BUFx2       159.3   41.8
+    ramp 20 ps  158.1   43.3
+    ramp 180 ps 119.0   78.3
+
+so a scalar check arc, measured at the driver's transition, is 40 ps
+optimistic in setup where the top brings 180 ps.
+
+Check tables
+------------
+
+The views stage (``flow/views.tcl``) now measures each check arc with ramps
+on the pins, at data transitions of 5, 20, 50, 100, 200 and 320 ps and
+clock transitions of 10, 30, 60, 100 and 150 ps (through the point 20 ps /
+30 ps along each axis, ten timing passes), and writes a table over both.
+Clock-to-output arcs become tables over the clock pin's transition and the
+load. A first form took the ramps' values as they were. It failed the view
+table's lane level at SS: 54 of 232 group checks 5.2 to 6.5 ps optimistic
+(input setup and output hold), since the ramps leave out what the SDC's
+driving cells do at the lane's own sign-off. The tables are now anchored at
+sign-off's drivers: each arc's value with the SDC's driving cells, less the
+drive delay that the parent adds at the pin (as before), moved along each
+axis by the ramps' change from the transitions that those drivers give the
+pins.
+
+``scripts/view_table.py`` with the lane views so written from run 028's
+final lane, the top of run 028 on sign-off's netlist and parasitics, and
+flat timing of run 028 (``make flat-timing``):
+
+::
+
+    PASS crx_lane: 0 of 232 group checks optimistic by more than 5 ps or without a path through the view, 0 of 8 worst slacks apart from sign-off's report
+    PASS lane edges: 0 of 56 checks optimistic by more than 5 ps against flat timing
+
+The worst lane group is ``cfg_radius`` hold at SS, 1.5 ps optimistic. At the
+lane edges the worst is ``win_*`` hold at FF, 3.5 ps optimistic, and the
+most pessimistic ``grad_*`` hold at SS, 4.6 ps. With the scalar arcs of the
+same stage, the edges had failed 42 of 56 checks (run 027's databases).
+
+The top's own views, written by the same stage from run 028's final top
+with the new lane views (about 900 s a corner here, beside the release run),
+then pass too. The whole check:
+
+::
+
+    PASS crx_lane: 0 of 232 group checks optimistic by more than 5 ps or without a path through the view, 0 of 8 worst slacks apart from sign-off's report
+    PASS crx_top: 0 of 168 group checks optimistic by more than 5 ps or without a path through the view, 0 of 8 worst slacks apart from sign-off's report
+    PASS lane edges: 0 of 56 checks optimistic by more than 5 ps against flat timing
+    view_table: PASS in 361 s
+
+The worst group of ``crx_top`` is ``rx_data`` setup at FF, 1.0 ps
+optimistic. The lane edges at SS in the functional mode, worst of four
+lanes (ps):
+
+::
+
+    ports   direction  check  lane views  flat    optimism
+    win_*   in         setup  204.6       208.5   -3.9
+    win_*   in         hold   129.5       126.3    3.2
+    tap_*   in         setup  180.2       182.8   -2.6
+    tap_*   in         hold   213.0       211.6    1.4
+    cfg_*   in         setup  203.2       206.7   -3.5
+    cfg_*   in         hold   246.7       244.8    1.9
+    rst_n   in         setup  262.6       265.0   -2.4
+    rst_n   in         hold   189.9       187.7    2.2
+    eq_*    out        setup  234.3       232.0    2.3
+    eq_*    out        hold    51.5        55.7   -4.2
+    grad_*  out        setup  412.5       411.5    1.0
+    grad_*  out        hold    46.0        50.6   -4.6
+    rpl_*   out        setup  443.6       442.2    1.4
+    rpl_*   out        hold    48.2        51.1   -2.9
+
+These views are of run 028's layouts; the top of run 028 was built against
+that run's scalar lane views. A top built against the new views, and the
+check on its release build, are still to come.
+
+Flat timing of run 028
+----------------------
+
+``make flat-timing`` on run 028's sign-off netlists and parasitics (run 028
+had not reached it):
+
+::
+
+    flat SS func: setup WNS 11.6 ps, hold WNS 5.9 ps, ... met (propagated clocks)
+    flat SS shift: setup WNS 4423.8 ps, hold WNS 6.4 ps, ... met (propagated clocks)
+    flat FF func: setup WNS 209.0 ps, hold WNS -2.5 ps, setup TNS 0.0 ps, hold TNS -2.5 ps, 0 setup and 1 hold violations, VIOLATED (propagated clocks)
+    flat FF shift: setup WNS 5254.6 ps, hold WNS -0.4 ps, setup TNS 0.0 ps, hold TNS -0.4 ps, 0 setup and 1 hold violations, VIOLATED (propagated clocks)
+
+Both misses are ``scan_in[16]`` to ``u_distribution.input_data[98]``. The
+top's own sign-off held every endpoint at +9.9 ps or more; flat timing
+takes the port budgets' reference register from the lanes' registers too,
+as it did for ``rx_data`` in run 024. The routed repair now holds the scan
+inputs of the clk chains 16 ps earlier, as it does the sample inputs
+(``port_hold_ports`` in ``flow/settings/crx_top.tcl``). Run 028's top
+therefore does not meet flat timing at FF; it is not a release.
+
+The routed repair's second round
+--------------------------------
+
+Run 028's top needed a second routed round for two scan inputs. On run
+028's databases, ``store_access_data[16]/SI`` at FF read +14.7 ps on the
+routed top before the repair and -10.4 ps after the first round's route.
+Its capture clock came 23.6 ps later than the first round had timed it:
+``clkbuf_1_1_0_u_regs.register_clock``, sized to ``BUFx24`` by the clock
+wire split, drove three copies 123 to 284 um away, and once routed carried
+45.7 fF and 18.5 ps of wire to ``clkbuf_3_5_0_u_regs.register_clock``,
+24 um from it; the first round had timed that net on its extracted 10.1 fF
+from before the split.
+
+Three ways of timing the split's nets before the route were tried on run
+028's routed top (``flow/routed_repair.tcl`` up to its repair, same leaves
+and same copies as run 028):
+
+::
+
+    capture clock at store_access_data[16]/CLK, FF     arrival   hold at /SI
+    routed top before the split                            296.2 ps  +14.7 ps
+    routed after the first round (run 028)                 321.6 ps  -10.4 ps
+    split, extracted parasitics kept (as in the flow)      298.6 ps  +12.2 ps  (10.1 fF on the leaf)
+    split nets dropped, bounding-box loads                 298.0 ps  +12.9 ps  (45.6 fF on the leaf)
+    split nets dropped, placement estimate                 285.8 ps  +25.1 ps  (9.7 fF on the leaf)
+
+The bounding-box load gives the leaf its routed capacitance but no wire
+resistance, so the 18.5 ps of wire are still missing. The placement
+estimate, made ahead of the SDC and then replaced by the extraction on the
+kept nets, left the dropped nets with their pin capacitance alone, and
+``repair_design`` did not estimate them again. Neither removes the second
+round, so the flow keeps the timing of run 028 (bounding-box loads on the
+copies' new nets only). A model of the split nets' wire resistance, such as
+a generated SPEF for them, is the next step and is not done. A first round
+run to the end here (1,157 cells added, 2,112 nets routed again) was killed
+for memory in its detailed route, beside the release run of run 029.
+
+An estimate for ECO 1 that was not kept
+---------------------------------------
+
+The same placement estimate in place of the bounding-box loads of the ECO
+stage (F7) was tried on run 028's top with ECO 1, stopping before the
+route:
+
+::
+
+    bounding-box loads (run 028):  estimate -98.4 ps, after repair +14.7 ps
+    placement estimate:            estimate +48.7 ps, after repair -82.2 ps (hold repair only)
+
+Run 028's routed ECO timed on its own extraction gave -4.1 ps on its
+changed endpoints (83 of 84 found), and on run 027's top the unrepaired
+ECO routed at -130.1 ps. The placement estimate is far from both, so the
+ECO stage keeps its bounding-box loads.
