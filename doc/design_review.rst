@@ -448,6 +448,7 @@ did not rebuild: the lanes passed with the recorded figures, and the top
 stopped at its trim stage with ODB-0390 after the clock wire stage had
 handed on 106 router violations. That rebuild and a reading of the
 release's flow gave eight findings.
+F9 came from the release runs of 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -523,14 +524,21 @@ release's flow gave eight findings.
        clock-to-output arc served both checks, driver delays were counted
        twice, and a latency-free bound has no arc. The views stage now
        measures every check arc, drive delay and early and late output arc
-       under sign-off's conditions and writes them over the model's. Open:
-       at the lane edges the top through the lane views is still up to
-       40.2 ps optimistic in setup into the lanes, since the check arcs are
-       scalar and the top's slews at the lane pins reach 181.6 ps
-       (``signoff/pending``).
-     - ``make view-table`` on run 027's final databases with the new views
-       stage: both levels pass, worst +1.5 ps (run 028). Its self-test on
-       the new lane view fails naming ``win_mem_we``, as it must.
+       under sign-off's conditions and writes them over the model's. With
+       scalar check arcs the top through the lane views was still up to
+       40.2 ps optimistic in setup into the lanes, since the top drives the
+       lane pins with up to 321 ps (run 030). The check arcs are now tables
+       over the data and clock pins' transitions, measured with ramps and
+       anchored at sign-off's drivers, and the clock-to-output arcs tables
+       over the clock pin's transition and the load. Open: no top has yet
+       been built against the table views (``signoff/pending``).
+     - ``make view-table`` on run 027's final databases with the scalar
+       views: both levels pass, worst +1.5 ps, lane edges fail (run 028).
+       On run 028's final databases with the table views: both levels and
+       the lane edges pass, worst 3.5 ps optimistic (run 030). Its
+       self-test fails naming the loosened group, as it must: ``win_mem_we``
+       on the scalar lane view (run 028), ``cfg_radius`` on the table view,
+       10.0 ps optimistic (run 030).
    * - F5
      - The release run needs two sittings, near nine hours.
      - high
@@ -538,16 +546,22 @@ release's flow gave eight findings.
        wire, trim and repair stages, each with a detailed route of the whole
        die, are one repair stage with one route; routing runs on 12 threads;
        the checks on the RTL alone run from the start and those of B and C
-       do not wait for A's.
-     - Run 028 (stage times), and the release runs of 1.0.1.
+       do not wait for A's; the top's views, ECO 1's and those of the top
+       of C are written beside the longest chain, their three corners side
+       by side. Open: the budget still exceeds six hours.
+     - Run 028 (stage times), run 029 (in part), and the release runs of
+       1.0.1.
    * - F6
      - A repair on a routed database is not timed again after its own
        route, so a miss that it leaves shows first at sign-off.
      - medium
      - ``flow/routed_repair.sh`` runs the repair in rounds: each round
        extracts and times what the last one routed, and the last prints
-       what is left.
-     - Run 028.
+       what is left. Run 028's top needed a second round: a clock leaf that
+       the first round split carried 18.5 ps of wire once routed, which
+       neither its old extraction, a bounding-box load nor a placement
+       estimate foresees (run 030). Open: a wire model for the split nets.
+     - Run 028; run 030.
    * - F7
      - ECO 1's stage timed the phase-error path at +19.9 ps and the routed
        ECO came out at -130.1 ps (run 025), so its repair spent the stage's

@@ -844,9 +844,10 @@ Each incremental detailed route of the top costs about 35 minutes at 8
 threads however small the change, since its first two iterations sweep the
 whole die.
 
-We budget the chain as follows (seconds; run 027 at 8 routing threads, the
-plan for release 1.0.1 at 12, and run 028, the first run of that flow, in
-two sittings of one folder and beside other runs):
+The chain in seconds: run 027 at 8 routing threads, run 028 (the first
+run of the 1.0.1 flow, in two sittings of one folder and beside other
+runs), and the chain as the flow stands now, taking run 028's figures for
+what it has not changed:
 
 .. list-table::
    :header-rows: 1
@@ -854,66 +855,67 @@ two sittings of one folder and beside other runs):
 
    * - part of the chain
      - run 027
-     - budget
      - run 028
+     - now
      - change
    * - lane, synthesis to GDS and views
      - 4,195
-     - 3,700
      - 3,454
-     - one routed repair in place of trim, 12 routing threads
+     - 3,600
+     - one routed repair in place of trim, 12 routing threads; views with
+       check tables, three corners side by side (148 s in run 029)
    * - top, synthesis to clock tree
      - 1,081
-     - 1,100
      - 1,197
+     - 1,200
      - clock cells held during mirroring, no thread added
    * - top, global and detailed route
      - 5,362
-     - 4,300
      - 4,169
+     - 4,200
      - 12 routing threads
-   * - top, routed repair to views
+   * - top, routed repair to GDS
      - 7,971
-     - 3,000
-     - 5,403
+     - 5,297
+     - 5,300
      - clock wires, trim and repair in one stage; run 028 needed a second
-       round (2,300 s)
-   * - ECO 1 to views
+       round (about 2,300 s); the top's views beside the chain
+   * - ECO 1 to GDS
      - 6,281
-     - 3,300
-     -
-     - the estimate drops stale parasitics, so the routed repair has
-       nothing left to route
-   * - top of revision C, GDS and views
+     - 4,950
+     - 4,950
+     - ECO 1's routed repair still routes (run 028: -4.1 ps on its changed
+       endpoints); its views beside the chain
+   * - top of revision C, GDS
      - 156
-     - 160
-     -
-     -
+     - 
+     - 30
+     - its views beside the chain
    * - sign-off of ``crx_top_B`` and ``crx_top_C``
      - about 3,400
-     - 3,500
-     -
-     - unchanged (DRC is most of it)
+     - 
+     - 4,500
+     - side by side; run 028's ``crx_top`` took 4,500 s beside ECO 1, DRC
+       most of it
    * - own checks of revisions B and C
      - about 2,900
+     - 
      - 1,500
-     -
-     - B and C side by side, four flat sessions each, RTL checks moved to
-       the start
+     - B and C side by side, four flat sessions each, RTL checks at the
+       start
    * - chain
      - about 31,300
-     - 20,560
-     -
+     - 
+     - about 25,300
      -
 
-The top's stages took 13,040 s in run 026 and 14,414 s in run 027 on the
-same flow, so a spread of 10% on the flow's part of the chain (about
-1,500 s) leaves the budget at 22,100 s, just over six hours. Two things
-must therefore hold: the top's routed repair ends in its first round, and
-ECO 1's repair finds nothing to route. Run 028 missed the first: its second
-round repaired two scan inputs that the first round's route had left at
--10.4 and -5.4 ps, after the clock wire copies moved their clocks, and the
-copies' new nets now carry a wire load in the first round.
+The chain is about seven hours, not six. It reaches six only if the top's
+routed repair ends in its first round and ECO 1's repair finds nothing to
+route (about 21,000 s), and even then the spread between runs (the top took
+13,040 s in run 026 and 14,414 s in run 027) leaves no room. Run 028's
+second round came from a split clock leaf whose routed wire no estimate
+foresaw (run 030); ECO 1's estimate was 18.8 ps optimistic against its
+route (run 028). Both are open, and so is the six-hour sitting.
 
 Revisions
 ---------

@@ -5,7 +5,7 @@ Release 1.0.1 is in work and not yet signed off. It keeps the RTL, both
 ECOs, the targets and the locked limits of release 1.0, and changes the
 flow so that a clean checkout rebuilds the block in one sitting and the
 hand-off views agree with sign-off. Its findings and their outcome are F1
-to F8 in the design review.
+to F9 in the design review.
 
 .. list-table::
    :header-rows: 1
@@ -16,21 +16,30 @@ to F8 in the design review.
      - shown: three runs, one checksum (run 028)
    * - every routing stage fails on router violations
      - shown: the self-test fails on a routed lane with a fault (run 028)
-   * - GDS without dates
-     - shown on one lane streamed twice (run 028); two clean builds of
-       every level still to be compared
-   * - views within 5 ps of sign-off per port group
-     - both levels pass on run 027's databases (worst +1.5 ps); the lane
-       edges at the top are up to 40.2 ps optimistic in setup into the lanes
+   * - GDS without dates, equal checksums of two clean builds
+     - shown for the lane and the lane of revision C: runs 028 and 029,
+       both from empty folders, give one GDS checksum each (2fab5c31...,
+       4fa96a2e...); the tops not yet compared
+   * - views within 5 ps of sign-off per port group and at the lane edges
+     - shown on run 028's databases with check tables over the pins'
+       transitions (worst 3.5 ps optimistic, run 030); no top yet built
+       against them
    * - ``make signoff`` in one sitting within six hours
-     - the flow merges the top's post-route stages and routes on 12
-       threads; not yet timed in one sitting
+     - not shown: the budget still exceeds six hours, run 029 (commit
+       3d4600e) did not end within this session
    * - routed repairs timed again after their route
-     - in the flow (run 028)
+     - in the flow (run 028); run 028's top needed a second round, traced
+       to the wire of a split clock leaf (run 030)
    * - ECO 1 estimate within 20 ps of its routed timing
      - +14.7 ps estimated after the ECO stage's repair, -4.1 ps routed on
        run 028's top (18.8 ps apart); -112.7 ps against -130.1 ps on run
        027's top
+   * - RTL checks beside the flow
+     - failed in runs 028 and 029 (a proof undecided at 1,200 s); an hour
+       now (F9)
+   * - flat timing at SS and FF
+     - run 028's top misses hold at FF by 2.5 ps on ``scan_in[16]``; the
+       scan inputs now take the routed repair's extra port hold margin
    * - two clean release runs with equal GDS checksums
      - not yet run
 

@@ -116,6 +116,15 @@ lanes (ps):
     rpl_*   out        setup  443.6       442.2    1.4
     rpl_*   out        hold    48.2        51.1   -2.9
 
+The view table's self-test on the table view loosens the setup tables of
+one input group by 11.3 ps and must fail naming it:
+
+::
+
+    self-test: 16 setup arcs of cfg_radius loosened by 11.3 ps in build/view_selftest/crx_lane_ss_cfg_radius_loose.lib (the clean view is -1.3 ps against sign-off)
+    FAIL crx_lane cfg_radius setup SS func: view 169.3 ps, sign-off 159.3 ps, optimistic by 10.0 ps
+    view_table self-test: PASS, the loosened copy failed naming cfg_radius setup
+
 These views are of run 028's layouts; the top of run 028 was built against
 that run's scalar lane views. A top built against the new views, and the
 check on its release build, are still to come.

@@ -637,6 +637,54 @@ sign-off's.
      -
      -
      -
+   * - :doc:`029-clean-release-run`
+     - lane
+     - 3
+     - clean clone of 3d4600e, empty build folder; sign-off PASS with ``--release`` (29 checks); GDS and databases equal to run 028's
+     - +11.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     - 3,336
+     - 48.3%
+   * - :doc:`029-clean-release-run`
+     - lane C
+     - 3
+     - ECO 2 on that lane, nothing left to repair; GDS equal to run 028's
+     - +8.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     -
+     -
+   * - :doc:`029-clean-release-run`
+     - top
+     - 3
+     - global route and its repair, against the lane views of commit 8c632a4
+     - -22.4
+     - -98.7
+     - +4.3
+     - 0
+     -
+     -
+     -
+     -
+   * - :doc:`030-view-tables-and-repair-estimates`
+     - lane and top
+     - 3
+     - timing views with check tables on run 028's final databases; ``make view-table`` PASS (worst 3.5 ps optimistic at the lane edges)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

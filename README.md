@@ -31,7 +31,7 @@ its trim stage then stopped (ODB-0390). The findings and their outcome are
 F1 to F8 in `doc/design_review.rst`.
 
 Release 1.0.1 keeps the RTL, both ECOs, the targets and the locked limits.
-What it has reached so far (run 028):
+What it has reached so far (runs 028 to 030):
 
 * The top's clock tree stage repeats: run three times on one placed top,
   once beside other runs, it gives one checksum. `optimize_mirroring` broke
@@ -40,31 +40,43 @@ What it has reached so far (run 028):
 * Every stage that routes fails on a route that ends with violations, and
   the check was seen to fail on a routed lane with a fault
   (`make check-route-selftest`).
-* The GDS carries no dates, so two streams of one layout have one checksum.
-* Every stage with parasitics reads them ahead of the SDC, and the views
-  stage measures each arc under sign-off's conditions. `make view-table`
-  holds each level's views against sign-off per port group: both levels
-  pass (worst +1.5 ps) when the new stage writes them from run 027's
-  final databases, where release 1.0's views were up to 410.9 ps
-  optimistic. At the lane edges the top through the lane views is still
-  up to 40.2 ps optimistic in setup into the lanes (`signoff/pending`).
+* The GDS carries no dates. Two clean builds from empty folders, run 028
+  (commit 0f10c18) and run 029 (commit 3d4600e), whose lane flows are the
+  same, gave one checksum for the lane's GDS (2fab5c31...) and for the GDS
+  of the lane of revision C (4fa96a2e...), and equal lane databases after
+  the clock tree, route, repair and final stages. The top has not yet been
+  compared.
+* Every stage with parasitics reads them ahead of the SDC. The views carry
+  check tables over the pins' transitions, anchored at sign-off's drivers,
+  since the top drives the lane pins with up to 321 ps where the lane's own
+  sign-off drives them with a `BUFx2`. Written from run 028's final
+  databases, the views of both levels pass `make view-table` alone and at
+  the lane edges against flat timing (worst 3.5 ps optimistic; the scalar
+  arcs were up to 40.2 ps optimistic there), run 030. A top built against
+  these views is still to come (`signoff/pending`).
 * The top's clock wire, trim and repair stages are one repair stage with
-  one route, which times its own result again after routing; the ECO
-  stage's estimate drops the stale parasitics of the nets that it changes
-  (-112.7 ps on the phase-error path of run 027's ECO 1, which routed at
-  -130.1 ps, where the old estimate gave +19.9 ps). On run 028's top the
-  ECO stage repaired its estimate to +14.7 ps and the routed ECO came out
-  at -4.1 ps.
-* Run 028, a release run of the new flow from an empty build folder in two
-  sittings of one folder: the lane in 3,454 s and the top's stages in
-  10,769 s (4,195 s and 14,414 s in run 027); `crx_lane`, `crx_lane_B`
-  and `crx_lane_C` SIGNOFF PASS under `--release` (lane setup +11.6 ps,
-  hold +9.9 ps) and `crx_top` SIGNOFF PASS under `--release` (setup
-  +12.6 ps, hold +9.9 ps, 155.87 mW) after two repair rounds. The session
-  ended before ECO 1's repair, the sign-offs of B and C and the own checks
-  were done. `make signoff` in one sitting
-  within six hours and two clean builds with equal GDS checksums are still
-  to be shown; the plan's budget (Build time) is 22,100 s with the spread.
+  one route a round, which times its own result again after routing; the
+  ECO stage's estimate drops the stale parasitics of the nets that it
+  changes (-112.7 ps on the phase-error path of run 027's ECO 1, which
+  routed at -130.1 ps, where the old estimate gave +19.9 ps). On run 028's
+  top the ECO stage repaired its estimate to +14.7 ps and the routed ECO
+  came out at -4.1 ps.
+* Run 028's top needed a second routed round because a split clock leaf
+  carries 18.5 ps of wire once routed that no estimate tried here foresees
+  (run 030). The top's views, ECO 1's views and those of the top of C are
+  now written beside the longest chain.
+* Run 028 signed off `crx_lane`, `crx_lane_B`, `crx_lane_C` and `crx_top`
+  under `--release` (top setup +12.6 ps, hold +9.9 ps, 155.87 mW), but its
+  flat timing misses hold at FF by 2.5 ps on `scan_in[16]` (run 030), and
+  its RTL checks failed: the mutant proof `gradient_valid_high` did not end
+  within 1,200 s beside the flow (also in run 029; the proofs now have an
+  hour, F9). The scan inputs of the clk chains now take the same extra hold
+  margin in the routed repair as the sample inputs.
+* Run 029, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  3d4600e, had reached the top's routing when this was written; see its
+  record. `make signoff` in one sitting within six hours and two clean
+  builds of every level with equal GDS checksums are still to be shown;
+  the plan's budget (Build time) still exceeds six hours.
 
 The figures in the table below are those of release 1.0.
 
@@ -167,15 +179,20 @@ Open:
   every level and revision. The top's DRT-1231 stop of that rebuild is not
   shown gone until then: the ECO placement now keeps a site free beside
   every new cell (F2).
-* At the lane edges the top timed through the lane views is up to 40.2 ps
-  optimistic against flat timing in setup into the lanes, because the
-  views' check arcs are scalar and the top's slews at the lane pins are
-  large (`make view-table`, `signoff/pending`, F4). The new views stage
-  has not yet been through a top build and sign-off.
+* The timing views now carry check tables over the pins' transitions and
+  pass the view table on run 028's databases (run 030), but no top has yet
+  been built against them, and no release build has been checked with
+  them (`make view-table`, `signoff/pending`, F4).
 * The release run took near nine hours in run 027. Release 1.0.1's flow
-  merges the top's post-route stages into one routed repair and routes on
-  12 threads (F5, the budget in the plan under Build time); its release
-  run is still to be timed.
+  merges the top's post-route stages into one routed repair, routes on 12
+  threads and writes the views beside the longest chain (F5, the budget in
+  the plan under Build time), but the budget still exceeds six hours: the
+  top's routed repair needed a second round in run 028 (F6, run 030), and
+  the sign-offs of B and C at the end take over an hour. Its release run is
+  still to be timed in one sitting.
+* Flat timing of run 028 misses hold at FF by 2.5 ps on `scan_in[16]`; the
+  routed repair now holds those inputs with the sample inputs' margin, not
+  yet through a build.
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 
