@@ -15,9 +15,64 @@ set step $::env(STEP)
 set round $::env(ROUND)
 set eco [string match eco* $step]
 read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+set hold_target [expr {$eco ? $routed_hold_margin_ps : $hold_margin_ps}]
+set hold_floor [expr {$eco ? $routed_hold_margin_ps : 0.0}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# CLOCK WIRES
+set leaves {}
+if {[info exists ::env(LEAVES)]} {
+  set handle [open $::env(LEAVES)]
+  set leaves [split [read -nonewline $handle] \n]
+  close $handle
+}
+remove_fillers
+set masters_before [cell_masters]
+set cells_before [llength [$block getInsts]]
+set signatures_before [net_signatures]
+global_route -start_incremental
+
+# Slow leaves are split ahead of the timing. A leaf that gives loads to its
+# copies keeps its net, whose extracted parasitics then no longer hold: on
+# run 028's top a leaf of the register file was timed on its old 10.1 fF,
+# and once routed its copies hung 45.7 fF and 18.5 ps of wire on it, so a
+# register that the first round left at +12.2 ps of hold came out at
+# -10.4 ps and needed a second round. Every net that the split changes or
+# makes is therefore dropped from the extracted parasitics and timed on an
+# RC tree of its pins (wire_spef), which gave that register -5.3 ps before
+# the repair (run 030).
+if {[llength $leaves]} {
+  source flow/clock_copies.tcl
+  split_slow_leaves $leaves
+}
+set changed {}
+dict for {name pins} [net_signatures] {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+    lappend changed [$block findNet $name]
+  }
+}
+set spef $::env(SPEF)
+if {[llength $changed]} {
+  set handle [open $build/${step}_${round}_modelled.txt w]
+  puts $handle [join [lmap net $changed {$net getName}] \n]
+  close $handle
+  set kept $build/${step}_${round}_kept.spef
+  puts [exec python3 flow/spef_drop.py --spef $::env(SPEF) --nets $build/${step}_${round}_modelled.txt --out $kept]
+  set modelled [wire_spef $changed $build/${step}_${round}_wires.spef $clock_wire_ohm_per_um $clock_wire_ff_per_um]
+  set spef $build/${step}_${round}_timed.spef
+  exec cat $kept $build/${step}_${round}_wires.spef > $spef
+  file delete $kept
+  puts "$step round $round: $modelled nets changed by the clock wires timed on a wire model"
+}
+
+# TIMING
 set ::clock_tree_built 1
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner $spef
 }
 read_timing func
 if {!$eco} {
@@ -25,13 +80,6 @@ if {!$eco} {
 }
 set_propagated_clock [all_clocks]
 set_flow_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set reports $build/reports
-set hold_target [expr {$eco ? $routed_hold_margin_ps : $hold_margin_ps}]
-set hold_floor [expr {$eco ? $routed_hold_margin_ps : 0.0}]
 
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
@@ -69,14 +117,6 @@ if {[llength $port_hold_ports]} {
     [llength $ports] $port_hold_extra_ps $worst_hold]
 }
 
-# CLOCK WIRES
-set leaves {}
-if {[info exists ::env(LEAVES)]} {
-  set handle [open $::env(LEAVES)]
-  set leaves [split [read -nonewline $handle] \n]
-  close $handle
-}
-
 set summary [open $reports/${step}_${round}.txt w]
 # The flow's first round always repairs to its margins. Later rounds, and
 # every round of an ECO, repair only what fails.
@@ -89,30 +129,8 @@ if {!$needed || $::env(ACTION) eq "check"} {
   exit
 }
 
-set masters_before [cell_masters]
-remove_fillers
-set cells_before [llength [$block getInsts]]
-set signatures_before [net_signatures]
-global_route -start_incremental
-
-# The copies' clock nets take the wire capacitance of their pins' bounding
-# box until they are routed, so that the repair sees their registers' clock
-# arrivals. On run 028's routed top the worst hold went from -21.1 ps to
-# -40.1 ps once the copies' nets carried their loads.
-if {[llength $leaves]} {
-  source flow/clock_copies.tcl
-  split_slow_leaves $leaves
-  set estimated 0
-  foreach net [$block getNets] {
-    if {![dict exists $signatures_before [$net getName]] && [$net getSigType] eq "CLOCK"} {
-      incr estimated [bounding_box_load $net]
-    }
-  }
-  puts "$step round $round: wire loads on $estimated new clock nets"
-}
-
 # REPAIR
-# Nets that this stage splits have no parasitics until they are routed, so
+# Nets that this stage adds have no parasitics until they are routed, so
 # long wires are left to the placed stages and only slew and load are
 # repaired here.
 foreach port $case_held_ports {

@@ -119,6 +119,13 @@ set clock_wire_reach_um 30
 set clock_wire_feed_um 140
 set clock_wire_buffer BUFx12_ASAP7_75t_L
 set clock_wire_feed_buffer BUFx24_ASAP7_75t_L
+# The repair times the nets that the split changes on an RC tree of their
+# pins until they are routed: M5's resistance from the platform and 0.2 fF
+# per micron. On run 028's split, the leaf clknet_1_1_0 modelled so carried
+# 47.6 fF (45.7 fF routed) and a register 316.1 ps of capture clock (321.6
+# routed; 298.6 on the old extraction), run 030.
+set clock_wire_ohm_per_um 19.3
+set clock_wire_ff_per_um 0.2
 
 # ROUTING
 set route_threads 12
