@@ -560,8 +560,12 @@ F9 came from the release runs of 1.0.1.
        what is left. Run 028's top needed a second round: a clock leaf that
        the first round split carried 18.5 ps of wire once routed, which
        neither its old extraction, a bounding-box load nor a placement
-       estimate foresees (run 030). Open: a wire model for the split nets.
-     - Run 028; run 030.
+       estimate foresees. The nets that the split changes are now timed on
+       an RC tree of their pins, which comes within 5.5 ps of the routed
+       capture clock there (run 030).
+     - Run 028; run 030 (the first round up to its repair on run 028's
+       routed top); the next release run for a first round that leaves
+       nothing.
    * - F7
      - ECO 1's stage timed the phase-error path at +19.9 ps and the routed
        ECO came out at -130.1 ps (run 025), so its repair spent the stage's

@@ -913,9 +913,11 @@ The chain is about seven hours, not six. It reaches six only if the top's
 routed repair ends in its first round and ECO 1's repair finds nothing to
 route (about 21,000 s), and even then the spread between runs (the top took
 13,040 s in run 026 and 14,414 s in run 027) leaves no room. Run 028's
-second round came from a split clock leaf whose routed wire no estimate
-foresaw (run 030); ECO 1's estimate was 18.8 ps optimistic against its
-route (run 028). Both are open, and so is the six-hour sitting.
+second round came from a split clock leaf whose routed wire its old
+extraction did not hold; the first round now times the split's nets on an
+RC tree of their pins (run 030), not yet through a release run. ECO 1's
+estimate was 18.8 ps optimistic against its route (run 028). The six-hour
+sitting is open.
 
 Revisions
 ---------

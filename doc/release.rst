@@ -29,7 +29,8 @@ to F9 in the design review.
        3d4600e) did not end within this session
    * - routed repairs timed again after their route
      - in the flow (run 028); run 028's top needed a second round, traced
-       to the wire of a split clock leaf (run 030)
+       to the wire of a split clock leaf, which the first round now models
+       (run 030)
    * - ECO 1 estimate within 20 ps of its routed timing
      - +14.7 ps estimated after the ECO stage's repair, -4.1 ps routed on
        run 028's top (18.8 ps apart); -112.7 ps against -130.1 ps on run

@@ -175,17 +175,40 @@ and same copies as run 028):
     split, extracted parasitics kept (as in the flow)      298.6 ps  +12.2 ps  (10.1 fF on the leaf)
     split nets dropped, bounding-box loads                 298.0 ps  +12.9 ps  (45.6 fF on the leaf)
     split nets dropped, placement estimate                 285.8 ps  +25.1 ps  (9.7 fF on the leaf)
+    split nets dropped, RC tree of their pins             316.1 ps   -5.3 ps  (47.6 fF on the leaf)
 
 The bounding-box load gives the leaf its routed capacitance but no wire
 resistance, so the 18.5 ps of wire are still missing. The placement
 estimate, made ahead of the SDC and then replaced by the extraction on the
 kept nets, left the dropped nets with their pin capacitance alone, and
-``repair_design`` did not estimate them again. Neither removes the second
-round, so the flow keeps the timing of run 028 (bounding-box loads on the
-copies' new nets only). A model of the split nets' wire resistance, such as
-a generated SPEF for them, is the next step and is not done. A first round
-run to the end here (1,157 cells added, 2,112 nets routed again) was killed
-for memory in its detailed route, beside the release run of run 029.
+``repair_design`` did not estimate them again. The RC tree (``wire_spef``
+in ``flow/route_changes.tcl``) writes each changed net as a rectilinear
+spanning tree of its pins, 19.3 ohm and 0.2 fF per micron (M5's resistance
+in the platform, and the ECO stage's capacitance), into a SPEF that joins
+the extraction of the unchanged nets. It comes within 5.5 ps of the routed
+capture clock, where the others were 23 to 36 ps short. With the first
+round's hold margin of 10 ps, the register would have been repaired to
+about +5 ps routed, and the second round would not have been needed for
+it.
+
+The routed repair now times the split's nets so (commit 49c3ea7). It
+ran on run 028's routed top up to its repair (``ACTION=check``):
+
+::
+
+    spef_drop: 12 of 21 changed nets dropped, 40524 nets kept
+    repair round 1: 18 nets changed by the clock wires timed on a wire model
+    repair round 1: routed, worst setup -8.4 ps, worst hold -14.8 ps, 54 slew or load violations
+    repair round 1: 212 inputs held 16.0 ps earlier, worst hold -20.9 ps
+
+The three changed nets without a model kept only their driver after the
+split. 212 inputs now take the extra hold margin (193 before), with the
+scan inputs of the clk chains.
+
+A whole first round with its route was not run here: one with the
+placement estimate (1,157 cells added, 2,112 nets routed again) was killed
+for memory in its detailed route, beside the release run of run 029. That
+the second round is gone is for the next release run to show.
 
 An estimate for ECO 1 that was not kept
 ---------------------------------------

@@ -62,9 +62,11 @@ What it has reached so far (runs 028 to 030):
   top the ECO stage repaired its estimate to +14.7 ps and the routed ECO
   came out at -4.1 ps.
 * Run 028's top needed a second routed round because a split clock leaf
-  carries 18.5 ps of wire once routed that no estimate tried here foresees
-  (run 030). The top's views, ECO 1's views and those of the top of C are
-  now written beside the longest chain.
+  carried 18.5 ps of wire once routed that its old extraction did not
+  hold. The repair now times the split's nets on an RC tree of their pins,
+  within 5.5 ps of the routed clock on that leaf (run 030); a first round
+  that leaves nothing is still to be shown. The top's views, ECO 1's views
+  and those of the top of C are now written beside the longest chain.
 * Run 028 signed off `crx_lane`, `crx_lane_B`, `crx_lane_C` and `crx_top`
   under `--release` (top setup +12.6 ps, hold +9.9 ps, 155.87 mW), but its
   flat timing misses hold at FF by 2.5 ps on `scan_in[16]` (run 030), and
@@ -187,9 +189,10 @@ Open:
   merges the top's post-route stages into one routed repair, routes on 12
   threads and writes the views beside the longest chain (F5, the budget in
   the plan under Build time), but the budget still exceeds six hours: the
-  top's routed repair needed a second round in run 028 (F6, run 030), and
-  the sign-offs of B and C at the end take over an hour. Its release run is
-  still to be timed in one sitting.
+  top's routed repair needed a second round in run 028 (F6; its cause is
+  modelled now, run 030), ECO 1's repair still routes, and the sign-offs of
+  B and C at the end take over an hour. Its release run is still to be
+  timed in one sitting.
 * Flat timing of run 028 misses hold at FF by 2.5 ps on `scan_in[16]`; the
   routed repair now holds those inputs with the sample inputs' margin, not
   yet through a build.
