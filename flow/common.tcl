@@ -146,6 +146,95 @@ proc bounding_box_load {net} {
   return 1
 }
 
+# WIRE MODEL OF CHANGED NETS
+# A net that a routed stage changed has no routed parasitics until it is
+# routed again. wire_spef writes each such net as an RC tree over a
+# rectilinear spanning tree of its pins, in the units of the extracted SPEF:
+# every edge carries the wire resistance of its Manhattan length and half
+# its capacitance at each end. Names are escaped as the extraction escapes
+# them.
+proc spef_name {name} {
+  return [regsub -all {([.\[\]$])} [string map {\\ {}} $name] {\\\1}]
+}
+
+proc wire_spef {nets file ohm_per_um ff_per_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set handle [open $file w]
+  set written 0
+  foreach net $nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]" \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+        [expr {[$iterm isOutputSignal] ? "O" : "I"}]]
+    }
+    if {[llength $pins] < 2} {
+      continue
+    }
+    # Prim's spanning tree on Manhattan distance
+    set count [llength $pins]
+    set in_tree [lrepeat $count 0]
+    set best [lrepeat $count 1e30]
+    set parent [lrepeat $count -1]
+    lset best 0 0.0
+    set edges {}
+    for {set step 0} {$step < $count} {incr step} {
+      set pick -1
+      for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $in_tree $i] && ($pick < 0 || [lindex $best $i] < [lindex $best $pick])} {
+          set pick $i
+        }
+      }
+      lset in_tree $pick 1
+      if {[lindex $parent $pick] >= 0} {
+        lappend edges [list [lindex $parent $pick] $pick [lindex $best $pick]]
+      }
+      lassign [lrange [lindex $pins $pick] 1 2] x0 y0
+      for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $in_tree $i]} {
+          continue
+        }
+        lassign [lrange [lindex $pins $i] 1 2] x y
+        set length [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$length < [lindex $best $i]} {
+          lset best $i $length
+          lset parent $i $pick
+        }
+      }
+    }
+    set caps [lrepeat $count 0.0]
+    set total 0.0
+    foreach edge $edges {
+      lassign $edge a b length
+      set cap [expr {$length * $ff_per_um * 1e-3}]
+      lset caps $a [expr {[lindex $caps $a] + $cap / 2}]
+      lset caps $b [expr {[lindex $caps $b] + $cap / 2}]
+      set total [expr {$total + $cap}]
+    }
+    puts $handle "\n*D_NET [spef_name [$net getName]] [format %.6g $total]"
+    puts $handle "*CONN"
+    foreach pin $pins {
+      puts $handle "*I [lindex $pin 0] [lindex $pin 3]"
+    }
+    puts $handle "*CAP"
+    set index 0
+    for {set i 0} {$i < $count} {incr i} {
+      puts $handle "[incr index] [lindex $pins $i 0] [format %.6g [lindex $caps $i]]"
+    }
+    puts $handle "*RES"
+    set index 0
+    foreach edge $edges {
+      lassign $edge a b length
+      puts $handle "[incr index] [lindex $pins $a 0] [lindex $pins $b 0] [format %.6g [expr {max($length, 0.01) * $ohm_per_um}]]"
+    }
+    puts $handle "*END"
+    incr written
+  }
+  close $handle
+  return $written
+}
+
 # DETAILED ROUTE
 # A route that ends with a violation in the router's own count or in its
 # report fails the stage. A route that stops returns its error, so that the

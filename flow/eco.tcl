@@ -381,10 +381,13 @@ puts "eco: $rehung new cell inputs moved to a nearer copy of their net"
 # A base net that gained or lost a pin is dropped from them, since its old
 # network lacks the new branch: in run 025 the phase-error path was timed at
 # +19.9 ps here and came out at -130.1 ps routed, through a base gate whose
-# net now reached the new cells. Such nets, and the new ones, take the wire
-# capacitance of their pins' bounding box until they are routed. Clock nets
-# keep their network, since a leaf that lost all its wire would clock its
-# flops early. The SDC follows the parasitics, as sign-off reads them.
+# net now reached the new cells. Such nets, and the new ones, are timed on
+# an RC tree of their pins until they are routed (wire_spef): on run 027's
+# top that gave -121.0 ps on the phase-error path, routed at -130.1 ps,
+# where the wire capacitance of the pins' bounding box alone gave -112.7 ps
+# (run 030). Clock nets keep their network, since a leaf that lost all its
+# wire would clock its flops early. The SDC follows the parasitics, as
+# sign-off reads them.
 set changed_nets [open $build/eco_changed_nets.txt w]
 set estimated {}
 set signatures_now [net_signatures]
@@ -406,21 +409,25 @@ dict for {name pins} $signatures_now {
 close $changed_nets
 puts [exec python3 flow/spef_drop.py --spef [file rootname $::env(DB_IN)].spef \
   --nets $build/eco_changed_nets.txt --out $build/eco_base.spef]
+set modelled [wire_spef [lmap name [dict keys $estimated] {$block findNet $name}] $build/eco_wires.spef \
+  $eco_wire_ohm_per_um $eco_wire_cap_ff_per_um]
+puts "eco: $modelled changed nets timed on a wire model"
+exec cat $build/eco_base.spef $build/eco_wires.spef > $build/eco_timed.spef
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build/eco_base.spef
+  read_spef -corner $corner $build/eco_timed.spef
 }
 set ::clock_tree_built 1
 read_timing func
 set_propagated_clock [all_clocks]
 
-# The nets without parasitics: those changed above, and those that the
-# repair below adds.
+# The nets that the repair below adds take the wire capacitance of their
+# pins' bounding box.
 proc estimate_wire_loads {} {
   global block estimated signatures_before
   set count 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] ne "SIGNAL" || (![dict exists $estimated $name] && [dict exists $signatures_before $name])} {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $estimated $name] || [dict exists $signatures_before $name]} {
       continue
     }
     incr count [bounding_box_load $net]

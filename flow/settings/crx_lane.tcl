@@ -94,9 +94,12 @@ set view_clock_slews {10 30 60 100 150}
 array set view_reference_slews {data 20 clock 30}
 
 # ECO
-# New nets of an ECO carry this wire capacitance per micron of their pins'
-# bounding box until they are routed: the platform's M2 to M5, with room for
-# detours.
+# Nets that an ECO changes or makes are timed on an RC tree of their pins
+# until they are routed, with this resistance and capacitance per micron:
+# the platform's signal wire, and its M2 to M5 capacitance with room for
+# detours. Nets that the ECO's repair adds carry the capacitance over their
+# pins' bounding box.
+set eco_wire_ohm_per_um 32.3
 set eco_wire_cap_ff_per_um 0.2
 # ROUTED REPAIR
 # Hold margin of the repair on the routed ECO. A session of two corners and
