@@ -574,14 +574,17 @@ F9 came from the release runs of 1.0.1.
      - Base nets that gained or lost a pin kept their old routed
        parasitics, which lack the new branch. The ECO stage now reads the
        base's parasitics without the nets that it changed
-       (``flow/spef_drop.py``), after its edits and ahead of the SDC, and
-       gives those nets and its new ones the wire capacitance of their pins'
-       bounding box.
+       (``flow/spef_drop.py``), after its edits and ahead of the SDC. Those
+       nets and its new ones took the wire capacitance of their pins'
+       bounding box (run 028), and are now timed on an RC tree of their
+       pins (run 030).
      - Run 028: on run 027's final top the estimate is -112.7 ps against
        -130.1 ps routed in run 027 (17.4 ps apart). On run 028's top the
        ECO stage repaired its estimate to +14.7 ps and the routed ECO's
        changed endpoints came out at -4.1 ps (18.8 ps apart), which the
-       repair stage then took up.
+       repair stage then took up. Run 030, with the RC tree: -121.0 ps on
+       run 027's top (9.1 ps apart), and +19.3 ps after the repair on run
+       028's top, not routed.
    * - F8
      - The README and the release note said that release 1.0 is tagged, and
        that the session ended, where the command was stopped after 7.8 hours

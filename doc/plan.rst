@@ -916,8 +916,9 @@ route (about 21,000 s), and even then the spread between runs (the top took
 second round came from a split clock leaf whose routed wire its old
 extraction did not hold; the first round now times the split's nets on an
 RC tree of their pins (run 030), not yet through a release run. ECO 1's
-estimate was 18.8 ps optimistic against its route (run 028). The six-hour
-sitting is open.
+estimate was 18.8 ps optimistic against its route (run 028); it now times
+its changed nets on an RC tree too (run 030), not yet through a release
+run. The six-hour sitting is open.
 
 Revisions
 ---------

@@ -34,7 +34,7 @@ to F9 in the design review.
    * - ECO 1 estimate within 20 ps of its routed timing
      - +14.7 ps estimated after the ECO stage's repair, -4.1 ps routed on
        run 028's top (18.8 ps apart); -112.7 ps against -130.1 ps on run
-       027's top
+       027's top, -121.0 ps with the RC tree of run 030
    * - RTL checks beside the flow
      - failed in runs 028 and 029 (a proof undecided at 1,200 s); an hour
        now (F9)

@@ -44,7 +44,10 @@ lane). Its GDS equals run 028's:
 
     rev/C/crx_lane/final.gds   4fa96a2e3242dd40e4ae918f2a3a0e67d7fc7f34c90291673d5e822fb6d1de51   (runs 028 and 029)
 
-LANE_C_SIGNOFF
+The ECO stage took 4,136 s beside the top's flow and the experiments (1,979 s
+in run 028). ``crx_lane_C`` SIGNOFF PASS under ``--release`` (30 checks,
+the frozen check among them): setup +8.847 ps, hold +9.804 ps, 29.03 mW,
+setup and hold as in run 028.
 
 RTL checks
 ----------

@@ -210,19 +210,35 @@ placement estimate (1,157 cells added, 2,112 nets routed again) was killed
 for memory in its detailed route, beside the release run of run 029. That
 the second round is gone is for the next release run to show.
 
-An estimate for ECO 1 that was not kept
----------------------------------------
+ECO 1's estimate
+----------------
 
-The same placement estimate in place of the bounding-box loads of the ECO
-stage (F7) was tried on run 028's top with ECO 1, stopping before the
-route:
+The ECO stage dropped the parasitics of the nets that it changes and gave
+them the capacitance of their pins' bounding box (F7), which left its
+estimate of the phase-error path 17.4 ps optimistic on run 027's top and
+its repaired estimate 18.8 ps optimistic on run 028's, so the ECO's routed
+repair still had to route. Estimates tried on the top of run 027 with
+ECO 1, up to the ECO stage's first timing (run 027's routed ECO, without
+its repair, was at -130.1 ps there):
 
 ::
 
-    bounding-box loads (run 028):  estimate -98.4 ps, after repair +14.7 ps
-    placement estimate:            estimate +48.7 ps, after repair -82.2 ps (hold repair only)
+    bounding-box capacitance (F7)               -112.7 ps
+    placement estimate ahead of the extraction  +48.7 ps on run 028's top (the changed nets kept no wire, as above)
+    RC tree, 19.3 ohm and 0.2 fF per micron     -118.6 ps
+    RC tree, 32.3 ohm and 0.2 fF per micron     -121.0 ps
 
-Run 028's routed ECO timed on its own extraction gave -4.1 ps on its
-changed endpoints (83 of 84 found), and on run 027's top the unrepaired
-ECO routed at -130.1 ps. The placement estimate is far from both, so the
-ECO stage keeps its bounding-box loads.
+The ECO stage now times the nets that it changes or makes on the RC tree
+with the platform's signal resistance, 32.3 ohm per micron (commit
+412e3d9); nets that its repair adds keep the bounding-box capacitance. On
+run 028's top, up to the route:
+
+::
+
+    eco: 564 changed nets timed on a wire model
+    eco: estimate, 84 changed endpoints, worst setup -106.2 ps, worst hold -26.9 ps, 1 slew or load violations
+    eco: estimate after repair, 84 changed endpoints, worst setup 19.3 ps, worst hold 10.8 ps, 0 slew or load violations
+
+against -98.4 ps and +14.7 ps with the bounding-box capacitance, whose
+route gave -4.1 ps (run 028). Whether the ECO's routed repair now finds
+nothing to route is for the next release run to show.
