@@ -490,10 +490,15 @@ F9 came from the release runs of 1.0.1.
        router has already reached. The failed rebuild's database is not
        available here, so the abutment is the cause we found in reading the
        flow, not one we reproduced; the retry stays, and its route is held
-       to the same check.
+       to the same check. Open: the stop came back in run 029, in the top's
+       routed repair, at the SI pin of ``u_carrier.g_soft[6].pairs[5]``,
+       a register of the base, after 1,214 cells were added with a free
+       site beside each, so the free site is not the cure; the retry
+       mirrored the register.
      - ``make check-route-selftest``: a routed lane with a cell placed over
        its neighbour and one router iteration must fail the check (run
-       028). The release run of run 028 for the routes of every stage.
+       028). The release runs of runs 028 and 029 for the routes of every
+       stage.
    * - F3
      - The GDS carries its write time, so two builds of one layout never
        give one checksum, and the hand-off manifest's checksum names a

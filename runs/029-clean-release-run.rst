@@ -70,7 +70,7 @@ Top of revision A
 
 ::
 
-    synth 75  floorplan 35  pdn 104  global_place 396  place 108  cts 746  global_route 2641
+    synth 75  floorplan 35  pdn 104  global_place 396  place 108  cts 746  global_route 2641  route 3233
 
 The clock tree stage held 502 clock cells while it mirrored 15,887 cells.
 The top was placed against the lane views of this flow (commit 8c632a4),
@@ -81,4 +81,21 @@ and the worst hold +4.3 ps (-15.9 ps in run 028). Detailed routing began
 without the timing nearly met, as the scripted run does; the routed repair
 is the stage that closes it.
 
-TOP_LATER
+The route ended with the router's count at zero. The repair stage (the
+flow of 3d4600e, with bounding-box loads on the clock copies' new nets)
+split seven slow leaves in its first round, as in run 028, and timed the
+routed top at setup -22.8 ps and hold -19.2 ps (-8.4 and -14.8 ps in run
+028). It added 1,214 cells and resized 74, and routed 2,395 nets again.
+That route stopped:
+
+::
+
+    [ERROR DRT-1231] Pin u_carrier.g_soft\[6\].pairs\[5\]$_DFF_P_/SI does not have access point
+    repair_1: route attempt 1 stopped at u_carrier.g_soft\[6\].pairs\[5\]$_DFF_P_, mirrored to MY, its nets are routed again
+
+This is the stop of release 1.0's failed rebuild (F2), on a register of
+the base, after a repair that kept a site free beside every new and
+resized cell. So that free site does not prevent it. The retry mirrored the
+register and routed again; its outcome is below.
+
+TOP_OUTCOME

@@ -178,9 +178,10 @@ Open:
 * A clean rebuild of release 1.0 failed (see the status above). Release
   1.0.1 must rebuild from an empty build folder in one sitting of
   `make signoff` within six hours, twice, with equal GDS checksums for
-  every level and revision. The top's DRT-1231 stop of that rebuild is not
-  shown gone until then: the ECO placement now keeps a site free beside
-  every new cell (F2).
+  every level and revision. The top's DRT-1231 stop of that rebuild came
+  back in run 029's routed repair, on a register of the base, although the
+  ECO placement now keeps a site free beside every new cell (F2); its
+  retry mirrors the register and routes again.
 * The timing views now carry check tables over the pins' transitions and
   pass the view table on run 028's databases (run 030), but no top has yet
   been built against them, and no release build has been checked with
