@@ -494,7 +494,10 @@ F9 came from the release runs of 1.0.1.
        routed repair, at the SI pin of ``u_carrier.g_soft[6].pairs[5]``,
        a register of the base, after 1,214 cells were added with a free
        site beside each, so the free site is not the cure; the retry
-       mirrored the register.
+       mirrored the register and its route ended with 568 violations
+       (mostly M2 shorts between base nets and the new hold buffers' nets
+       in the strips), which the route check caught: the stage failed
+       there.
      - ``make check-route-selftest``: a routed lane with a cell placed over
        its neighbour and one router iteration must fail the check (run
        028). The release runs of runs 028 and 029 for the routes of every

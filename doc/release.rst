@@ -15,7 +15,9 @@ to F9 in the design review.
    * - clock tree stage of the top repeats on one input
      - shown: three runs, one checksum (run 028)
    * - every routing stage fails on router violations
-     - shown: the self-test fails on a routed lane with a fault (run 028)
+     - shown: the self-test fails on a routed lane with a fault (run 028),
+       and run 029's top repair failed there on 568 violations after a
+       DRT-1231 stop; the stop itself is open
    * - GDS without dates, equal checksums of two clean builds
      - shown for the lane and the lane of revision C: runs 028 and 029,
        both from empty folders, give one GDS checksum each (2fab5c31...,
@@ -25,8 +27,8 @@ to F9 in the design review.
        transitions (worst 3.5 ps optimistic, run 030); no top yet built
        against them
    * - ``make signoff`` in one sitting within six hours
-     - not shown: the budget still exceeds six hours, run 029 (commit
-       3d4600e) did not end within this session
+     - not shown: the budget still exceeds six hours; run 029 (commit
+       3d4600e) ended with status 2 after 16,651 s at the top's repair
    * - routed repairs timed again after their route
      - in the flow (run 028); run 028's top needed a second round, traced
        to the wire of a split clock leaf, which the first round now models

@@ -5,8 +5,8 @@
 with an empty build folder, started 2026-12-26T22:30:01Z on a machine of 15
 cores and 47 GB. It ran beside the experiments of run 030 (load up to 49,
 and one of them killed for memory), so its stage times are not budget
-figures. This session had to land before the run could end; what follows
-is what it had reached by then.
+figures. It ended after 16,651 s with status 2: the lanes of revisions A,
+B and C signed off, and the top's routed repair failed its route check.
 
 Lane of revision A
 ------------------
@@ -96,6 +96,25 @@ That route stopped:
 This is the stop of release 1.0's failed rebuild (F2), on a register of
 the base, after a repair that kept a site free beside every new and
 resized cell. So that free site does not prevent it. The retry mirrored the
-register and routed again; its outcome is below.
+register and routed again:
 
-TOP_OUTCOME
+::
+
+    FLOW ERROR: detailed route repair_1_2: 568 violations counted, 568 listed in build/crx_top/reports/repair_1_2_drc.rpt
+    make signoff: status 2 in 16651 s
+
+The router stood at 568 violations from its first iterations to its 64th:
+270 shorts, 153 metal spacing, 99 end-of-line keep-out and 46 cut and
+end-of-line spacing, 412 of them on M2, most between nets of the base and
+the new hold buffers' nets in the south strip (``u_distribution``, the
+window buses) and the north strip. The route check stopped the stage there,
+as F2 requires, instead of handing the violations on; so the top, ECO 1,
+the tops' sign-offs and the own checks of A, B and C were not reached. Run
+028's first round had added 1,173 cells in the same strips and routed
+clean. The lane's builds above are the run's result.
+
+The repair stage ran from about 01:44 to 03:07 (attempt 1 stopped at 40%
+of the router's third iteration, attempt 2 ran all 64). The flow since
+(commits 49c3ea7 and 412e3d9) times the split's nets and the ECO's on an
+RC tree, and holds the scan inputs with more margin, so the next release
+run will again be a new layout of the top.

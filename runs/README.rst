@@ -664,12 +664,12 @@ sign-off's.
    * - :doc:`029-clean-release-run`
      - top
      - 3
-     - global route and its repair, against the lane views of commit 8c632a4
+     - global route, route, and the first routed repair round, which failed its route check on 568 router violations after a DRT-1231 stop and its retry
      - -22.4
      - -98.7
      - +4.3
      - 0
-     -
+     - 568
      -
      -
      -

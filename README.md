@@ -57,10 +57,12 @@ What it has reached so far (runs 028 to 030):
 * The top's clock wire, trim and repair stages are one repair stage with
   one route a round, which times its own result again after routing; the
   ECO stage's estimate drops the stale parasitics of the nets that it
-  changes (-112.7 ps on the phase-error path of run 027's ECO 1, which
-  routed at -130.1 ps, where the old estimate gave +19.9 ps). On run 028's
-  top the ECO stage repaired its estimate to +14.7 ps and the routed ECO
-  came out at -4.1 ps.
+  changes and times them on an RC tree of their pins (-121.0 ps on the
+  phase-error path of run 027's ECO 1, which routed at -130.1 ps, where
+  the first estimate gave +19.9 ps and the bounding-box load of run 028
+  -112.7 ps; run 030). On run 028's top the ECO stage with bounding-box
+  loads repaired its estimate to +14.7 ps and the routed ECO came out at
+  -4.1 ps.
 * Run 028's top needed a second routed round because a split clock leaf
   carried 18.5 ps of wire once routed that its old extraction did not
   hold. The repair now times the split's nets on an RC tree of their pins,
@@ -75,10 +77,14 @@ What it has reached so far (runs 028 to 030):
   hour, F9). The scan inputs of the clk chains now take the same extra hold
   margin in the routed repair as the sample inputs.
 * Run 029, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-  3d4600e, had reached the top's routing when this was written; see its
-  record. `make signoff` in one sitting within six hours and two clean
-  builds of every level with equal GDS checksums are still to be shown;
-  the plan's budget (Build time) still exceeds six hours.
+  3d4600e, ended after 16,651 s with status 2: the lanes of A, B and C
+  signed off with run 028's figures, and the top's first routed repair
+  round (1,214 cells) stopped on DRT-1231 at a register of the base,
+  whose retry left 568 router violations, mostly M2 shorts in the strips
+  where the hold buffers went; the route check failed the stage there.
+  `make signoff` in one sitting within six hours and two clean builds of
+  every level with equal GDS checksums are still to be shown; the plan's
+  budget (Build time) still exceeds six hours.
 
 The figures in the table below are those of release 1.0.
 
@@ -180,8 +186,9 @@ Open:
   `make signoff` within six hours, twice, with equal GDS checksums for
   every level and revision. The top's DRT-1231 stop of that rebuild came
   back in run 029's routed repair, on a register of the base, although the
-  ECO placement now keeps a site free beside every new cell (F2); its
-  retry mirrors the register and routes again.
+  ECO placement now keeps a site free beside every new cell, and the
+  retry's route ended with 568 violations, which the route check caught
+  (F2). Its cause is open.
 * The timing views now carry check tables over the pins' transitions and
   pass the view table on run 028's databases (run 030), but no top has yet
   been built against them, and no release build has been checked with
