@@ -266,7 +266,8 @@ check-route-selftest:
 # FLAT TIMING
 # The final netlists of both levels linked flat, each lane copy with its own
 # SPEF. CORNER in a SPEF path stands for the session's corner. Two sessions
-# of two threads run at a time, and negative slack is recorded, not failed.
+# of two threads run at a time. A session fails on any violated endpoint,
+# after it has written its report and summary.
 FLAT_OUT ?= build/flat
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
@@ -302,6 +303,22 @@ flat-timing:
 	  fi; \
 	done; \
 	exit $$failed
+
+# The flat check must fail on the final netlists timed at SS with the clk
+# period cut to 800 ps.
+FLAT_SELFTEST := $(FLAT_OUT)/selftest
+.PHONY: flat-timing-selftest
+flat-timing-selftest:
+	@rm -rf $(FLAT_SELFTEST); mkdir -p $(FLAT_SELFTEST)
+	sed 's/^set core_period 909$$/set core_period 800/' constraints/crx_top_func.sdc > $(FLAT_SELFTEST)/short_period.sdc
+	@grep -q '^set core_period 800$$' $(FLAT_SELFTEST)/short_period.sdc || { echo "flat-timing-selftest: no clk period of 909 ps in the SDC"; exit 1; }
+	@if CORNER=SS MODE=func CLOCKS=$(FLAT_CLOCKS) OUT=$(FLAT_SELFTEST) SDC=$(FLAT_SELFTEST)/short_period.sdc \
+	    LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    LANE_SPEF=$(subst CORNER,SS,$(FLAT_LANE_SPEF)) TOP_SPEF=$(subst CORNER,SS,$(FLAT_TOP_SPEF)) \
+	    sta -no_splash -exit -threads 2 scripts/flat_timing.tcl > $(FLAT_SELFTEST)/short_period.log 2>&1; then \
+	  echo "flat timing passed a clk period of 800 ps"; exit 1; \
+	elif grep '^FLAT ERROR: SS func violated' $(FLAT_SELFTEST)/short_period.log; then echo "flat timing failed as it must"; \
+	else echo "flat timing failed without naming the violation"; tail -n 20 $(FLAT_SELFTEST)/short_period.log; exit 1; fi
 
 # VIEW TIMING
 # Each level's Liberty views in a wrapper of their own against the level on
@@ -585,6 +602,7 @@ own-checks:
 	$(MAKE) --no-print-directory count-cells || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory flat-timing-selftest || failed=1; \
 	$(MAKE) --no-print-directory view-table || failed=1; \
 	$(MAKE) --no-print-directory view-table-selftest || failed=1; \
 	exit $$failed

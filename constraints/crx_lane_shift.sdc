@@ -12,9 +12,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # SHIFT MODE
-# The tester holds scan_en high for the whole shift. The lane reads no
-# test_mode, so that port takes no case value here.
-set_case_analysis 1 [get_ports scan_en]
+# Neither test control takes a case value. The tester turns scan_en between
+# shift and capture, so its tree to every scan flop and clock gate is timed
+# from the lane edge budget below, and the lane reads no test_mode.
 
 # LOADS AND DRIVERS
 set data_inputs [lsearch -inline -all -not -exact [all_inputs] [get_ports clk]]

@@ -15,9 +15,10 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # SHIFT MODE
-# The tester holds both test controls high for the whole shift, and drives
-# the core reset straight through the synchronizer bypass.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high and drives the core reset straight through
+# the synchronizer bypass. scan_en takes no case value, because the tester
+# turns it between shift and capture: its tree to every scan flop and clock
+# gate is timed from the test budget below.
 set_case_analysis 1 [get_ports test_mode]
 
 # LOADS AND DRIVERS

@@ -313,6 +313,9 @@ run 027.
 For a shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks are
 pulsed at 100 MHz.
 The clock gates take their test enable from ``scan_en``.
+The shift mode times the tree from ``scan_en`` to every scan flop and clock
+gate at both levels, with 25% of the 10 ns period outside the block, so
+``scan_en`` can be turned between shift and capture in one shift period.
 
 Revisions
 ---------

@@ -133,13 +133,18 @@ module crx_regs (
     if (core_reset) begin
       read_wait1 <= 1'b0;
       read_wait2 <= 1'b0;
-      read_error <= 1'b0;
     end else begin
       read_wait1 <= launch_read;
       read_wait2 <= read_wait1;
-      if (finish) begin
-        read_error <= capture_refused;
-      end
+    end
+  end
+
+  // The refusal flag has no reset. The hclk side reads it a cycle after the
+  // acknowledge, which can be after a core reset has begun, so it must hold
+  // until the next transfer finishes.
+  always @(posedge clk) begin
+    if (finish) begin
+      read_error <= capture_refused;
     end
   end
 

@@ -6,6 +6,7 @@ set top_netlist $::env(TOP_NETLIST)
 set lane_spef $::env(LANE_SPEF)
 set top_spef $::env(TOP_SPEF)
 set out $::env(OUT)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/crx_top_$mode.sdc"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set report $out/flat_${corner}_$mode.rpt
@@ -56,7 +57,7 @@ if {$mode ni {func shift}} {
 if {$clocks ni {propagated ideal}} {
   stop "clocks must be propagated or ideal, not $clocks"
 }
-foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef constraints/crx_top_$mode.sdc] {
+foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc] {
   if {![file readable $file]} {
     stop "$file is missing"
   }
@@ -107,23 +108,9 @@ foreach lane $lanes {
 if {$clocks eq "propagated"} {
   set clock_tree_built 1
 }
-read_sdc constraints/crx_top_$mode.sdc
+read_sdc $sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
-}
-
-# SHIFT ENABLE
-# With scan_en held at 1 on the port, OpenSTA passes no edge through the
-# clock gates and leaves the gated registers unclocked. In shift the value
-# is set on the scan flops' enables instead, and the gates' test enables
-# are left free, so that every chain is timed.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  if {![llength $enables]} {
-    stop "no scan flop enables found"
-  }
-  set_case_analysis 1 $enables
 }
 
 # The lane SDC gives the lane's sample SRAMs the wider derate of a typical-only
@@ -406,5 +393,8 @@ close $file
 puts $line
 if {[llength $empty]} {
   stop "[llength $empty] sections empty or failed: [join $empty {, }]"
+}
+if {$setup_count || $hold_count} {
+  stop "$corner $mode violated: $setup_count setup and $hold_count hold endpoints"
 }
 exit 0

@@ -67,7 +67,7 @@ reason = "request and acknowledge toggles of the AHB handshake, and the core res
 [[crossing]]
 scheme = "qualified"
 from = ["held_address*", "held_write$*", "held_data*", "read_data*", "read_error$*", "capture_read_address*", "u_regs.high_half"]
-reason = "held address, direction and data, and the held read result: stable from the request toggle until the acknowledge returns, and sampled only once the synchronized toggle has arrived. Synthesis names some held address bits after the wires they drive (capture_read_address, the capture buffer read address, and u_regs.high_half, address bit 0)"
+reason = "held address, direction and data: stable from the request toggle until the acknowledge returns. Read data and refusal flag: loaded with the acknowledge toggle and held, with no reset, until the next request toggle, so a core reset does not move them before hclk takes them. Each is sampled only once the synchronized toggle has arrived. Synthesis names some held address bits after the wires they drive (capture_read_address, the capture buffer read address, and u_regs.high_half, address bit 0)"
 
 [[allow]]
 what = "unread_input"
