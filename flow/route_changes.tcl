@@ -92,11 +92,84 @@ proc unroute_changes {signatures_before} {
   return $touched
 }
 
+# One detailed route of the changes, checked as route_detailed checks it.
+# Returns nothing when the route is clean, or the kind of failure (error or
+# violations) and its message.
+proc route_attempt {label} {
+  global build detail_route_iterations
+  set log $build/logs/${label}_route.log
+  set report $build/reports/${label}_drc.rpt
+  file delete -force $report
+  if {[catch {
+    tee -file $log [list detailed_route \
+      -output_drc $report \
+      -output_maze $build/logs/${label}_maze.log \
+      -droute_end_iter $detail_route_iterations \
+      -or_seed 42 \
+      -verbose 1]
+  } message]} {
+    return [list error $message]
+  }
+  set handle [open $log]
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} [read $handle]]
+  close $handle
+  if {![llength $counts]} {
+    fail "detailed route $label: no violation count in $log"
+  }
+  if {![file exists $report]} {
+    fail "detailed route $label: no report $report"
+  }
+  set handle [open $report]
+  set listed [regexp -all {violation type} [read $handle]]
+  close $handle
+  set counted [lindex $counts end]
+  if {$counted || $listed} {
+    return [list violations "detailed route $label: $counted violations counted, $listed listed in $report"]
+  }
+  puts "detailed route $label: no violations"
+  return {}
+}
+
+# Signal nets that the sources of a violation report name, directly or by
+# one of their pins
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      set net NULL
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+      } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+          set net [[$inst findITerm $pin] getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # The router can stop with DRT-1231 on a pin of an untouched cell beside the
 # changes (run 019, the SE pin of a rotator flop). That cell is then mirrored
 # in its site, the wires of its nets are destroyed, and the route is run
 # again. The route that follows must still end clean, and the error names no
 # pin, so each attempt keeps its own log.
+# A route that ends with violations has the wires of every signal net in
+# them destroyed, those of the base too, and is run again, up to
+# route_violation_retries times. In run 029 the retry after a DRT-1231 stop
+# stood at 568 violations through all 64 iterations, most of them M2 shorts
+# between the wires of base nets and those of new hold buffers.
 proc route_changes {label touched} {
   global build reports
   set block [ord::get_db_block]
@@ -104,11 +177,29 @@ proc route_changes {label touched} {
   if {!$touched} {
     return
   }
+  set retries [expr {[info exists ::route_violation_retries] ? $::route_violation_retries : 2}]
   set mirrored {R0 MY MY R0 MX R180 R180 MX}
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set message [route_detailed ${label}_$attempt]
-    if {$message eq ""} {
+    lassign [route_attempt ${label}_$attempt] kind message
+    if {$kind eq ""} {
       return
+    }
+    if {$kind eq "violations"} {
+      if {$attempt == 4 || $retries <= 0} {
+        fail $message
+      }
+      incr retries -1
+      set nets [violation_nets $reports/${label}_${attempt}_drc.rpt]
+      if {![llength $nets]} {
+        fail "$message, and the report names no signal net"
+      }
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "$label: route attempt $attempt ended with violations, the wires of the [llength $nets] signal nets in them are destroyed and routed again"
+      continue
     }
     set handle [open $build/logs/${label}_${attempt}_route.log]
     set lines [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} [read $handle]]

@@ -11,7 +11,8 @@ set reports $build/reports
 # A logic cell is placed over its neighbour in the row, and the router is
 # given a single iteration. On the routed lane of run 027 its first
 # iteration left 62 violations, which later ones cleared, so the route now
-# ends with violations and the stage's route check must fail.
+# ends with violations and the stage's route check must fail. RETRIES sets
+# how often the violations' nets are routed again first (none by default).
 set cells {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [string match {*x1_ASAP7*} [[$inst getMaster] getName]] \
@@ -46,6 +47,7 @@ foreach inst [list $victim $mover] {
   }
 }
 set detail_route_iterations 1
+set route_violation_retries [expr {[info exists ::env(RETRIES)] ? $::env(RETRIES) : 0}]
 puts "route fault: [$mover getName] placed over [$victim getName], $touched nets routed again in one iteration"
 route_changes fault $touched
 puts "route fault: the route passed its check"
