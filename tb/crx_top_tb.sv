@@ -574,6 +574,7 @@ module crx_top_tb;
   bit core_pulse_request = 1'b0;
   bit core_pulse_busy = 1'b0;
   real core_pulse_length = 0.0;
+  real core_fall_time = 0.0;
   bit ahb_pulse_request = 1'b0;
   bit ahb_pulse_busy = 1'b0;
   int ahb_pulse_cycles = 2;
@@ -588,6 +589,7 @@ module crx_top_tb;
       core_pulse_request = 1'b0;
       core_pulse_busy = 1'b1;
       rst_n = 1'b0;
+      core_fall_time = $realtime;
       #(core_pulse_length);
       avoid_clk_edge();
       rst_n = 1'b1;
@@ -796,6 +798,33 @@ module crx_top_tb;
     previous_readyout = ahb_hreadyout;
     previous_resp = ahb_hresp;
   end
+
+  // RESPONSE OF ONE TRANSFER
+  int watched_tag = -1;
+  string watched_response = "";  // w wait, e and E the two ERROR cycles, O OKAY
+
+  function automatic string response_letter(input logic ready, input logic resp);
+    if ($isunknown({ready, resp}))
+      return "x";
+    if (ready)
+      return resp ? "E" : "O";
+    return resp ? "e" : "w";
+  endfunction
+
+  function automatic bit two_cycle_error(input string response);
+    int length;
+    length = response.len();
+    if (length < 2 || response.substr(length - 2, length - 1) != "eE")
+      return 1'b0;
+    for (int i = 0; i < length - 2; i++)
+      if (response[i] != "w")
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(negedge hclk)
+    if (watched_tag >= 0 && data_busy && data_request.tag == watched_tag)
+      watched_response = {watched_response, response_letter(ahb_hreadyout, ahb_hresp)};
 
   // TAP STORE HELPERS
   logic [63:0] store_model [128];
@@ -1780,6 +1809,11 @@ module crx_top_tb;
     logic [31:0] data;
     string row;
     int symbols_before;
+    int refused_length;
+    real first_offset;
+    real previous_offset;
+    real widest_step;
+    logic [31:0] id_value;
 
     start_up(0.0);
 
@@ -1955,6 +1989,104 @@ module crx_top_tb;
     end
     $display("reset_core: access at hclk edge k after the rst_n release, k = -4 .. 10, a write then a read at each");
     $display("  %s (O okay, E error)", row);
+
+    // RESET DURING A REFUSED CAPTURE BUFFER READ
+    // rst_n falls from two hclk cycles before the edge that takes the read to
+    // two cycles after the read would have completed. The nominal step is
+    // 0.19 ns so that the 0.06 ns kept off the clk edges leaves no gap wider
+    // than 0.25 ns.
+    source = SOURCE_IDLE;
+    wait_clk(16);
+    symbols_before = sym_log_count;
+    id_value = {24'h435258, 8'(taps)};
+    reg_write(ADDR_SYMCAP, 32'h1);
+    expect_read(ADDR_STATUS, SYMCAP_BUSY, "STATUS with a symbol capture armed");
+    watched_response = "";
+    tag = post_read(ADDR_CAPTURE + 16'h420);
+    watched_tag = tag;
+    ahb_wait(tag);
+    watched_tag = -1;
+    refused_length = int'(result_done_hclk[tag % TAG_MAX] - result_accept_hclk[tag % TAG_MAX]);
+    if (!two_cycle_error(watched_response))
+      fail($sformatf("capture buffer read while armed ended with cycles %s, not a two-cycle ERROR",
+                     watched_response));
+    points = int'($ceil((refused_length + 4) * hclk_period / 0.19)) + 1;
+    row = "";
+    previous_offset = 0.0;
+    widest_step = 0.0;
+    for (int point = 0; point < points; point++) begin
+      real edge_time;
+      real address_edge;
+      real fall_time;
+      real lead;
+      real fall_offset;
+      string ending;
+      string seen;
+      longint edge_tick;
+
+      wait_edge(24);
+      reg_write(ADDR_SYMCAP, 32'h1);
+      expect_read(ADDR_STATUS, SYMCAP_BUSY, $sformatf("STATUS before reset point %0d", point));
+      expect_read(ADDR_ID, id_value, "ID before the refused read");
+
+      @(posedge hclk);
+      edge_time = $realtime;
+      #0.05;
+      edge_tick = hclk_tick;
+      address_edge = edge_time + 3.0 * hclk_period;
+      fall_time = address_edge - 2.0 * hclk_period + point * 0.19;
+      lead = fall_time - $realtime;
+      fork
+        begin
+          #(lead);
+          avoid_clk_edge();
+          core_pulse_length = minimum_core_reset();
+          core_pulse_request = 1'b1;
+        end
+      join_none
+      #(edge_time + 2.0 * hclk_period + 0.05 - $realtime);
+      watched_response = "";
+      tag = post_read(ADDR_CAPTURE + 16'h420);
+      watched_tag = tag;
+      ahb_wait(tag);
+      watched_tag = -1;
+      if ($realtime < fall_time + 0.1)
+        #(fall_time + 0.1 - $realtime);
+      wait_resets_done();
+
+      fall_offset = core_fall_time - address_edge;
+      if (point == 0)
+        first_offset = fall_offset;
+      else if (fall_offset - previous_offset > widest_step)
+        widest_step = fall_offset - previous_offset;
+      previous_offset = fall_offset;
+      if (result_accept_hclk[tag % TAG_MAX] != edge_tick + 3)
+        fail($sformatf("capture buffer read taken %0d hclk edges after the alignment edge, not 3",
+                       result_accept_hclk[tag % TAG_MAX] - edge_tick));
+      if (two_cycle_error(watched_response)) begin
+        row = {row, "E"};
+      end else begin
+        if (okay(tag)) begin
+          ending = "OKAY";
+          row = {row, "O"};
+        end else begin
+          ending = "ERROR";
+          row = {row, "?"};
+        end
+        seen = $sformatf("%s after %0d wait states with hrdata 0x%08h (cycles %s)", ending,
+                         result_done_hclk[tag % TAG_MAX] - result_accept_hclk[tag % TAG_MAX] - 1,
+                         result_rdata[tag % TAG_MAX], watched_response);
+        fail($sformatf("rst_n fell %0.2f ns after the edge that took a refused capture buffer read, which ended %s",
+                       fall_offset, seen));
+      end
+    end
+    if (sym_log_count != symbols_before)
+      fail("sym_valid rose with rx_valid held low");
+    $display("reset_core: rst_n %0.2f ns to %0.2f ns from the edge that takes a refused capture buffer read",
+             first_offset, previous_offset);
+    $display("  %0d points, widest step %0.3f ns, the ID read before each", points, widest_step);
+    $display("  %s (E two-cycle ERROR, O okay, ? other)", row);
+    wait_edge(24);
 
     // THROUGHPUT AFTER THE RESETS
     set_random_source(1, 1, 1, 0);
