@@ -219,6 +219,7 @@ Register behaviour
   STATUS.CAPTURE_BUSY is 1 while it runs, and CAPTURE_DONE is set at its end
   and cleared when a new capture starts or the core is reset.
   A capture written while a replay runs is ignored.
+  A CAPTURE written while a capture runs restarts it at word 0.
 * ACQ.REPLAY starts a replay of PASSES passes when CAPTURE_DONE is 1 and no
   capture or replay runs, and is ignored otherwise (also when PASSES is 0).
   STATUS.REPLAY_BUSY is 1 from the write until the accumulators have taken
@@ -230,12 +231,21 @@ Register behaviour
   broadcast.
   A command written while one runs is ignored, and when SAVE and LOAD are both
   written as 1, neither starts.
+  A command that reaches the clk side in the cycle of the running command's
+  last word may be taken or ignored, and the running command completes
+  either way.
 * SYMCAP.ARM starts a symbol capture; SYMCAP_BUSY is 1 until word 255 is
   written, when SYMCAP_DONE is set. SYMCAP_DONE is cleared by the next ARM.
   An ARM written while a capture runs restarts it at word 0.
 * A tap store write to +0 is held in a staging register and writes nothing.
   A write to +4 writes the whole word, with the staged half as bits 31:0.
   A read of either half reads the word from the store.
+  A core reset clears the staging register to 0, and an AHB reset leaves it.
+* A write that starts a replay, save or load uses the PASSES or SET that it
+  writes.
+* A STATUS bit changes within 3 clk cycles of the data path event that it
+  reports, and a bit that an accepted command sets reads 1 in every read that
+  follows the command's write.
 * Writes to CTRL, CMA_RADIUS, STEP and CARRIER_GAIN take effect between two
   clk cycles, and each window or symbol uses either the old or the new value.
 
@@ -271,7 +281,7 @@ Requests that meet
      - order free: the change falls between two clk cycles
    * - AHB port
      - transfer outstanding when ``rst_n`` asserts
-     - ERROR, unless it completes before the core reset reaches the hclk side
+     - ERROR, unless it completes before the core reset reaches the hclk side. A transfer that ends with ERROR may or may not have been carried out
    * - AHB port
      - transfer outstanding when ``hresetn`` asserts
      - abandoned; a request already sent completes in the core, its response is discarded

@@ -209,7 +209,9 @@ An update is made in every cycle in which the returned gradients are marked
 valid, adaptation is enabled and no tap store save or load is running.
 A returned gradient is valid when its window was valid; its value is zero
 when the window was a splice.
-While a save or load runs, returned gradients are dropped.
+Returned gradients are dropped from the command to the last word of a save
+or load, each end free within 2 cycles, so a save writes one snapshot of the
+accumulators and no update lands between a load's first and last word.
 
 Carrier recovery
 ~~~~~~~~~~~~~~~~
@@ -252,6 +254,17 @@ After a core reset integ, theta, P and D are 0 and every coefficient pair is
 Symbols that are not used give pe = 0, so during replay and while
 ``rx_valid`` is low the integrator and ``lo_freq`` hold, and each phase
 accumulator advances by 4 f per cycle.
+
+The carrier loop is closed once the equalizer has converged, with KP 6 to 8
+and KI 2.
+With the taps converged, the reference model pulls in an offset of up to 120
+``lo_freq`` units (about 0.0018 cycles per symbol) at KP 6, 140 at KP 7 and
+160 at KP 8.
+A larger offset locks falsely, about 430 units away (200 locks near -230),
+and only a core reset clears the integrator.
+These figures are from random QPSK symbols of 22.6 LSB with 1 LSB of noise,
+taps at their reset values and 15,000 cycles per offset; at 5 LSB of noise
+the offsets tried up to 100 locked at every KP.
 
 Sample capture and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,14 +323,18 @@ Tap store
 ~~~~~~~~~
 
 ``u_tap_store`` holds four tap sets.
-Tap i of arm a of set s is at word ``32s + 8a + i``, with the real part
-sign-extended to 32 bits in bits 31:0 and the imaginary part in bits 63:32.
+Tap i of arm a of set s is at word ``32s + 8a + i``, with each part
+sign-extended to 32 bits, the real part in bits 31:0 and the imaginary part
+in bits 63:32.
 A save (TAPSTORE.SAVE) writes the 4*TAPS accumulators of every arm to set
 TAPSTORE.SET, arm 0 tap 0 first, one word a cycle.
 A load (TAPSTORE.LOAD) reads them back in the same order into the
 accumulators, taking bits 19:0 of each half, and broadcasts each arm to the
 lanes as soon as its last tap is loaded.
 Words 8a + i with i >= TAPS are never written by a save.
+A core reset ends a save or load at once: words written before it hold the
+new values, and the word of the cycle at whose end the reset takes effect is
+not written.
 
 Pipeline
 --------
