@@ -2,48 +2,48 @@ name,figure,value
 crx_lane,bench_carrier_loop_cycles,8
 crx_lane,bench_pol_symbols_per_cycle,4
 crx_lane,bench_tap_loop_cycles,11
-crx_lane,cell_area_um2,3337.54
+crx_lane,cell_area_um2,3336.15
 crx_lane,core_area_um2,9902.74
 crx_lane,die_area_um2,10377.5
 crx_lane,excepted_endpoints,0
-crx_lane,exceptions,2
-crx_lane,hold_slack_ns,0.010005
+crx_lane,exceptions,1
+crx_lane,hold_slack_ns,0.00838
 crx_lane,period_ns,0.909
-crx_lane,power_mw,28.9588
-crx_lane,setup_slack_ns,0.010153
+crx_lane,power_mw,28.9672
+crx_lane,setup_slack_ns,0.011557
 crx_lane,synth_cells,21710
-crx_lane,timed_endpoints,6508
-crx_lane,wire_length_um,127546
+crx_lane,timed_endpoints,7984
+crx_lane,wire_length_um,127553
 crx_lane_B,bench_carrier_loop_cycles,8
 crx_lane_B,bench_pol_symbols_per_cycle,4
 crx_lane_B,bench_tap_loop_cycles,11
-crx_lane_B,cell_area_um2,3337.54
+crx_lane_B,cell_area_um2,3336.15
 crx_lane_B,core_area_um2,9902.74
 crx_lane_B,die_area_um2,10377.5
 crx_lane_B,excepted_endpoints,0
-crx_lane_B,exceptions,2
-crx_lane_B,hold_slack_ns,0.010005
+crx_lane_B,exceptions,1
+crx_lane_B,hold_slack_ns,0.00838
 crx_lane_B,period_ns,0.909
-crx_lane_B,power_mw,28.9588
-crx_lane_B,setup_slack_ns,0.010153
+crx_lane_B,power_mw,28.9672
+crx_lane_B,setup_slack_ns,0.011557
 crx_lane_B,synth_cells,21710
-crx_lane_B,timed_endpoints,6508
-crx_lane_B,wire_length_um,127546
+crx_lane_B,timed_endpoints,7984
+crx_lane_B,wire_length_um,127553
 crx_lane_C,bench_carrier_loop_cycles,8
 crx_lane_C,bench_pol_symbols_per_cycle,4
 crx_lane_C,bench_tap_loop_cycles,11
-crx_lane_C,cell_area_um2,3344.52
+crx_lane_C,cell_area_um2,3343.14
 crx_lane_C,core_area_um2,9902.74
 crx_lane_C,die_area_um2,10377.5
 crx_lane_C,excepted_endpoints,0
-crx_lane_C,exceptions,2
-crx_lane_C,hold_slack_ns,0.009421
+crx_lane_C,exceptions,1
+crx_lane_C,hold_slack_ns,0.00825
 crx_lane_C,period_ns,0.909
-crx_lane_C,power_mw,29.0192
-crx_lane_C,setup_slack_ns,0.006943
+crx_lane_C,power_mw,29.0262
+crx_lane_C,setup_slack_ns,0.008847
 crx_lane_C,synth_cells,21963
-crx_lane_C,timed_endpoints,6508
-crx_lane_C,wire_length_um,130045
+crx_lane_C,timed_endpoints,7984
+crx_lane_C,wire_length_um,130036
 crx_top,bench_carrier_loop_cycles,8
 crx_top,bench_pol_symbols_per_cycle,4
 crx_top,bench_tap_loop_cycles,11

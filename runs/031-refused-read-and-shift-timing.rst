@@ -1,0 +1,136 @@
+031: refusal flag, flat timing and the scan_en tree, laid out again
+==================================================================
+
+Three faults were mended together and every level is being laid out again
+with them:
+
+* A capture buffer read refused during an armed symbol capture could end
+  OKAY with stale data when a core reset met it. The core reset cleared
+  ``read_error`` one clk edge after asserting, while the hclk side takes the
+  response a cycle after the acknowledge and sees the core reset two hclk
+  edges later. ``read_error`` now has no reset (commit f4c1193).
+* ``scripts/flat_timing.tcl`` wrote ``VIOLATED`` and still ended with status
+  0. It now fails on any violated endpoint, and ``make flat-timing-selftest``
+  must see it fail at SS with the clk period cut to 800 ps.
+* The shift SDCs held ``scan_en`` at 1, so no path from it was timed in any
+  mode. They now leave it free, and the tree to every scan flop and clock
+  gate is timed against the test budget in shift.
+
+The machine (15 cores, 47 GB) came up with an empty ``/var/cache``, so the
+run started from empty folders. The lanes were built first in a fresh clone
+of 1308627, whose lane inputs equal those of the mended commits (the RTL
+change is in the top, and the layout stages read only the functional SDCs).
+The clone was then moved forward in place to d1e17e7 and
+``make signoff SIGNOFF_ARGS=--release`` started in the same folder at
+11:13:29Z, where every lane stage reported its inputs unchanged.
+
+Testbench
+---------
+
+``reset_core`` now sweeps the fall of ``rst_n`` (minimum length) over a
+refused read of 0x2420 with ``rx_valid`` low, after SYMCAP.ARM, a STATUS of
+0x10 and a read of ID, at 146 points from 5.0 ns before the edge that takes
+the read to 22.6 ns after it (widest step 0.250 ns), and requires the
+two-cycle ERROR at each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - points failing
+     - what they gave
+   * - before f4c1193
+     - 23 of 146 (``rst_n`` 6.59 to 12.10 ns after the taking edge)
+     - OKAY after 5 or 6 wait states with HRDATA 0x43525803, the ID word
+   * - f4c1193, revisions A, B and C
+     - none
+     - two-cycle ERROR
+
+Only hclk 2.5 ns was run, since the bench has no setting for the hclk
+period.
+
+Lanes
+-----
+
+::
+
+    synth 33  floorplan 17  pdn 32  global_place 126  place 83  cts 181
+    global_route 337  route 644  repair 679  final 86  views 137  gds 9    (s; 2,364 in all, alone)
+
+    final.gds          2fab5c31f94138a7...   (runs 028, 029 and 031)
+    rev/C final.gds    4fa96a2e3242dd40...   (runs 028, 029 and 031)
+
+The lane's routed repair added 19 cells in its first round and found
+nothing in its second. ECO 2 proved in one round, with an estimate of
++137.0 ps on its changed endpoint (timed on the RC tree of its changed
+nets) and +232.6 ps routed, and its repair found nothing to repair.
+
+The sign-offs of ``crx_lane``, ``crx_lane_B`` and ``crx_lane_C`` under
+``--release`` passed every check but ``record``:
+
+::
+
+    FAIL  record       15 of 17 items passed
+            fail exceptions: 1, recorded as 2 (within 0.02)
+            fail timed_endpoints: 7984, recorded as 6508 (within 130)
+
+These are the two figures that the shift SDC changes: the case value on
+``scan_en`` is gone, and 1,476 more endpoints are timed, as many as the
+lane's 1,472 scan flop enables and its four clock gates. The record was renewed by a run of
+each configuration with ``--record``, since the command refuses it together
+with ``--release``. The lane's worst hold is now in shift at FF, on
+``scan_en`` to the SE pin of ``lane_samples[4]``:
+
+::
+
+    0.1684   data arrival time
+    0.1600   data required time      (8 ps uncertainty, 2.9 ps hold time)
+    slack +8.4 ps                    (hold +9.9 ps before, in func)
+
+RTL checks
+----------
+
+The four-state run, the reset path check and the self-tests passed, and
+``gradient_valid_high`` was proved in 1,302 s. The proof of the surviving
+mutant ``regs_refused_start`` (the refusal without its start term) is now
+undecided: its base case passes at 24 cycles, and k-induction fails at 24,
+32 and 40 cycles. The counterexample starts with the two copies' refusal
+flags apart, which the proof allows (``read_error`` is listed among the
+registers that only start equal), holds a tap store access in WAIT through
+a core reset of the minimum length, and reaches CHECK in a gap of four clk
+cycles before a second core reset, where ``core_reset_sync`` is 0. Before
+the change a core reset set both flags to 0. Whether such a state is
+reachable is not shown; the item stands in ``signoff/pending``.
+
+Route check retry
+-----------------
+
+``route_changes`` now routes again, up to two times, the signal nets that a
+violation report names, base nets too (commit 57e5e3b). On run 031's routed
+lane, ``make check-route-selftest`` (no retry) still fails as it must:
+
+::
+
+    FLOW ERROR: detailed route fault_1: 62 violations counted, 62 listed
+
+With ``RETRIES=1`` the retry destroyed the wires of the 17 signal nets that
+the 62 violations name and routed again in one iteration, which ended with
+64 violations and failed, since the overlapping cells of the fault stay
+where they are:
+
+::
+
+    fault: route attempt 1 ended with violations, the wires of the 17 signal nets in them are destroyed and routed again
+    FLOW ERROR: detailed route fault_2: 64 violations counted, 64 listed
+
+Top
+---
+
+::
+
+    synth 51  floorplan 22  pdn 78  global_place 279  place 86  cts 409  global_route 3070
+
+After global route and its repair the worst setup was -31.4 ps (TNS
+-2,369.6 ps), on ``step_size[2]`` to ``u_tap_update.g_update[4].increment[13]``
+through a buffer with 154.9 ps of wire, and the worst hold +7.2 ps; the
+stage added 106 setup and 1,101 hold buffers.
