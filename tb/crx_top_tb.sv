@@ -119,6 +119,7 @@ module crx_top_tb;
   initial begin
     real high_time;
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
     high_time = $floor(clk_period * 500.0) / 1000.0;
     forever begin
       #(clk_period - high_time) clk = 1'b1;
