@@ -497,11 +497,18 @@ F9 came from the release runs of 1.0.1.
        mirrored the register and its route ended with 568 violations
        (mostly M2 shorts between base nets and the new hold buffers' nets
        in the strips), which the route check caught: the stage failed
-       there.
+       there. A route of changes that ends with violations now destroys
+       the wires of every signal net that the violation report names,
+       base nets too, and routes again, up to two times
+       (``route_changes``); the last attempt is still held to the check.
      - ``make check-route-selftest``: a routed lane with a cell placed over
-       its neighbour and one router iteration must fail the check (run
-       028). The release runs of runs 028 and 029 for the routes of every
-       stage.
+       its neighbour and one router iteration must fail the check (runs
+       028 and 031). With one retry the same fault destroyed and routed
+       the 17 nets of its 62 violations and still failed, as it must with
+       the cells overlapping (run 031). The release runs of runs 028 and
+       029 for the routes of every stage. Run 031's top: both routed
+       repair rounds (267 and 59 cells added, 782 and 204 nets) routed
+       clean at the first attempt, so the retry was not needed there.
    * - F3
      - The GDS carries its write time, so two builds of one layout never
        give one checksum, and the hand-off manifest's checksum names a

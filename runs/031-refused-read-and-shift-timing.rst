@@ -128,9 +128,38 @@ Top
 
 ::
 
-    synth 51  floorplan 22  pdn 78  global_place 279  place 86  cts 409  global_route 3070
+    synth 51  floorplan 22  pdn 78  global_place 279  place 86  cts 409
+    global_route 3070  route 1658  repair 2299  final 130  gds 16     (s; 7,998 in all)
 
 After global route and its repair the worst setup was -31.4 ps (TNS
 -2,369.6 ps), on ``step_size[2]`` to ``u_tap_update.g_update[4].increment[13]``
 through a buffer with 154.9 ps of wire, and the worst hold +7.2 ps; the
 stage added 106 setup and 1,101 hold buffers.
+
+Detailed routing began with that miss, as the scripted flow does, and ended
+clean. The repair stage then ran its two rounds and a check:
+
+::
+
+    clock wires: routed, worst register clock slew 65.3 ps at TT, 9 of 3508 pins at or over 60.0 ps, on 2 leaves
+    repair round 1: routed, worst setup -23.9 ps, worst hold -12.2 ps, 13 slew or load violations
+    repair round 1: 212 inputs held 16.0 ps earlier, worst hold -28.2 ps
+    repair round 1: 267 cells added, 106 resized, 782 nets routed again
+    detailed route repair_1_1: no violations
+    repair round 2: routed, worst setup -34.7 ps, worst hold 2.4 ps, 3 slew or load violations
+    repair round 2: 59 cells added, 38 resized, 204 nets routed again
+    detailed route repair_2_1: no violations
+    repair round 3: routed, worst setup 4.3 ps, worst hold 4.1 ps, 0 slew or load violations
+    repair round 3: nothing to repair
+
+Both rounds routed at the first attempt, so the retry of ``route_changes``
+was not needed; run 029's first round had added 1,214 cells. Round 2's miss
+was on the carrier, from a rotator register in the north-west region to
+``u_carrier.g_soft[1].pairs[63]`` in the east, whose clock arrived 83.6 ps
+before the launch clock. Timed on round 1's extraction, the mean register
+clock arrival at SS of the east region is 361.6 ps against 400.4 ps in the
+north-west and 404.2 ps in the north-east; on the global route estimate it
+was 413.3, 433.2 and 438.3 ps. The trunk is balanced on placement
+estimates, and the east region comes out 20 ps early on the global route
+estimate and 39 ps early once routed. Round 2's setup repair closed it here, but the
+region balance on routed wires is a lead for the top's setup margin.
