@@ -127,8 +127,7 @@ if {$session eq "view"} {
 
 # REFERENCE OF THE PORT BUDGETS
 # In the sign-off session at_mean_arrival names the register that sign-off's
-# own resolved constraints name, because in shift the gated registers carry
-# no clock here when the SDC is read, and the mean would move.
+# own resolved constraints name, so that both take one reference.
 # The wrapper holds no register. There at_mean_arrival marks the delay, and
 # the budget is moved by the clock arrival that the sign-off session measured
 # at that register: the late arrival for -max and the early one for -min,
@@ -238,23 +237,6 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-
-# SHIFT ENABLE
-# As in flat timing: with scan_en held at 1 on the port, OpenSTA passes no
-# edge through the clock gates. The value goes on the scan flops' enables
-# instead, and the port itself is left free. Sign-off holds the port at 1,
-# so no path may start there, and a false path stands in for the constant.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  if {$session eq "signoff"} {
-    set enables [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-    if {![llength $enables]} {
-      stop "no scan flop enables found"
-    }
-    set_case_analysis 1 $enables
-  }
-}
 
 # The worst slack of a set of paths in ps, or "no path"
 proc worst {path_delay args} {
