@@ -937,6 +937,15 @@ estimate was 18.8 ps optimistic against its route (run 028); it now times
 its changed nets on an RC tree too (run 030), not yet through a release
 run. The six-hour sitting is open.
 
+Run 031 measured the chain from empty folders, in two parts: the lane
+alone in 2,364 s, then ``make signoff`` in 15,720 s, about 5.0 hours in
+all. Its top took 7,998 s from synthesis to GDS (route 1,658 s, a repair
+stage of two rounds and a check in 2,299 s), ECO 1 2,644 s with a repair
+that routed 5 nets, and the sign-offs of B and C, side by side after that
+of ``crx_top``, about 2,500 s each; the command ended about 800 s after them,
+with the own checks of B and C. The top's repair needed its second round there
+for setup, not for a clock leaf.
+
 Revisions
 ---------
 

@@ -1,11 +1,13 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is in work and not yet signed off. It keeps the RTL, both
-ECOs, the targets and the locked limits of release 1.0, and changes the
-flow so that a clean checkout rebuilds the block in one sitting and the
-hand-off views agree with sign-off. Its findings and their outcome are F1
-to F9 in the design review.
+Release 1.0.1 is in work and not yet signed off. It keeps both ECOs, the
+targets and the locked limits of release 1.0, and changes the flow so that
+a clean checkout rebuilds the block in one sitting and the hand-off views
+agree with sign-off. Its findings and their outcome are F1 to F9 in the
+design review. It also mends three faults: the refusal flag of a capture
+buffer read now holds across a core reset (RTL), flat timing fails on a
+violated endpoint, and the shift SDCs time the ``scan_en`` tree (run 031).
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +21,20 @@ to F9 in the design review.
        and run 029's top repair failed there on 568 violations after a
        DRT-1231 stop; the stop itself is open
    * - GDS without dates, equal checksums of two clean builds
-     - shown for the lane and the lane of revision C: runs 028 and 029,
-       both from empty folders, give one GDS checksum each (2fab5c31...,
-       4fa96a2e...); the tops not yet compared
+     - shown for the lane and the lane of revision C: runs 028, 029 and
+       031, each from empty folders, give one GDS checksum each
+       (2fab5c31..., 4fa96a2e...); the tops not yet compared (run 031's top
+       has the mended RTL)
    * - views within 5 ps of sign-off per port group and at the lane edges
      - shown on run 028's databases with check tables over the pins'
-       transitions (worst 3.5 ps optimistic, run 030); no top yet built
-       against them
+       transitions (worst 3.5 ps optimistic, run 030); on run 031, the
+       first top built against them, every group passes but the top's
+       ``scan_en`` setup in shift (52.4 ps optimistic)
    * - ``make signoff`` in one sitting within six hours
-     - not shown: the budget still exceeds six hours; run 029 (commit
-       3d4600e) ended with status 2 after 16,651 s at the top's repair
+     - not shown: run 029 (commit 3d4600e) ended with status 2 after
+       16,651 s at the top's repair; run 031 took about 5.0 hours from
+       empty folders, but in two parts (the lanes first, then ``make
+       signoff`` in the same folder, 15,720 s)
    * - routed repairs timed again after their route
      - in the flow (run 028); run 028's top needed a second round, traced
        to the wire of a split clock leaf, which the first round now models
@@ -36,13 +42,17 @@ to F9 in the design review.
    * - ECO 1 estimate within 20 ps of its routed timing
      - +14.7 ps estimated after the ECO stage's repair, -4.1 ps routed on
        run 028's top (18.8 ps apart); -112.7 ps against -130.1 ps on run
-       027's top, -121.0 ps with the RC tree of run 030
+       027's top, -121.0 ps with the RC tree of run 030; on run 031's top
+       -21.4 ps estimated on the 87 changed endpoints and +27.7 ps routed
+       (49.1 ps apart, on the safe side)
    * - RTL checks beside the flow
-     - failed in runs 028 and 029 (a proof undecided at 1,200 s); an hour
-       now (F9)
+     - failed in runs 028 and 029 (a proof undecided at 1,200 s); with an
+       hour, ``gradient_valid_high`` was proved in 1,302 s beside run 031,
+       whose RTL checks failed on ``regs_refused_start``, undecided since
+       ``read_error`` lost its reset
    * - flat timing at SS and FF
-     - run 028's top misses hold at FF by 2.5 ps on ``scan_in[16]``; the
-       scan inputs now take the routed repair's extra port hold margin
+     - met for A, B and C in both modes (run 031, worst hold +4.1 ps), and
+       the check now fails on a violated endpoint
    * - two clean release runs with equal GDS checksums
      - not yet run
 

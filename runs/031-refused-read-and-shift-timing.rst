@@ -1,8 +1,8 @@
 031: refusal flag, flat timing and the scan_en tree, laid out again
 ==================================================================
 
-Three faults were mended together and every level is being laid out again
-with them:
+Three faults were mended together and every level and revision was laid
+out again with them:
 
 * A capture buffer read refused during an armed symbol capture could end
   OKAY with stale data when a core reset met it. The core reset cleared
@@ -163,3 +163,104 @@ was 413.3, 433.2 and 438.3 ps. The trunk is balanced on placement
 estimates, and the east region comes out 20 ps early on the global route
 estimate and 39 ps early once routed. Round 2's setup repair closed it here, but the
 region balance on routed wires is a lead for the top's setup margin.
+
+Revisions B and C
+-----------------
+
+ECO 1 on the rebuilt top proved in three rounds (13 counterexample
+patterns), added 324 cells, removed 39 and resized 5, and routed 574 nets
+clean. Its stage estimated -21.4 ps on the 87 changed endpoints after its
+own repair; routed, they came out at +27.7 ps and the top at +2.6 ps. The
+repair stage added 3 cells for the scan inputs' hold margin, routed 5
+nets, and its second round found nothing to repair. Sign-off's frozen
+check counts 327 added, 39 removed and 0 moved, within the 400. The ECO
+room check gives every phase-detector endpoint of A at least 100 ps at SS.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--release`` ended after 15,720 s with status 2
+(from 11:13:29Z; the lanes had taken 2,364 s before it, so about 5.0 hours
+in all). The lanes' sign-offs failed the record check as above. The record
+of every configuration was then renewed by ``signoff run --record`` on the
+same databases, beside the command, each SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - checks
+     - setup at SS
+     - hold
+     - power
+   * - ``crx_lane``, ``crx_lane_B``
+     - 28
+     - +11.557 ps
+     - +8.380 ps (shift, FF)
+     - 28.967 mW
+   * - ``crx_lane_C``
+     - 29
+     - +8.847 ps
+     - +8.250 ps
+     - 29.026 mW
+   * - ``crx_top``
+     - 29
+     - +4.319 ps
+     - +4.128 ps (FF)
+     - 155.225 mW
+   * - ``crx_top_B``
+     - 30
+     - +1.966 ps
+     - +9.574 ps
+     - 155.392 mW
+   * - ``crx_top_C``
+     - 29
+     - +1.966 ps
+     - +9.573 ps
+     - 155.589 mW
+
+The command's own sign-offs of ``crx_top`` (30 checks), ``crx_top_B`` (31)
+and ``crx_top_C`` (30) ended after the renewal and passed under
+``--release``, the record check among them, and a second ``--release`` run
+of ``crx_lane`` passed (29). The lanes of B and C were not run again under
+``--release``.
+
+Own checks
+----------
+
+::
+
+    flat SS func: setup WNS 4.3 ps, hold WNS 17.5 ps, ... met (propagated clocks)       A
+    flat FF func: setup WNS 196.6 ps, hold WNS 4.1 ps, ... met
+    flat SS func: setup WNS 2.0 ps, hold WNS 15.9 ps, ... met                            B
+    flat FF shift: setup WNS 5244.7 ps, hold WNS 8.9 ps, ... met
+    flat SS func: setup WNS 2.0 ps, hold WNS 18.0 ps, ... met                            C
+    flat FF shift: setup WNS 5243.4 ps, hold WNS 7.9 ps, ... met
+    flat SS func: setup WNS -104.7 ps, ... 2683 setup and 0 hold violations, VIOLATED    self-test, clk at 800 ps
+    flat timing failed as it must
+    SCAN SHIFT PASS crx_top: 20 chains, 9382 flops                                       A (9,388 in B and C)
+
+The floorplan checks of both levels, the clock reports, the ECO room and
+the cell count passed. The view table failed in the command's run on 3 of 8
+worst slacks at the lane and 2 of 8 at the top, in shift: its own session
+still released ``scan_en`` and held the scan flops' enables at 1, so it
+timed no ``scan_en`` path while sign-off now does (lane setup at SS 3,395.0
+ps against 2,498.0 ps). That block was removed (commit 46655c1) and the
+view table run again on the same databases:
+
+::
+
+    PASS crx_lane: 0 of 232 group checks optimistic by more than 5 ps ..., 0 of 8 worst slacks apart from sign-off's report
+    FAIL crx_top scan_en setup SS shift: view 4497.7 ps, sign-off 4445.3 ps, optimistic by 52.4 ps
+    FAIL crx_top: 1 of 168 group checks optimistic by more than 5 ps ..., 0 of 8 worst slacks apart from sign-off's report
+    PASS lane edges: 0 of 56 checks optimistic by more than 5 ps against flat timing
+
+B and C give the same, with 54.1 ps. The worst ``scan_en`` path of the top
+ends at the SE pin of ``ahb_hrdata[14]``, an hclk register, under the clk
+to hclk bound, through a chain of 27 buffers (2.57 ns from the port at
+SS). Why the top's view is optimistic there is not yet found; the item
+stands in ``signoff/pending``. The lane's longest ``scan_en`` path is
+1.10 ns (slack +2.50 ns at SS in shift).
+
+Not run: a clean one-sitting release run, the hand-off (``make handoff``),
+and a second build of the top to compare its checksum.

@@ -685,6 +685,30 @@ sign-off's.
      -
      -
      -
+   * - :doc:`031-refused-read-and-shift-timing`
+     - lane, A to C
+     - 3
+     - sign-off of the mended shift SDC, SIGNOFF PASS (``--record``; ``crx_lane`` also ``--release``)
+     - +8.8 to +11.6
+     -
+     - +8.3 to +8.4
+     - 0
+     - 0
+     -
+     -
+     -
+   * - :doc:`031-refused-read-and-shift-timing`
+     - top, A to C
+     - 3
+     - RTL with the refusal flag held across a core reset; SIGNOFF PASS of ``crx_top``, ``crx_top_B`` and ``crx_top_C`` under ``--release``; view table fails on ``scan_en`` in shift
+     - +2.0 to +4.3
+     - 0
+     - +4.1 to +9.6
+     - 0
+     - 0
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

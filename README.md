@@ -11,12 +11,54 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Final top of run 028 (release 1.0.1 flow), with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Final top of run 031, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
-The lane of run 028: `runs/pictures/crx_lane_final.png`. The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C (run 025): `runs/pictures/crx_lane_C_final.png`.
+The lane of run 028, whose GDS run 031 gave again: `runs/pictures/crx_lane_final.png`. The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C (run 025): `runs/pictures/crx_lane_C_final.png`.
 
 **Status: release 1.0 is commit 64ed607, and its clean rebuild has failed.
 Release 1.0.1 is in work and not yet signed off.**
+
+Three faults have since been mended (commits f4c1193 to 1442cf7): a capture
+buffer read refused during an armed symbol capture could end OKAY with
+stale data when a core reset met it, and `read_error` now has no reset;
+flat timing now fails on a violated endpoint; and the shift SDCs now time
+the tree from `scan_en` to every scan flop and clock gate. Run 031 laid out
+every level and revision with them from empty folders (the lanes at
+1308627, whose lane inputs are the same, the rest at d1e17e7):
+
+| configuration | run 031 | setup at SS | hold | power | ECO cells (added, removed, moved) |
+|---|---|---|---|---|---|
+| `crx_lane` | SIGNOFF PASS, 28 checks | +11.6 ps | +8.4 ps (shift, FF) | 28.97 mW | |
+| `crx_lane_B` | SIGNOFF PASS, 28 checks | +11.6 ps | +8.4 ps | 28.97 mW | |
+| `crx_lane_C` | SIGNOFF PASS, 29 checks with `frozen` | +8.8 ps | +8.3 ps | 29.03 mW | 84, 1, 0 (ECO 2) |
+| `crx_top` | SIGNOFF PASS under `--release`, 30 checks | +4.3 ps | +4.1 ps | 155.23 mW | |
+| `crx_top_B` | SIGNOFF PASS, 30 checks with `frozen` | +2.0 ps | +9.6 ps | 155.39 mW | 327, 39, 0 (ECO 1) |
+| `crx_top_C` | SIGNOFF PASS, 29 checks | +2.0 ps | +9.6 ps | 155.59 mW | |
+
+`make signoff SIGNOFF_ARGS=--release` ended with status 2 after 15,720 s
+(the lanes had taken 2,364 s before it). Its sign-offs of the lanes failed
+only the record check, on the two figures that the shift SDC moves (one
+exception fewer, 1,476 more timed endpoints), so the record was renewed by
+a run of each configuration with `--record`, which the command runs
+without the release bars. The table gives those runs. With the record
+renewed, the same command's sign-offs of `crx_top`, `crx_top_B` and
+`crx_top_C` and a second run of `crx_lane` passed under `--release`.
+Flat timing is met at SS and FF in both modes for A, B and C (worst hold
++4.1 ps, A at FF), and it failed as it must with the clk period cut to
+800 ps; all 20 chains shift in every revision; the floorplan, cell count,
+ECO room and four-state checks pass. Two own checks fail and stand in
+`signoff/pending`: the proof of the surviving mutant `regs_refused_start`
+is undecided since `read_error` lost its reset, and the top's view is
+52.4 ps optimistic on `scan_en` setup in shift (the lanes' views and the
+lane edges pass). So release 1.0.1 is not signed off.
+
+The refused-read sweep of the testbench (146 points, a core reset at the
+minimum length, 0.25 ns apart) failed at 23 points before the mend and
+passes on revisions A, B and C, also at hclk 2.6, 2.7 and 2.8 ns. In
+shift, the longest `scan_en` path is 2.57 ns at SS at the top (to the SE
+pin of `ahb_hrdata[14]`, through a chain of 27 buffers; slack +4.45 ns)
+and 1.10 ns in the lane (slack +2.50 ns), both against the 10 ns period
+with 2.5 ns and 6 ns outside.
 
 Release 1.0 (commit 64ed607, with the RTL, constraints and flow of
 ddb9034) passed sign-off in run 027: `make signoff SIGNOFF_ARGS=--release`
@@ -86,7 +128,7 @@ What it has reached so far (runs 028 to 030):
   every level with equal GDS checksums are still to be shown; the plan's
   budget (Build time) still exceeds six hours.
 
-The figures in the table below are those of release 1.0.
+Rows that name run 031 give its figures, at commit d1e17e7 (lanes at 1308627, with the same lane inputs); the others are those of release 1.0.
 
 RTL: revision A was frozen at commit 210d36f and changed once since, in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -104,32 +146,32 @@ flow and RTL made the run.
 | tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` | 03b70d2 |
 | carrier loop | at most 9 cycles | 8 (7 up to run 013) | bench `test=carrier_loop` | 03b70d2 |
 | taps per arm | 3 to 7, nearest 115,000 placed instances | 3: 144,650 placed cells; TAPS = 4 gives about 176,000 | runs/015 | 9b985af |
-| lane setup at SS, 909 ps | met | +10.2 ps (sign-off, extracted) | runs/018 | af9c978 |
-| lane hold at SS and FF | met | +22.5 ps at SS, +10.0 ps at FF | runs/018 | af9c978 |
+| lane setup at SS, 909 ps | met | +11.6 ps (sign-off, extracted) | runs/031 | d1e17e7 |
+| lane hold at SS and FF | met | +23.8 ps at SS; at FF +9.9 ps in func and +8.4 ps in shift, on `scan_en` to an SE pin | runs/031 | d1e17e7 |
 | lane static IR drop | 1.0% of the 3% budget | 0.52% | runs/018 | af9c978 |
 | lane routing | M1 to M6, no DRC | 0 router and DRC violations | runs/018 | af9c978 |
 | lane utilization | 48% | 48.4% routed | runs/018 | af9c978 |
 | lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
-| top setup at SS, 909 ps | met | +7.9 ps (sign-off, extracted; run 019 routed before repair: -81.1 ps) | runs/025 | ac373b0 |
-| top hold at SS and FF | met | +17.5 ps at SS, +9.7 ps at FF (sign-off; +4.1 ps in run 024, before the repair stage) | runs/025 | ac373b0 |
+| top setup at SS, 909 ps | met | +4.3 ps (sign-off, extracted; -31.4 ps after global route, -34.7 ps after the first routed repair round) | runs/031 | d1e17e7 |
+| top hold at SS and FF | met | +16.5 ps at SS, +4.1 ps at FF (sign-off, func and shift alike) | runs/031 | d1e17e7 |
 | top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
 | top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023, runs/025 | 61b3619, ac373b0 |
 | top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top: 0.86% on VDD, 0.91% on VSS (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/027 | ddb9034 |
 | top outline | near 1.6:1, at most 66,800 um2 | 326.16 x 203.58 um, 66,400 um2, 1.60:1 (sign-off goals pass) | runs/023 | 61b3619 |
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
 | top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/023 | 61b3619 |
-| flat timing across the levels | met | A: setup +7.9 ps at SS, +188.9 ps at FF; hold +8.8 ps (worst of SS, FF, func and shift; -8.3 ps at SS in run 024). B: setup +3.4 ps at SS, hold +8.5 ps. C: setup +3.4 ps, hold +8.5 ps. Every lane-edge group and both loops listed. The same figures again in run 027 | runs/025, runs/027 | ac373b0, ddb9034 |
-| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in chain 18 of the top) | runs/027 | ddb9034 |
+| flat timing across the levels | met | A: setup +4.3 ps at SS, +196.6 ps at FF; hold +4.1 ps (worst of SS, FF, func and shift). B: setup +2.0 ps at SS, hold +8.9 ps. C: setup +2.0 ps, hold +7.9 ps. Every lane-edge group and both loops listed | runs/031 | d1e17e7 |
+| scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in chain 18 of the top) | runs/031 | d1e17e7 |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
 | mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; the 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it) | CI, runs/014, runs/021 | af9c978, 4ffe257 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
-| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 161 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/024, runs/025 | 6918120, ac373b0 |
-| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 329 added, 46 removed, 13 resized, 1 moved (sign-off's frozen dumps); 574 nets routed by the ECO and 43 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C (350 added in run 024, on the top before its repair stage) | runs/025 | ac373b0 |
-| top setup and hold, revisions B and C | met at SS and FF | setup +3.4 ps at SS; the phase-detector stage +4.2 ps (`u_carrier.phase_error[12]`, flow extraction; +114.7 ps in A, the threshold mask of ECO 1 took the rest); hold +17.7 ps at SS, +8.5 ps at FF (sign-off) | runs/025 | ac373b0 |
+| ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 160 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/031 | d1e17e7 |
+| ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 327 added, 39 removed, 0 moved (sign-off's frozen check; the ECO stage counted 324 added and 5 resized, its repair 3 more); 574 nets routed by the ECO and 5 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/031 | d1e17e7 |
+| top setup and hold, revisions B and C | met at SS and FF | setup +2.0 ps at SS, hold +9.6 ps (sign-off, B and C) | runs/031 | d1e17e7 |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -178,32 +220,33 @@ Closed:
 * All six mutant survivors of the draw proved equivalent at the ports: two on
   their module (run 014), four on harnesses of the top that hold the logic
   masking them (run 021), each under the environment that record lists.
+  Since run 031 one of them is undecided again (see Open).
+* A refused capture buffer read met by a core reset ends with ERROR: the
+  refusal flag holds across a core reset, and the testbench sweeps the
+  reset over such a read (run 031).
+* Flat timing fails on a violated endpoint, and is met for A, B and C
+  (run 031).
+* The `scan_en` tree is timed in shift at both levels and met (run 031).
 
 Open:
 
 * A clean rebuild of release 1.0 failed (see the status above). Release
   1.0.1 must rebuild from an empty build folder in one sitting of
   `make signoff` within six hours, twice, with equal GDS checksums for
-  every level and revision. The top's DRT-1231 stop of that rebuild came
-  back in run 029's routed repair, on a register of the base, although the
-  ECO placement now keeps a site free beside every new cell, and the
-  retry's route ended with 568 violations, which the route check caught
-  (F2). Its cause is open.
-* The timing views now carry check tables over the pins' transitions and
-  pass the view table on run 028's databases (run 030), but no top has yet
-  been built against them, and no release build has been checked with
-  them (`make view-table`, `signoff/pending`, F4).
-* The release run took near nine hours in run 027. Release 1.0.1's flow
-  merges the top's post-route stages into one routed repair, routes on 12
-  threads and writes the views beside the longest chain (F5, the budget in
-  the plan under Build time), but the budget still exceeds six hours: the
-  top's routed repair needed a second round in run 028 (F6; its cause is
-  modelled now, run 030), ECO 1's repair still routes, and the sign-offs of
-  B and C at the end take over an hour. Its release run is still to be
-  timed in one sitting.
-* Flat timing of run 028 misses hold at FF by 2.5 ps on `scan_in[16]`; the
-  routed repair now holds those inputs with the sample inputs' margin, not
-  yet through a build.
+  every level and revision. Run 031 started from empty folders but built
+  the lanes first and then ran `make signoff` in the same folder (about
+  5.0 hours in all), so it is not such a run. The top's DRT-1231 stop came
+  back in run 029's routed repair and not in run 031's, whose two rounds
+  routed clean at the first attempt; a route that ends with violations now
+  routes the nets in them again, base nets too (F2). Its cause is open.
+* The top's view is 52.4 ps optimistic on `scan_en` setup in shift (run
+  031); every other port group, the lanes' views and the lane edges pass
+  (`make view-table`, `signoff/pending`, F4).
+* The proof of the surviving mutant `regs_refused_start` is undecided since
+  `read_error` lost its reset (run 031, `signoff/pending`).
+* The top closes with +4.3 ps of setup at SS. Its east region's register
+  clocks arrive about 39 ps early once routed (20 ps on the global route
+  estimate), since the trunk is balanced on placement estimates (run 031).
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 
