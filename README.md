@@ -28,21 +28,22 @@ every level and revision with them from empty folders (the lanes at
 
 | configuration | run 031 | setup at SS | hold | power | ECO cells (added, removed, moved) |
 |---|---|---|---|---|---|
-| `crx_lane` | SIGNOFF PASS, 28 checks | +11.6 ps | +8.4 ps (shift, FF) | 28.97 mW | |
-| `crx_lane_B` | SIGNOFF PASS, 28 checks | +11.6 ps | +8.4 ps | 28.97 mW | |
-| `crx_lane_C` | SIGNOFF PASS, 29 checks with `frozen` | +8.8 ps | +8.3 ps | 29.03 mW | 84, 1, 0 (ECO 2) |
+| `crx_lane` | SIGNOFF PASS under `--release`, 29 checks | +11.6 ps | +8.4 ps (shift, FF) | 28.97 mW | |
+| `crx_lane_B` | SIGNOFF PASS with `--record`, 28 checks | +11.6 ps | +8.4 ps | 28.97 mW | |
+| `crx_lane_C` | SIGNOFF PASS with `--record`, 29 checks with `frozen` | +8.8 ps | +8.3 ps | 29.03 mW | 84, 1, 0 (ECO 2) |
 | `crx_top` | SIGNOFF PASS under `--release`, 30 checks | +4.3 ps | +4.1 ps | 155.23 mW | |
-| `crx_top_B` | SIGNOFF PASS, 30 checks with `frozen` | +2.0 ps | +9.6 ps | 155.39 mW | 327, 39, 0 (ECO 1) |
-| `crx_top_C` | SIGNOFF PASS, 29 checks | +2.0 ps | +9.6 ps | 155.59 mW | |
+| `crx_top_B` | SIGNOFF PASS under `--release`, 31 checks with `frozen` | +2.0 ps | +9.6 ps | 155.39 mW | 327, 39, 0 (ECO 1) |
+| `crx_top_C` | SIGNOFF PASS under `--release`, 30 checks | +2.0 ps | +9.6 ps | 155.59 mW | |
 
 `make signoff SIGNOFF_ARGS=--release` ended with status 2 after 15,720 s
 (the lanes had taken 2,364 s before it). Its sign-offs of the lanes failed
 only the record check, on the two figures that the shift SDC moves (one
 exception fewer, 1,476 more timed endpoints), so the record was renewed by
 a run of each configuration with `--record`, which the command runs
-without the release bars. The table gives those runs. With the record
-renewed, the same command's sign-offs of `crx_top`, `crx_top_B` and
-`crx_top_C` and a second run of `crx_lane` passed under `--release`.
+without the release bars, and each passed. With the record renewed, the
+same command's sign-offs of `crx_top`, `crx_top_B` and `crx_top_C` and a
+second run of `crx_lane` passed under `--release`; the lanes of B and C
+were not run again under `--release`.
 Flat timing is met at SS and FF in both modes for A, B and C (worst hold
 +4.1 ps, A at FF), and it failed as it must with the clk period cut to
 800 ps; all 20 chains shift in every revision; the floorplan, cell count,
@@ -72,7 +73,7 @@ clock wire stage handed on 106 router violations after a DRT-1231 stop and
 its trim stage then stopped (ODB-0390). The findings and their outcome are
 F1 to F8 in `doc/design_review.rst`.
 
-Release 1.0.1 keeps the RTL, both ECOs, the targets and the locked limits.
+Release 1.0.1 keeps both ECOs, the targets and the locked limits, and mends the RTL as above.
 What it has reached so far (runs 028 to 030):
 
 * The top's clock tree stage repeats: run three times on one placed top,
@@ -130,9 +131,10 @@ What it has reached so far (runs 028 to 030):
 
 Rows that name run 031 give its figures, at commit d1e17e7 (lanes at 1308627, with the same lane inputs); the others are those of release 1.0.
 
-RTL: revision A was frozen at commit 210d36f and changed once since, in
+RTL: revision A was frozen at commit 210d36f and changed twice since: in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
-the reason, runs 019 and the third review in `doc/design_review.rst`).
+the reason, runs 019 and the third review in `doc/design_review.rst`), and
+in commit f4c1193, to hold the refusal flag across a core reset (run 031).
 Revisions B (ECO 1) and C (ECO 2) are patches in `eco/` to a copy of `rtl/`.
 
 ## Targets and measured results
@@ -167,7 +169,7 @@ flow and RTL made the run.
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
-| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; the 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it) | CI, runs/014, runs/021 | af9c978, 4ffe257 |
+| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; of the 6 survivors, 5 proved equivalent at the ports (2 on their module, 3 on harnesses above it) and `regs_refused_start` undecided since the refusal flag lost its reset | CI, runs/014, runs/021, runs/031 | af9c978, 4ffe257, d1e17e7 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 160 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/031 | d1e17e7 |
 | ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 327 added, 39 removed, 0 moved (sign-off's frozen check; the ECO stage counted 324 added and 5 resized, its repair 3 more); 574 nets routed by the ECO and 5 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/031 | d1e17e7 |
