@@ -223,9 +223,8 @@ same databases, beside the command, each SIGNOFF PASS:
 
 The command's own sign-offs of ``crx_top`` (30 checks), ``crx_top_B`` (31)
 and ``crx_top_C`` (30) ended after the renewal and passed under
-``--release``, the record check among them, and a second ``--release`` run
-of ``crx_lane`` passed (29). The lanes of B and C were not run again under
-``--release``.
+``--release``, the record check among them, and second ``--release`` runs
+of ``crx_lane`` (29), ``crx_lane_B`` (29) and ``crx_lane_C`` (30) passed.
 
 Own checks
 ----------

@@ -688,7 +688,7 @@ sign-off's.
    * - :doc:`031-refused-read-and-shift-timing`
      - lane, A to C
      - 3
-     - sign-off of the mended shift SDC, SIGNOFF PASS (``--record``; ``crx_lane`` also ``--release``)
+     - sign-off of the mended shift SDC, SIGNOFF PASS under ``--release`` once the record was renewed
      - +8.8 to +11.6
      -
      - +8.3 to +8.4
