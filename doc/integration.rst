@@ -156,7 +156,7 @@ Resets
      - assertion and release
    * - ``rst_n``
      - clk
-     - 16 clk cycles and 4 hclk cycles (10 ns)
+     - 16 clk cycles and 6 hclk cycles (15 ns at 400 MHz)
      - asynchronous assertion, release synchronized inside the block
    * - ``hresetn``
      - hclk

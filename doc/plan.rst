@@ -257,14 +257,16 @@ accumulator advances by 4 f per cycle.
 
 The carrier loop is closed once the equalizer has converged, with KP 6 to 8
 and KI 2.
-With the taps converged, the reference model pulls in an offset of up to 120
-``lo_freq`` units (about 0.0018 cycles per symbol) at KP 6, 140 at KP 7 and
-160 at KP 8.
-A larger offset locks falsely, about 430 units away (200 locks near -230),
-and only a core reset clears the integrator.
-These figures are from random QPSK symbols of 22.6 LSB with 1 LSB of noise,
-taps at their reset values and 15,000 cycles per offset; at 5 LSB of noise
-the offsets tried up to 100 locked at every KP.
+With the taps converged, the loop pulls in every offset of up to 100
+``lo_freq`` units (about 0.0015 cycles per symbol) at KP 6, 120 at KP 7 and
+80 at KP 8.
+Beyond that, lock depends on the carrier phase and the noise, a false lock
+lies about 430 units from the offset, and only a core reset clears the
+integrator.
+These figures are from 40 trials of the reference model per offset, each
+with random QPSK symbols of 22.6 LSB, 1 LSB of noise, a random starting
+phase, taps at their reset values and 15,000 cycles (run 032); at 5 LSB of
+noise every offset tried up to 100 locked at every KP.
 
 Sample capture and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,14 +612,25 @@ AHB reset alone (``hresetn`` low, ``rst_n`` high):
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 16 cycles of ``clk`` and at least 4
-cycles of ``hclk`` (10 ns).
+``rst_n`` must stay low for at least 16 cycles of ``clk`` and at least 6
+cycles of ``hclk`` (15 ns at 400 MHz).
 The clk side needs 2 synchronizer edges, 2 pipeline edges, 2 lane reset
 edges and 1 edge of reset inside every flop, 7 edges in all.
-The hclk side must see the core reset through its own 2-flop synchronizer
-and clear the request toggle, and the clk side must then see that toggle
-through its 2-flop synchronizer while still in reset, which takes
-3 hclk + 3 clk periods (10.2 ns).
+The handshake is cleared only when a request sent in the first hclk cycle
+of the core reset has gone and come back, all while the hclk side still
+sees the core reset.
+From the core reset's assertion, the hclk side takes up to 3 hclk periods
+to see it through its 2-flop synchronizer and clear the request toggle, the
+clk side up to 3 clk periods to see the cleared toggle and set its
+acknowledge to it, and the first stage of the hclk synchronizer up to 1
+hclk period to take that acknowledge.
+The core reset must still be taken one hclk edge later, since state CHECK
+reads it through the reset synchronizer two edges after that.
+That is 5 hclk + 3 clk periods, and the core reset lasts at least one clk
+period longer than ``rst_n`` is low, so ``rst_n`` needs 5 hclk + 2 clk
+periods (14.3 ns at the rated clocks).
+Six hclk cycles cover that whenever ``hclk`` is at most half of ``clk``,
+and 16 clk cycles whenever it is faster.
 
 ``hresetn`` must stay low for at least 2 cycles of ``hclk``.
 Only hclk flops use it.
