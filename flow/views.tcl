@@ -23,18 +23,28 @@ proc set_timing_derate {args} {
   uplevel 1 [linsert $args 0 sdc_set_timing_derate]
 }
 
-# Inputs bounded by a set_max_delay -ignore_clock_latency. OpenSTA still
-# reports the capture latency on those paths, though it is left out. The call
-# is passed on without {*}, since OpenSTA parses the caller's frames as lists
-# to name the SDC line of an exception.
+# Inputs, and pairs of launch and capture clocks, bounded by a set_max_delay
+# -ignore_clock_latency. OpenSTA still reports the capture latency on those
+# paths, though it is left out. A clock pair covers an input whose delay is
+# given against the launch clock, such as scan_en into the hclk registers at
+# the top. The call is passed on without {*}, since OpenSTA parses the
+# caller's frames as lists to name the SDC line of an exception.
 set latency_free {}
+set latency_free_clocks {}
 rename set_max_delay sdc_set_max_delay
 proc set_max_delay {args} {
-  set at [lsearch -exact $args -from]
-  if {"-ignore_clock_latency" in $args && $at >= 0} {
-    foreach object [lindex $args $at+1] {
+  set from [lsearch -exact $args -from]
+  set to [lsearch -exact $args -to]
+  if {"-ignore_clock_latency" in $args && $from >= 0} {
+    foreach object [lindex $args $from+1] {
       if {[sta::object_type $object] eq "Port"} {
         lappend ::latency_free [get_full_name $object]
+      } elseif {[sta::object_type $object] eq "Clock" && $to >= 0} {
+        foreach target [lindex $args $to+1] {
+          if {[sta::object_type $target] eq "Clock"} {
+            lappend ::latency_free_clocks [list [get_name $object] [get_name $target]]
+          }
+        }
       }
     }
   }
@@ -108,7 +118,7 @@ if {$data_reference < 0 || $clock_reference < 0} {
 # captures, limits the data alone, and the parent drops the clock pin's
 # arrival there too.
 proc measure_checks {} {
-  global clock_ports data_ports latency_free
+  global clock_ports data_ports latency_free latency_free_clocks
   set checks {}
   foreach port $data_ports {
     set name [get_full_name $port]
@@ -125,6 +135,11 @@ proc measure_checks {} {
           continue
         }
         set bounded [expr {[$end is_path_delay] && ([$end target_clk] eq "NULL" || $name in $latency_free)}]
+        set launch [get_property $end startpoint_clock]
+        if {[$end is_path_delay] && [$end target_clk] ne "NULL" && $launch ni {"" NULL}
+            && [list [get_name $launch] [get_name [$end target_clk]]] in $latency_free_clocks} {
+          set bounded 1
+        }
         set data [expr {[ps [$end data_arrival_time]] - [ps [[lindex [get_property $end points] 0] arrival]]}]
         set latency [ps [$end target_clk_delay]]
         set margin [ps [$end margin]]
