@@ -105,15 +105,25 @@ TAP_COPY = {
 # - invariant: a checker module of tests/cases/mutants and the wires of the
 #   gold copy that it reads
 # - depth: induction length in clk cycles
+# - engine: sby engine, k-induction by smtbmc unless given; abc pdr finds
+#   its own invariant where the state that k-induction starts from need not
+#   be reachable, and is then run on the case's self-test mutant too
 # - expect: the verdict that the run must give
 REGISTER_PATH = {
     "level": "register_path",
     "files": REGISTER_FILES,
     "harness": ["register_path.v"],
     "start": "zeros",
-    "reset": ("rst_n", "low", 16),
+    # The specification's minimum of rst_n, 16 clk and 6 hclk cycles, at the
+    # slowest hclk of the harness (levels of 3 steps, 3 clk cycles a period):
+    # 18 clk cycles. The refusal flag has no reset, so a difference in it
+    # lasts, and k-induction starts from states that no reset of that length
+    # reaches (undecided at 24, 32 and 40 cycles with 16-cycle resets);
+    # property-directed reachability proves the case.
+    "reset": ("rst_n", "low", 18),
     "asynchronous_reset": True,
     "clocks": {"hclk": 3},
+    "engine": "abc pdr",
     "first_resets": {"hresetn": "low"},
     "registers": "w:* w:*enable_latch %d",
     "differences": REGISTER_DIFFERENCES,
@@ -464,7 +474,7 @@ def write_sby(case, work, multiclock):
         handle.write("[options]\nmode prove\n")
         handle.write(f"depth {depth * 2 if multiclock else depth}\n")
         handle.write(f"multiclock {'on' if multiclock else 'off'}\n\n")
-        handle.write("[engines]\nsmtbmc yices\n\n")
+        handle.write(f"[engines]\n{case.get('engine', 'smtbmc yices')}\n\n")
         handle.write("[script]\nread_rtlil miter.il\n")
         if case.get("start") == "zeros":
             handle.write("setundef -zero -init miter\n")
@@ -519,7 +529,8 @@ def prove(name, case):
     cells = re.search(r"(\d+) cells\n", statistics)
     print(f"{name}: {verdict} at the ports of {case['level']} in {seconds:.0f} s "
           f"({cells.group(1) if cells else '?'} cells left in the miter, multiclock {'on' if multiclock else 'off'}, "
-          f"depth {case.get('depth', DEPTH)} cycles), log in {work}/sby.log")
+          f"{'engine ' + case['engine'] if 'engine' in case else 'depth %d cycles' % case.get('depth', DEPTH)}), "
+          f"log in {work}/sby.log")
     for line in log.splitlines():
         if re.search(r"summary:|Assert failed|Temporal induction|DONE", line):
             print("  " + line.split("] ", 1)[-1] if "] " in line else "  " + line)
