@@ -298,8 +298,13 @@ plan, in the same form as the reviews above.
        found different; CI runs two of them and ``make signoff`` all four.
        The gradient valid flag changes nothing at the ports because an
        unusable window already has a zero gradient; it keeps the accumulator
-       and tap clock gates closed through gaps and splices.
-     - Runs 014 and 021.
+       and tap clock gates closed through gaps and splices. Since the
+       refusal flag has no reset (run 031), the register path runs property
+       directed reachability (``abc pdr``) in place of k-induction, with
+       later resets of 18 clk cycles, the specification's minimum at the
+       harness's slowest hclk; with 16 it finds ``regs_refused_start``
+       different from reset, the case of the minimum reset length (run 032).
+     - Runs 014, 021 and 032.
 
    * - R21
      - The final top of run 022 has 40 clock pins over the 60 ps slew limit at
@@ -545,15 +550,21 @@ F9 came from the release runs of 1.0.1.
        lane pins with up to 321 ps (run 030). The check arcs are now tables
        over the data and clock pins' transitions, measured with ramps and
        anchored at sign-off's drivers, and the clock-to-output arcs tables
-       over the clock pin's transition and the load. Open: no top has yet
-       been built against the table views (``signoff/pending``).
+       over the clock pin's transition and the load. A bound that ignores
+       clock latency between two clocks, as from ``scan_en`` into the
+       top's hclk registers, now keeps the capture latency out of the check
+       arc, as a bound from a port did.
      - ``make view-table`` on run 027's final databases with the scalar
        views: both levels pass, worst +1.5 ps, lane edges fail (run 028).
        On run 028's final databases with the table views: both levels and
        the lane edges pass, worst 3.5 ps optimistic (run 030). Its
        self-test fails naming the loosened group, as it must: ``win_mem_we``
        on the scalar lane view (run 028), ``cfg_radius`` on the table view,
-       10.0 ps optimistic (run 030).
+       10.0 ps optimistic (run 030). Run 031's top, the first built against
+       the table views, failed only on ``scan_en`` setup in shift (52.4 ps
+       optimistic in A, 54.1 in B and C); with its views written again,
+       A, B and C pass everywhere, worst 1.5 ps at the levels and 4.9 ps at
+       the lane edges (run 032).
    * - F5
      - The release run needs two sittings, near nine hours.
      - high

@@ -974,7 +974,7 @@ Revision B: phase-detector threshold
 At low SNR a symbol near the origin gives a decision that is close to random,
 and its phase error can push the loop into a cycle slip.
 Revision B therefore uses a symbol in the phase detector only when both parts
-of its soft symbol are large enough:
+of its soft symbol are large enough::
 
     pe = Q * sgn(I) - I * sgn(Q)    when the symbol is used and |I| >= T and |Q| >= T, else 0
 
@@ -983,7 +983,7 @@ The rules for the test are:
 
 * I and Q are the soft symbol of carrier cycle 2, the same rounded and
   saturated value that the decision reads and that ``sym_data`` shows.
-* The magnitude is exact, so |-32| is 32 (``6'b100000`` read as unsigned) and
+* The magnitude is exact, so ``|-32|`` is 32 (``6'b100000`` read as unsigned) and
   the magnitudes run from 0 to 32.
   The test compares two unsigned 6-bit values.
 * The comparison is ``>=``, so T = 0 masks nothing.

@@ -8,6 +8,8 @@ agree with sign-off. Its findings and their outcome are F1 to F9 in the
 design review. It also mends three faults: the refusal flag of a capture
 buffer read now holds across a core reset (RTL), flat timing fails on a
 violated endpoint, and the shift SDCs time the ``scan_en`` tree (run 031).
+The specification's carrier pull-in range and minimum core reset (16 clk
+and 6 hclk cycles) are corrected (run 032).
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,10 @@ violated endpoint, and the shift SDCs time the ``scan_en`` tree (run 031).
    * - views within 5 ps of sign-off per port group and at the lane edges
      - shown on run 028's databases with check tables over the pins'
        transitions (worst 3.5 ps optimistic, run 030); on run 031, the
-       first top built against them, every group passes but the top's
-       ``scan_en`` setup in shift (52.4 ps optimistic)
+       first top built against them, every group passed but the top's
+       ``scan_en`` setup in shift (52.4 ps optimistic); with the top's
+       views of A, B and C written again, every group and edge passes,
+       worst 1.5 ps at the levels and 4.9 ps at the lane edges (run 032)
    * - ``make signoff`` in one sitting within six hours
      - not shown: run 029 (commit 3d4600e) ended with status 2 after
        16,651 s at the top's repair; run 031 took about 5.0 hours from
@@ -49,7 +53,9 @@ violated endpoint, and the shift SDCs time the ``scan_en`` tree (run 031).
      - failed in runs 028 and 029 (a proof undecided at 1,200 s); with an
        hour, ``gradient_valid_high`` was proved in 1,302 s beside run 031,
        whose RTL checks failed on ``regs_refused_start``, undecided since
-       ``read_error`` lost its reset
+       ``read_error`` lost its reset; proved by property directed
+       reachability with resets of the new minimum, and the RTL checks pass
+       on a clean clone in 1,561 s (run 032)
    * - flat timing at SS and FF
      - met for A, B and C in both modes (run 031, worst hold +4.1 ps), and
        the check now fails on a violated endpoint

@@ -709,6 +709,18 @@ sign-off's.
      -
      -
      -
+   * - :doc:`032-carrier-pull-in-and-reset-length`
+     - model, RTL checks, views of A to C
+     - 3
+     - carrier pull-in trials on the reference model; register path proved by PDR with resets of the new minimum; top views of run 031 written again, view tables pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

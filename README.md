@@ -47,11 +47,24 @@ configuration of run 031 passes under the release bars.
 Flat timing is met at SS and FF in both modes for A, B and C (worst hold
 +4.1 ps, A at FF), and it failed as it must with the clk period cut to
 800 ps; all 20 chains shift in every revision; the floorplan, cell count,
-ECO room and four-state checks pass. Two own checks fail and stand in
-`signoff/pending`: the proof of the surviving mutant `regs_refused_start`
-is undecided since `read_error` lost its reset, and the top's view is
-52.4 ps optimistic on `scan_en` setup in shift (the lanes' views and the
-lane edges pass). So release 1.0.1 is not signed off.
+ECO room and four-state checks pass. Two own checks failed in run 031 and
+pass since run 032, on run 031's databases and a clean clone: the top's
+view took the hclk latency off `scan_en`'s setup arcs into hclk registers,
+whose bound ignores clock latency (52.4 ps optimistic; now 0.1 ps
+pessimistic, and the view tables of A, B and C pass), and the proof of the
+surviving mutant `regs_refused_start` is decided by property directed
+reachability with later resets of the new minimum (see below).
+`signoff/pending` is empty. Release 1.0.1 is not signed off, since no
+single clean run has yet built and judged everything at one commit.
+
+The specification's carrier pull-in range and minimum core reset were
+mended in run 032 (documents only): the loop pulls in every offset of up
+to 100 `lo_freq` units at KP 6, 120 at KP 7 and 80 at KP 8 (40 trials each
+at a random starting phase), and `rst_n` must stay low for 16 clk and
+6 hclk cycles, since 4 hclk cycles did not cover the acknowledge's return
+below about 300 MHz. With later resets of 16 clk cycles at an hclk of
+3 clk periods, the register path's proof finds `regs_refused_start`
+different at the ports (a trace from reset); with 18, equivalent.
 
 The refused-read sweep of the testbench (146 points, a core reset at the
 minimum length, 0.25 ns apart) failed at 23 points before the mend and
@@ -147,6 +160,7 @@ flow and RTL made the run.
 | symbols per polarization per cycle | 4 | 4.0 (A, B and C) | bench `test=workload` | 03b70d2 |
 | tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` | 03b70d2 |
 | carrier loop | at most 9 cycles | 8 (7 up to run 013) | bench `test=carrier_loop` | 03b70d2 |
+| carrier pull-in (reference model) | specification, Carrier recovery | every one of 40 trials at a random starting phase locked up to 100 `lo_freq` units at KP 6, 120 at KP 7 and 80 at KP 8 (1 LSB of noise); all 180 up to 100 at 5 LSB | runs/032 | 2681ef4 |
 | taps per arm | 3 to 7, nearest 115,000 placed instances | 3: 144,650 placed cells; TAPS = 4 gives about 176,000 | runs/015 | 9b985af |
 | lane setup at SS, 909 ps | met | +11.6 ps (sign-off, extracted) | runs/031 | d1e17e7 |
 | lane hold at SS and FF | met | +23.8 ps at SS; at FF +9.9 ps in func and +8.4 ps in shift, on `scan_en` to an SE pin | runs/031 | d1e17e7 |
@@ -165,11 +179,12 @@ flow and RTL made the run.
 | channels between lanes | at most 10 um | 5.18 um | runs/019 | dd266e8 |
 | top routing | M1 to M7, no DRC | 0 router violations; sign-off drc and lvs pass | runs/023 | 61b3619 |
 | flat timing across the levels | met | A: setup +4.3 ps at SS, +196.6 ps at FF; hold +4.1 ps (worst of SS, FF, func and shift). B: setup +2.0 ps at SS, hold +8.9 ps. C: setup +2.0 ps, hold +7.9 ps. Every lane-edge group and both loops listed | runs/031 | d1e17e7 |
+| timing views against sign-off | none more than 5 ps optimistic | A, B and C pass: lane port groups at most 1.5 ps optimistic, top port groups 1.4 ps, lane edges against flat timing 4.9 ps; `scan_en` setup in shift 0.1 ps pessimistic (52.4 ps optimistic in run 031) | runs/032, on run 031's databases | e1b6802 |
 | scan chains | 4 per lane, 3 + 1 at the top, 20 in all | all 20 chains shift on the final netlists: A 9,382 flops (lane 4 x 368), B and C 9,388 (ECO 1's six flops in chain 18 of the top) | runs/031 | d1e17e7 |
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
-| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; of the 6 survivors, 5 proved equivalent at the ports (2 on their module, 3 on harnesses above it) and `regs_refused_start` undecided since the refusal flag lost its reset | CI, runs/014, runs/021, runs/031 | af9c978, 4ffe257, d1e17e7 |
+| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; all 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it; `regs_refused_start` by PDR since run 032, undecided in run 031) | CI, runs/014, runs/021, runs/031, runs/032 | af9c978, 4ffe257, d1e17e7, 4428ca2 |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 160 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/031 | d1e17e7 |
 | ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 327 added, 39 removed, 0 moved (sign-off's frozen check; the ECO stage counted 324 added and 5 resized, its repair 3 more); 574 nets routed by the ECO and 5 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/031 | d1e17e7 |
@@ -222,7 +237,11 @@ Closed:
 * All six mutant survivors of the draw proved equivalent at the ports: two on
   their module (run 014), four on harnesses of the top that hold the logic
   masking them (run 021), each under the environment that record lists.
-  Since run 031 one of them is undecided again (see Open).
+  `regs_refused_start` was undecided in run 031 and is proved since run 032
+  by property directed reachability, with later resets of 18 clk cycles.
+* The top's views agree with sign-off on every port group, `scan_en` in
+  shift too, and the lane views with flat timing at the lane edges (run
+  032 on run 031's databases, A, B and C).
 * A refused capture buffer read met by a core reset ends with ERROR: the
   refusal flag holds across a core reset, and the testbench sweeps the
   reset over such a read (run 031).
@@ -241,11 +260,12 @@ Open:
   back in run 029's routed repair and not in run 031's, whose two rounds
   routed clean at the first attempt; a route that ends with violations now
   routes the nets in them again, base nets too (F2). Its cause is open.
-* The top's view is 52.4 ps optimistic on `scan_en` setup in shift (run
-  031); every other port group, the lanes' views and the lane edges pass
-  (`make view-table`, `signoff/pending`, F4).
-* The proof of the surviving mutant `regs_refused_start` is undecided since
-  `read_error` lost its reset (run 031, `signoff/pending`).
+* The testbench's core reset pulse is still the larger of 16 clk and
+  4 hclk cycles (14.5 ns at its clocks), 0.5 ns under the minimum of run
+  032; the reset tests pass there, and would not below about 300 MHz.
+* The register path's mutant proof covers later resets of 18 clk cycles
+  and more (the minimum at its slowest hclk), not the 16 and 17 cycles
+  that the minimum allows at a faster hclk (run 032).
 * The top closes with +4.3 ps of setup at SS. Its east region's register
   clocks arrive about 39 ps early once routed (20 ps on the global route
   estimate), since the trunk is balanced on placement estimates (run 031).
