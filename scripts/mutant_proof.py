@@ -114,15 +114,17 @@ REGISTER_PATH = {
     "files": REGISTER_FILES,
     "harness": ["register_path.v"],
     "start": "zeros",
-    # The specification's minimum of rst_n, 16 clk and 6 hclk cycles, at the
-    # slowest hclk of the harness (levels of 3 steps, 3 clk cycles a period):
-    # 18 clk cycles. The refusal flag has no reset, so a difference in it
-    # lasts, and k-induction starts from states that no reset of that length
-    # reaches (undecided at 24, 32 and 40 cycles with 16-cycle resets);
-    # property-directed reachability proves the case.
-    "reset": ("rst_n", "low", 18),
+    # Later resets of 16 clk cycles, the least that the specification's
+    # minimum allows at any hclk. test_mode is held at 0, as the functional
+    # mode requires: with it free, a release of one clk cycle between two
+    # resets passes the synchronizer's bypass. The refusal flag has no
+    # reset, so a difference in it lasts, and k-induction starts from states
+    # that no reset reaches (undecided at 24, 32 and 40 cycles); property
+    # directed reachability proves the case.
+    "reset": ("rst_n", "low", 16),
     "asynchronous_reset": True,
     "clocks": {"hclk": 3},
+    "held": {"test_mode": 0},
     "engine": "abc pdr",
     "first_resets": {"hresetn": "low"},
     "registers": "w:* w:*enable_latch %d",
