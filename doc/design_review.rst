@@ -301,9 +301,7 @@ plan, in the same form as the reviews above.
        and tap clock gates closed through gaps and splices. Since the
        refusal flag has no reset (run 031), the register path runs property
        directed reachability (``abc pdr``) in place of k-induction, with
-       later resets of 18 clk cycles, the specification's minimum at the
-       harness's slowest hclk; with 16 it finds ``regs_refused_start``
-       different from reset, the case of the minimum reset length (run 032).
+       ``test_mode`` held at 0 as in the functional mode (run 032).
      - Runs 014, 021 and 032.
 
    * - R21

@@ -54,8 +54,8 @@ and 6 hclk cycles) are corrected (run 032).
        hour, ``gradient_valid_high`` was proved in 1,302 s beside run 031,
        whose RTL checks failed on ``regs_refused_start``, undecided since
        ``read_error`` lost its reset; proved by property directed
-       reachability with resets of the new minimum, and the RTL checks pass
-       on a clean clone in 1,561 s (run 032)
+       reachability with ``test_mode`` held at 0, and the RTL checks pass
+       on a clean clone (run 032)
    * - flat timing at SS and FF
      - met for A, B and C in both modes (run 031, worst hold +4.1 ps), and
        the check now fails on a violated endpoint

@@ -6,7 +6,7 @@ in the documents (commit 2681ef4): the carrier pull-in range, and the
 minimum length of ``rst_n``. The design, its layout and the testbench are
 unchanged. The same commits mend the two own checks that run 031 left in
 ``signoff/pending``: the top's view on ``scan_en`` (e1b6802) and the proof
-of mutant ``regs_refused_start`` (4428ca2).
+of mutant ``regs_refused_start`` (4428ca2, then a72c3ba).
 
 Carrier pull-in
 ---------------
@@ -98,33 +98,57 @@ least one clk period longer than ``rst_n``, ``rst_n`` needs
 5 hclk + 2 clk periods, 14.3 ns at the rated clocks; 6 hclk cycles cover
 that when hclk is at most half of clk, and 16 clk cycles when it is faster.
 
-The register path's mutant proof showed the same case. With property
-directed reachability (``abc pdr``) on the miter of mutant
-``regs_refused_start`` (the refusal without its start term), hclk levels
-of up to 3 proof steps (a period of up to 3 clk cycles) and free
-``hresetn``:
+Mutant ``regs_refused_start``
+-----------------------------
+
+The refusal flag has no reset since run 031, so a difference in it lasts,
+and k-induction starts from states that no reset reaches: undecided at 24,
+32 and 40 cycles in run 031, and at 24 here with resets of 18 cycles. The
+register path now runs property directed reachability (``abc pdr``) on
+the same miter (the refusal without its start term), hclk levels of up to
+3 proof steps (a period of up to 3 clk cycles) and free ``hresetn``:
 
 .. list-table::
    :header-rows: 1
 
    * - later resets of ``rst_n``
+     - ``test_mode``
      - verdict
    * - 16 clk cycles
-     - different: a trace from reset of 134 steps. A transfer is launched as
-       a core reset begins; the acknowledge given in reset comes back after
-       a release of one clk cycle between two resets has let the
-       synchronized reset fall for the cycle in which CHECK reads it, so
-       the design answers OKAY with the old read data and the mutant, whose
-       refusal flag was set meanwhile, ERROR
-   * - 18 clk cycles (6 hclk cycles at the slowest hclk of the harness)
-     - equivalent, in 177 s
+     - free
+     - different, a trace from reset of 134 steps
+   * - 17 clk cycles
+     - free
+     - different, 107 steps
+   * - 18 clk cycles
+     - free
+     - equivalent, 177 s
+   * - 16 clk cycles, hclk period of up to 2 clk cycles
+     - free
+     - equivalent
+   * - 16 clk cycles
+     - held at 0
+     - equivalent, 178 s through the script
+
+Both traces that differ raise ``test_mode`` while ``rst_n`` is high for one
+clk cycle between two resets, so the release passes the reset
+synchronizer's bypass and the core reset falls for one cycle; an
+acknowledge given in reset then reaches CHECK while the synchronized reset
+is low, and the design answers OKAY with the old read data where the
+mutant, whose refusal flag was set meanwhile, answers ERROR. With
+``test_mode`` at 0 a release that short never leaves the synchronizer, so
+these traces do not bear on the minimum reset length; only a tester drives
+``test_mode``, and the functional mode holds it at 0. The register path
+therefore holds ``test_mode`` at 0, with later resets of 16 clk cycles,
+the least that the minimum allows at any hclk. The self-test mutant
+``regs_refused_always`` is found different under the same environment
+(75 s, step 53).
 
 Own checks
 ----------
 
-Mutant proofs, ``make rtl-checks`` on a clean clone of the tree of
-4428ca2, under ``nice`` beside the release run of this session: PASS in
-1,561 s.
+Mutant proofs, ``make rtl-checks`` on a clean clone of a72c3ba, under
+``nice`` beside the release run of this session: PASS in 1,537 s.
 
 .. list-table::
    :header-rows: 1
@@ -134,30 +158,27 @@ Mutant proofs, ``make rtl-checks`` on a clean clone of the tree of
      - time (s)
    * - ``filter_valid_reset``
      - equivalent (k-induction)
-     - 46
+     - 38
    * - ``tap_arm_gate``
      - equivalent (k-induction)
-     - 213
+     - 209
    * - ``regs_refused_start``
-     - equivalent (PDR, resets of 18 clk cycles)
-     - 154
+     - equivalent (PDR, ``test_mode`` held at 0)
+     - 172
    * - ``gradient_valid_high``
      - equivalent (k-induction)
-     - 579
+     - 559
    * - ``lane_request_reset``
      - equivalent (k-induction)
-     - 56
+     - 54
    * - self-tests ``tap_write_enable``, ``regs_refused_always`` (PDR),
        ``gradient_usable_high``, ``lane0_request_reset``
      - different, as each must
-     - 7, 105, 163, 134
+     - 7, 106, 163, 128
 
 The four-state simulation and the reset path check passed in the same run.
-K-induction stays undecided on ``regs_refused_start`` with 18-cycle resets
-too (induction failed at 24 cycles), since a difference in the refusal flag
-lasts and the induction starts from states that no reset reaches. The
-proof does not cover later resets of 16 or 17 clk cycles, which the
-minimum allows when hclk is faster than the harness's slowest.
+An earlier clean clone with the register path at 18-cycle resets and
+``test_mode`` free (4428ca2) passed too, in 1,561 s.
 
 View table, on run 031's databases and sign-off reports: the top's views of
 A, B and C were written again with ``flow/views.tcl`` of e1b6802
@@ -204,8 +225,9 @@ Not done
 
 * The testbench's core reset pulse is still the larger of 16 clk and
   4 hclk cycles (14.5 ns at the bench's clocks), 0.5 ns below the new
-  minimum, so the reset tests run slightly below it, and they pass. At an
-  hclk below about 300 MHz they would not.
+  minimum, so the reset tests run slightly below it, and they pass. They
+  are not run at an hclk slow enough for 4 hclk cycles to fall short of
+  the handshake.
 * The port-level sweep that found the reset case (a read of the tap store
   met by a core reset of 4 hclk cycles, hclk 3.4 to 10.2 ns) was not run
   here.

@@ -712,7 +712,7 @@ sign-off's.
    * - :doc:`032-carrier-pull-in-and-reset-length`
      - model, RTL checks, views of A to C
      - 3
-     - carrier pull-in trials on the reference model; register path proved by PDR with resets of the new minimum; top views of run 031 written again, view tables pass
+     - carrier pull-in trials on the reference model; register path proved by PDR with ``test_mode`` held at 0; top views of run 031 written again, view tables pass
      -
      -
      -

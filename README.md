@@ -53,7 +53,7 @@ view took the hclk latency off `scan_en`'s setup arcs into hclk registers,
 whose bound ignores clock latency (52.4 ps optimistic; now 0.1 ps
 pessimistic, and the view tables of A, B and C pass), and the proof of the
 surviving mutant `regs_refused_start` is decided by property directed
-reachability with later resets of the new minimum (see below).
+reachability, with `test_mode` held at 0 as the functional mode requires.
 `signoff/pending` is empty. Release 1.0.1 is not signed off, since no
 single clean run has yet built and judged everything at one commit.
 
@@ -62,9 +62,7 @@ mended in run 032 (documents only): the loop pulls in every offset of up
 to 100 `lo_freq` units at KP 6, 120 at KP 7 and 80 at KP 8 (40 trials each
 at a random starting phase), and `rst_n` must stay low for 16 clk and
 6 hclk cycles, since 4 hclk cycles did not cover the acknowledge's return
-below about 300 MHz. With later resets of 16 clk cycles at an hclk of
-3 clk periods, the register path's proof finds `regs_refused_start`
-different at the ports (a trace from reset); with 18, equivalent.
+below about 300 MHz.
 
 The refused-read sweep of the testbench (146 points, a core reset at the
 minimum length, 0.25 ns apart) failed at 23 points before the mend and
@@ -184,7 +182,7 @@ flow and RTL made the run.
 | lane cells | about 25,000 (plan corrected to 20,500 logic cells) | 20,454 logic cells | runs/015 | 9b985af |
 | top cells of its own | about 14,000 (plan corrected to 30,900 logic cells) | 30,373 logic cells | runs/015, `make count-cells` | dd266e8 |
 | coverage | 90% of lines and branches | A: lane 100% / 100%, top 100% / 99.3%; B and C: top 100% / 99.3% | CI | 03b70d2 |
-| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; all 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it; `regs_refused_start` by PDR since run 032, undecided in run 031) | CI, runs/014, runs/021, runs/031, runs/032 | af9c978, 4ffe257, d1e17e7, 4428ca2 |
+| mutants caught | sign-off bars | lane 30 of 30 and 18 of 20, top 29 of 30 and 17 of 20; all 6 survivors proved equivalent at the ports (2 on their module, 4 on harnesses above it; `regs_refused_start` by PDR since run 032, undecided in run 031) | CI, runs/014, runs/021, runs/031, runs/032 | af9c978, 4ffe257, d1e17e7, a72c3ba |
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 160 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/031 | d1e17e7 |
 | ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 327 added, 39 removed, 0 moved (sign-off's frozen check; the ECO stage counted 324 added and 5 resized, its repair 3 more); 574 nets routed by the ECO and 5 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/031 | d1e17e7 |
@@ -238,7 +236,8 @@ Closed:
   their module (run 014), four on harnesses of the top that hold the logic
   masking them (run 021), each under the environment that record lists.
   `regs_refused_start` was undecided in run 031 and is proved since run 032
-  by property directed reachability, with later resets of 18 clk cycles.
+  by property directed reachability, with later resets of 16 clk cycles and
+  `test_mode` held at 0.
 * The top's views agree with sign-off on every port group, `scan_en` in
   shift too, and the lane views with flat timing at the lane edges (run
   032 on run 031's databases, A, B and C).
@@ -262,10 +261,11 @@ Open:
   routes the nets in them again, base nets too (F2). Its cause is open.
 * The testbench's core reset pulse is still the larger of 16 clk and
   4 hclk cycles (14.5 ns at its clocks), 0.5 ns under the minimum of run
-  032; the reset tests pass there, and would not below about 300 MHz.
-* The register path's mutant proof covers later resets of 18 clk cycles
-  and more (the minimum at its slowest hclk), not the 16 and 17 cycles
-  that the minimum allows at a faster hclk (run 032).
+  032; the reset tests pass there, and are not run at a slower hclk.
+* The register path's mutant proof holds `test_mode` at 0. With it free,
+  `regs_refused_start` differs at the ports after a release of one clk
+  cycle through the reset synchronizer's bypass (run 032), which only a
+  tester drives.
 * The top closes with +4.3 ps of setup at SS. Its east region's register
   clocks arrive about 39 ps early once routed (20 ps on the global route
   estimate), since the trunk is balanced on placement estimates (run 031).
