@@ -159,7 +159,11 @@ set eco_wire_cap_ff_per_um 0.2
 # stays below the flow's own so that the repair of an ECO reaches only the
 # endpoints that the ECO moved.
 set routed_hold_margin_ps 5
-set routed_repair_rounds 2
+# Repair rounds before the check round. A round that finds nothing to
+# repair ends the stage there, so a third round costs nothing where two
+# suffice. Run 032's top left -0.5 ps of hold after its second round's
+# route, and failed sign-off by 0.454 ps on one endpoint at FF.
+set routed_repair_rounds 3
 # Inputs timed against the mean arrival of clk are repaired for hold with
 # this much more. Flat timing counts the lanes' registers into the mean, and
 # its reference register for rx_data lies 12.5 ps ahead of the one that the
