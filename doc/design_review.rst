@@ -467,7 +467,7 @@ F9 came from the release runs of 1.0.1.
        new layout: 15,954, 15,956 and 15,957 cells mirrored on one placed
        database in runs 026, 027 and the failed rebuild.
      - high
-     - Closed. The stage was run twice side by side on run 027's placed top
+     - Open again. The stage was run twice side by side on run 027's placed top
        with a snapshot after each step: every step up to detailed placement
        gave equal DEF files, and ``optimize_mirroring`` alone gave four
        balance buffers of the trunk (stacked ``clkbal_*`` chains) other
@@ -475,10 +475,16 @@ F9 came from the release runs of 1.0.1.
        from run to run; the multi-threaded repair is not the cause. Every
        cell that drives a clock net is now locked while cells are mirrored
        (``mirror_cells`` in ``flow/common.tcl``, 505 cells at the top). No
-       single-threaded step was added.
+       single-threaded step was added. Runs 031 and 033, from placed tops
+       with one checksum and stage inputs with one checksum, mirrored
+       14,333 and 14,332 cells, every other line of the two stage logs
+       being the same, so the stage still does not repeat; the cause in
+       ``optimize_mirroring`` is not yet found.
      - Run 028: the stage run three times on run 027's placed top, twice
        side by side and once beside the route check self-test and the
        release run, gives ``cts.odb`` with one checksum (6c78a69a...).
+       Run 033 against run 031: ``cts.odb`` 6af42d47... against
+       1b8ea6f3....
    * - F2
      - The clock wire stage hands on 106 router violations and trim then
        stops. The stage had ended on a DRT-1231 stop at the D pin of

@@ -17,7 +17,9 @@ and 6 hclk cycles) are corrected (run 032).
    * - item
      - state
    * - clock tree stage of the top repeats on one input
-     - shown: three runs, one checksum (run 028)
+     - shown in run 028 (three runs, one checksum), and disproved by runs
+       031 and 033: from equal placed tops, 14,333 and 14,332 cells
+       mirrored, so the tops of the two runs differ
    * - every routing stage fails on router violations
      - shown: the self-test fails on a routed lane with a fault (run 028),
        and run 029's top repair failed there on 568 violations after a
@@ -35,10 +37,14 @@ and 6 hclk cycles) are corrected (run 032).
        views of A, B and C written again, every group and edge passes,
        worst 1.5 ps at the levels and 4.9 ps at the lane edges (run 032)
    * - ``make signoff`` in one sitting within six hours
-     - not shown: run 029 (commit 3d4600e) ended with status 2 after
-       16,651 s at the top's repair; run 031 took about 5.0 hours from
-       empty folders, but in two parts (the lanes first, then ``make
-       signoff`` in the same folder, 15,720 s)
+     - run 033 (clean clone of f48986b, empty folder): one sitting in
+       12,022 s, status 2, since ``crx_top`` failed hold by 0.454 ps after
+       its repair stage's two rounds and the own checks of f48986b's
+       scripts failed on the view table and one proof; the lanes, B and C
+       passed under ``--release``. With a third repair round (81f397c) the
+       same routed top passed under ``--release``. Earlier: run 029 ended
+       with status 2 after 16,651 s; run 031 took about 5.0 hours in two
+       parts
    * - routed repairs timed again after their route
      - in the flow (run 028); run 028's top needed a second round, traced
        to the wire of a split clock leaf, which the first round now models
@@ -60,7 +66,8 @@ and 6 hclk cycles) are corrected (run 032).
      - met for A, B and C in both modes (run 031, worst hold +4.1 ps), and
        the check now fails on a violated endpoint
    * - two clean release runs with equal GDS checksums
-     - not yet run
+     - runs 031 and 033 give one checksum for the lane and the lane of C;
+       their tops differ, since the top's clock tree stage does not repeat
 
 Release 1.0
 ===========

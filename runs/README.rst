@@ -721,6 +721,18 @@ sign-off's.
      -
      -
      -
+   * - :doc:`033-release-run`
+     - all, A to C
+     - 3
+     - ``make signoff --release`` of f48986b in one sitting, 12,022 s: lanes, B and C SIGNOFF PASS, ``crx_top`` fails hold by 0.454 ps; with a third repair round ``crx_top`` passes
+     - +17.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -11,7 +11,7 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Final top of run 031, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Final top of run 033 after the third repair round, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
 The lane of run 028, whose GDS run 031 gave again: `runs/pictures/crx_lane_final.png`. The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C (run 025): `runs/pictures/crx_lane_C_final.png`.
 
@@ -57,6 +57,23 @@ reachability, with `test_mode` held at 0 as the functional mode requires.
 `signoff/pending` is empty. Release 1.0.1 is not signed off, since no
 single clean run has yet built and judged everything at one commit.
 
+Run 033, `make signoff SIGNOFF_ARGS=--release` on a clean clone of f48986b
+from an empty folder, ended in one sitting in 12,022 s (3 h 20 min) with
+status 2. The three lane configurations, `crx_top_B` and `crx_top_C`
+passed under `--release`, and the lane GDS checksums equal those of runs
+028, 029 and 031. `crx_top` failed: its clock tree stage, from inputs equal
+to run 031's, mirrored one cell fewer, so the top was a new layout, and its
+repair stage left -0.5 ps of hold after its two rounds; sign-off found
+-0.454 ps at FF on one endpoint. The top now has a third repair round
+(81f397c), which runs only where two leave a miss. With it, the repair
+stage on run 033's routed top, in a copy of the folder, added 5 cells in
+the third round and its check round found nothing to repair, and `crx_top`
+passed under `--release` (setup +17.1 ps, hold +9.9 ps, 155.16 mW, 30
+checks). ECO 1 applied again on that top (324 cells added, 39 removed,
+1 moved) and the top of C then passed too (`crx_top_B` and `crx_top_C`
+setup +16.6 ps, hold +9.2 ps). Flat timing, scan shift and the view tables
+were not run on those three tops.
+
 The specification's carrier pull-in range and minimum core reset were
 mended in run 032 (documents only): the loop pulls in every offset of up
 to 100 `lo_freq` units at KP 6, 120 at KP 7 and 80 at KP 8 (40 trials each
@@ -87,10 +104,11 @@ F1 to F8 in `doc/design_review.rst`.
 Release 1.0.1 keeps both ECOs, the targets and the locked limits, and mends the RTL as above.
 What it has reached so far (runs 028 to 030):
 
-* The top's clock tree stage repeats: run three times on one placed top,
-  once beside other runs, it gives one checksum. `optimize_mirroring` broke
-  ties between stacked clock balance buffers differently in each run, and
-  clock cells are now locked while cells are mirrored.
+* The top's clock tree stage repeated in run 028: run three times on one
+  placed top, once beside other runs, it gave one checksum.
+  `optimize_mirroring` broke ties between stacked clock balance buffers
+  differently in each run, and clock cells are now locked while cells are
+  mirrored. Runs 031 and 033 show that this was not enough (see Open).
 * Every stage that routes fails on a route that ends with violations, and
   the check was seen to fail on a routed lane with a fault
   (`make check-route-selftest`).
@@ -168,8 +186,8 @@ flow and RTL made the run.
 | lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
-| top setup at SS, 909 ps | met | +4.3 ps (sign-off, extracted; -31.4 ps after global route, -34.7 ps after the first routed repair round) | runs/031 | d1e17e7 |
-| top hold at SS and FF | met | +16.5 ps at SS, +4.1 ps at FF (sign-off, func and shift alike) | runs/031 | d1e17e7 |
+| top setup at SS, 909 ps | met | +17.1 ps (sign-off of run 033's top after the third repair round); run 031: +4.3 ps (-31.4 ps after global route, -34.7 ps after the first routed repair round) | runs/033, runs/031 | 81f397c, d1e17e7 |
+| top hold at SS and FF | met | +9.9 ps (run 033's top after the third repair round; -0.454 ps at FF after two rounds, failed); run 031: +16.5 ps at SS, +4.1 ps at FF | runs/033, runs/031 | 81f397c, d1e17e7 |
 | top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
 | top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023, runs/025 | 61b3619, ac373b0 |
 | top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top: 0.86% on VDD, 0.91% on VSS (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/027 | ddb9034 |
@@ -186,7 +204,7 @@ flow and RTL made the run.
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 160 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/031 | d1e17e7 |
 | ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 327 added, 39 removed, 0 moved (sign-off's frozen check; the ECO stage counted 324 added and 5 resized, its repair 3 more); 574 nets routed by the ECO and 5 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/031 | d1e17e7 |
-| top setup and hold, revisions B and C | met at SS and FF | setup +2.0 ps at SS, hold +9.6 ps (sign-off, B and C) | runs/031 | d1e17e7 |
+| top setup and hold, revisions B and C | met at SS and FF | setup +16.6 ps at SS, hold +9.2 ps (sign-off, B and C, on run 033's top after the third repair round); run 031: +2.0 ps, +9.6 ps | runs/033, runs/031 | 81f397c, d1e17e7 |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -228,7 +246,6 @@ Closed:
 * Revisions B and C specified, patched, modelled and tested at the bench
   (A, B and C pass); ECO 2 applied on the routed lane and signed off.
 * The lane-edge hold question: the views do show the misses (run 017).
-* The top's clock tree stage repeats on one input (F1, run 028).
 * A routing stage fails on a route that ends with violations (F2, run 028;
   `make check-route-selftest`).
 * The GDS carries no dates (F3, run 028).
@@ -255,7 +272,9 @@ Open:
   `make signoff` within six hours, twice, with equal GDS checksums for
   every level and revision. Run 031 started from empty folders but built
   the lanes first and then ran `make signoff` in the same folder (about
-  5.0 hours in all), so it is not such a run. The top's DRT-1231 stop came
+  5.0 hours in all), so it is not such a run. Run 033 is one (3 h 20 min),
+  but at f48986b, whose top failed sign-off, and its tops differ from run
+  031's. The top's DRT-1231 stop came
   back in run 029's routed repair and not in run 031's, whose two rounds
   routed clean at the first attempt; a route that ends with violations now
   routes the nets in them again, base nets too (F2). Its cause is open.
@@ -266,9 +285,18 @@ Open:
   `regs_refused_start` differs at the ports after a release of one clk
   cycle through the reset synchronizer's bypass (run 032), which only a
   tester drives.
-* The top closes with +4.3 ps of setup at SS. Its east region's register
-  clocks arrive about 39 ps early once routed (20 ps on the global route
-  estimate), since the trunk is balanced on placement estimates (run 031).
+* The top's clock tree stage does not repeat: from placed tops and stage
+  inputs with equal checksums, runs 031 and 033 mirrored 14,333 and 14,332
+  cells (F1). Each rebuild of the top is a new layout, so its GDS checksum
+  and its margins change from run to run (setup +4.3 ps in run 031, +9.8
+  and then +17.1 ps in run 033).
+* The top's thin setup margin of run 031 (+4.3 ps) came with east region
+  register clocks about 39 ps early once routed (20 ps on the global route
+  estimate), since the trunk is balanced on placement estimates.
+* No clean run has yet built and judged everything at one commit with the
+  third repair round, the view fix and the proof change: the top of A with
+  the third round was signed off on run 033's routed top, not from an
+  empty folder.
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 
