@@ -182,8 +182,30 @@ streamed the top of C with run 033's lane of C. Under ``--release``:
      - 48140e84...
 
 The lane configurations were not judged again: their databases are run
-033's, which passed. Flat timing, scan shift and the view tables were not
-run on these three tops.
+033's, which passed. On these three tops, in the same folder (1,099 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - A
+     - B
+     - C
+   * - scan shift, 20 chains
+     - PASS, 9,382 flops
+     - PASS, 9,388 flops
+     - PASS, 9,388 flops
+   * - flat timing at SS, setup / hold (ps)
+     - +11.6 / +18.1
+     - +10.3 / +19.6
+     - +8.8 / +19.9
+   * - flat timing at FF, hold (ps)
+     - +7.6 (shift), +9.9 (func)
+     - +7.8, +9.2
+     - +7.6, +9.2
+
+Flat timing is met at SS and FF in both modes for A, B and C. The view
+tables were not run on these tops, since their views were not written.
 
 Own checks
 ----------

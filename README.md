@@ -71,8 +71,9 @@ the third round and its check round found nothing to repair, and `crx_top`
 passed under `--release` (setup +17.1 ps, hold +9.9 ps, 155.16 mW, 30
 checks). ECO 1 applied again on that top (324 cells added, 39 removed,
 1 moved) and the top of C then passed too (`crx_top_B` and `crx_top_C`
-setup +16.6 ps, hold +9.2 ps). Flat timing, scan shift and the view tables
-were not run on those three tops.
+setup +16.6 ps, hold +9.2 ps). On those three tops all 20 chains shift
+and flat timing is met at SS and FF in both modes (worst hold +7.6 ps);
+their views and view tables were not made.
 
 The specification's carrier pull-in range and minimum core reset were
 mended in run 032 (documents only): the loop pulls in every offset of up
