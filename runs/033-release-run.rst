@@ -204,8 +204,13 @@ The lane configurations were not judged again: their databases are run
      - +7.8, +9.2
      - +7.6, +9.2
 
-Flat timing is met at SS and FF in both modes for A, B and C. The view
-tables were not run on these tops, since their views were not written.
+Flat timing is met at SS and FF in both modes for A, B and C. The tops'
+views were then written with ``views.tcl`` of e1b6802 and
+``make view-table``, ``view-table-B`` and ``view-table-C`` passed (932 s
+with the views): lane groups at most 1.5 ps optimistic, top groups 1.3 ps,
+lane edges against flat timing 3.6 ps (A and C) and 3.5 ps (B); ``scan_en``
+setup in shift at SS 4,506.5 against sign-off's 4,506.7 ps in A, 4,510.3
+against 4,510.4 ps in B and C.
 
 Own checks
 ----------

@@ -72,8 +72,9 @@ passed under `--release` (setup +17.1 ps, hold +9.9 ps, 155.16 mW, 30
 checks). ECO 1 applied again on that top (324 cells added, 39 removed,
 1 moved) and the top of C then passed too (`crx_top_B` and `crx_top_C`
 setup +16.6 ps, hold +9.2 ps). On those three tops all 20 chains shift
-and flat timing is met at SS and FF in both modes (worst hold +7.6 ps);
-their views and view tables were not made.
+and flat timing is met at SS and FF in both modes (worst hold +7.6 ps),
+and the view tables of A, B and C pass (worst 1.5 ps optimistic at the
+levels, 3.6 ps at the lane edges).
 
 The specification's carrier pull-in range and minimum core reset were
 mended in run 032 (documents only): the loop pulls in every offset of up
@@ -295,9 +296,10 @@ Open:
   register clocks about 39 ps early once routed (20 ps on the global route
   estimate), since the trunk is balanced on placement estimates.
 * No clean run has yet built and judged everything at one commit with the
-  third repair round, the view fix and the proof change: the top of A with
-  the third round was signed off on run 033's routed top, not from an
-  empty folder.
+  third repair round, the view fix and the proof change: the tops of A, B
+  and C with the third round were signed off and checked on run 033's
+  routed top, not from an empty folder, and `make handoff` of 1.0.1 has
+  not been run.
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 
