@@ -580,8 +580,10 @@ module crx_top_tb;
   bit ahb_pulse_busy = 1'b0;
   int ahb_pulse_cycles = 2;
 
+  // Six hclk periods let a request sent as rst_n falls come back through the
+  // handshake while the hclk side still sees the core reset.
   function automatic real minimum_core_reset();
-    return 16.0 * clk_period > 4.0 * hclk_period ? 16.0 * clk_period : 4.0 * hclk_period;
+    return 16.0 * clk_period > 6.0 * hclk_period ? 16.0 * clk_period : 6.0 * hclk_period;
   endfunction
 
   initial begin : core_reset_driver
