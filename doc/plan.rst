@@ -258,15 +258,16 @@ accumulator advances by 4 f per cycle.
 The carrier loop is closed once the equalizer has converged, with KP 6 to 8
 and KI 2.
 With the taps converged, the loop pulls in every offset of up to 100
-``lo_freq`` units (about 0.0015 cycles per symbol) at KP 6, 120 at KP 7 and
+``lo_freq`` units (about 0.0015 cycles per symbol) at KP 6, 110 at KP 7 and
 80 at KP 8.
 Beyond that, lock depends on the carrier phase and the noise, a false lock
 lies about 430 units from the offset, and only a core reset clears the
 integrator.
-These figures are from 40 trials of the reference model per offset, each
-with random QPSK symbols of 22.6 LSB, 1 LSB of noise, a random starting
-phase, taps at their reset values and 15,000 cycles (run 032); at 5 LSB of
-noise every offset tried up to 100 locked at every KP.
+At each of these offsets all 400 trials of the reference model locked
+(run 034), with random QPSK symbols of 22.6 LSB, 1 LSB of noise, a random
+starting phase, taps at their reset values and 15,000 cycles.
+At 5 LSB of noise all 20 trials at each of 60, 80 and 100 units locked at
+every KP (run 032).
 
 Sample capture and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~

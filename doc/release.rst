@@ -9,7 +9,7 @@ design review. It also mends three faults: the refusal flag of a capture
 buffer read now holds across a core reset (RTL), flat timing fails on a
 violated endpoint, and the shift SDCs time the ``scan_en`` tree (run 031).
 The specification's carrier pull-in range and minimum core reset (16 clk
-and 6 hclk cycles) are corrected (run 032).
+and 6 hclk cycles) are corrected (runs 032 and 034).
 
 .. list-table::
    :header-rows: 1

@@ -733,6 +733,18 @@ sign-off's.
      -
      -
      -
+   * - :doc:`034-carrier-pull-in-at-400-trials`
+     - model, testbench
+     - 3
+     - 400 pull-in trials at each limit: 100 at KP 6, 110 at KP 7 and 80 at KP 8 lock in every trial, 120 at KP 7 in 384; testbench core reset pulse at 16 clk and 6 hclk cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -12,9 +12,14 @@ noise, where noise alone costs up to 1%; a false lock decodes about 25%), up
 to the loop's quarter-turn ambiguity. Offsets alternate in sign from trial
 to trial.
 
-The figures of the specification, section Carrier recovery, come from:
+The pull-in figures of the specification, section Carrier recovery, come
+from 400 trials at each limit:
 
-    python3 tools/carrier_pullin.py --jobs 6 > carrier_pullin.txt
+    python3 tools/carrier_pullin.py --kp 6 --offsets 100 --trials 400 --noisy-offsets --seed 100000 --jobs 4
+    python3 tools/carrier_pullin.py --kp 7 --offsets 110 --trials 400 --noisy-offsets --seed 200000 --jobs 4
+    python3 tools/carrier_pullin.py --kp 8 --offsets 80 --trials 400 --noisy-offsets --seed 300000 --jobs 4
+
+and the 5 LSB figures from the default sweep, python3 tools/carrier_pullin.py --jobs 6.
 """
 import argparse
 import sys

@@ -77,9 +77,9 @@ and the view tables of A, B and C pass (worst 1.5 ps optimistic at the
 levels, 3.6 ps at the lane edges).
 
 The specification's carrier pull-in range and minimum core reset were
-mended in run 032 (documents only): the loop pulls in every offset of up
-to 100 `lo_freq` units at KP 6, 120 at KP 7 and 80 at KP 8 (40 trials each
-at a random starting phase), and `rst_n` must stay low for 16 clk and
+mended in runs 032 and 034 (documents only): the loop pulls in every offset
+of up to 100 `lo_freq` units at KP 6, 110 at KP 7 and 80 at KP 8 (400
+trials each at a random starting phase), and `rst_n` must stay low for 16 clk and
 6 hclk cycles, since 4 hclk cycles did not cover the acknowledge's return
 below about 300 MHz.
 
@@ -178,7 +178,7 @@ flow and RTL made the run.
 | symbols per polarization per cycle | 4 | 4.0 (A, B and C) | bench `test=workload` | 03b70d2 |
 | tap-update loop | at most 16 cycles | 11 | bench `test=tap_loop` | 03b70d2 |
 | carrier loop | at most 9 cycles | 8 (7 up to run 013) | bench `test=carrier_loop` | 03b70d2 |
-| carrier pull-in (reference model) | specification, Carrier recovery | every one of 40 trials at a random starting phase locked up to 100 `lo_freq` units at KP 6, 120 at KP 7 and 80 at KP 8 (1 LSB of noise); all 180 up to 100 at 5 LSB | runs/032 | 2681ef4 |
+| carrier pull-in (reference model) | every offset up to 100 `lo_freq` units at KP 6, 110 at KP 7 and 80 at KP 8 | 400 of 400 trials at a random starting phase locked at each of these (1 LSB of noise); all 180 up to 100 at 5 LSB (run 032) | runs/034 | 063b206 |
 | taps per arm | 3 to 7, nearest 115,000 placed instances | 3: 144,650 placed cells; TAPS = 4 gives about 176,000 | runs/015 | 9b985af |
 | lane setup at SS, 909 ps | met | +11.6 ps (sign-off, extracted) | runs/031 | d1e17e7 |
 | lane hold at SS and FF | met | +23.8 ps at SS; at FF +9.9 ps in func and +8.4 ps in shift, on `scan_en` to an SE pin | runs/031 | d1e17e7 |
@@ -280,9 +280,12 @@ Open:
   back in run 029's routed repair and not in run 031's, whose two rounds
   routed clean at the first attempt; a route that ends with violations now
   routes the nets in them again, base nets too (F2). Its cause is open.
-* The testbench's core reset pulse is still the larger of 16 clk and
-  4 hclk cycles (14.5 ns at its clocks), 0.5 ns under the minimum of run
-  032; the reset tests pass there, and are not run at a slower hclk.
+* The testbench's core reset pulse is the specification's minimum, the
+  larger of 16 clk and 6 hclk cycles (15.0 ns at its clocks, 8b919ac), and
+  the reset tests pass at hclk 2.5 to 2.8 ns in A, B and C. `reset_core`
+  stops with Verilator's "Missed a time slot" at hclk 3.4 ns, with the
+  old pulse and the new alike (cause not found), so no test runs at an
+  hclk slow enough for 6 cycles to differ from 4.
 * The register path's mutant proof holds `test_mode` at 0. With it free,
   `regs_refused_start` differs at the ports after a release of one clk
   cycle through the reset synchronizer's bypass (run 032), which only a
