@@ -59,11 +59,17 @@ ifeq ($(LEVEL),crx_top)
 # the same views leaves the top as it is.
 BLOCK_VIEWS := build/crx_lane/crx_lane.lef $(foreach corner,ss tt ff,build/crx_lane/crx_lane_$(corner).lib)
 CTS_SCRIPT := flow/cts_top.tcl
+# The mirroring session gets exactly these variables (flow/cts_mirror.tcl).
+CTS_MIRROR := flow/cts_mirror.tcl
+CTS_SESSIONS := $(OPENROAD) $(CTS_SCRIPT) && env -i PATH=/usr/bin:/bin LEVEL=$(LEVEL) BUILD=$(BUILD) \
+  SETTINGS=$(SETTINGS) FLOW_HOME=$(FLOW_HOME) $(shell command -v openroad) -no_splash -exit $(CTS_MIRROR)
 floorplan: synth
 	$(MAKE) LEVEL=crx_lane BUILD=build/crx_lane DESIGN=designs/crx_lane.json views gds
 else
 BLOCK_VIEWS :=
 CTS_SCRIPT := flow/cts.tcl
+CTS_MIRROR :=
+CTS_SESSIONS := $(OPENROAD) $(CTS_SCRIPT)
 floorplan: synth
 endif
 	$(call stage,floorplan,$(BUILD)/synth.sum $(BLOCK_VIEWS) flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl,FLOORPLAN|MACROS|PINS|SCAN,\
@@ -82,8 +88,8 @@ place: global_place
 	  $(OPENROAD) flow/place.tcl,$(BUILD)/place.odb)
 
 cts: place
-	$(call stage,cts,$(BUILD)/place.sum flow/common.tcl $(CTS_SCRIPT) flow/clock_balance.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE,\
-	  $(OPENROAD) $(CTS_SCRIPT),$(BUILD)/cts.odb)
+	$(call stage,cts,$(BUILD)/place.sum flow/common.tcl $(CTS_SCRIPT) $(CTS_MIRROR) flow/clock_balance.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE,\
+	  $(CTS_SESSIONS),$(BUILD)/cts.odb)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD)/cts.sum flow/common.tcl flow/global_route.tcl constraints/$(LEVEL)_func.sdc,CLOCK TREE|ROUTING,\

@@ -344,25 +344,4 @@ foreach port $case_held_ports {
   set_case_analysis 0 [get_ports $port]
 }
 detailed_placement -max_displacement $max_displacement
-mirror_cells
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-set reports $build/reports
-report_clock_skew -digits 1 > $reports/cts_skew.txt
-report_clock_latency -digits 1 > $reports/cts_latency.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
-report_cell_usage -file $reports/cts_cells.txt
-report_design_area
-report_clock_skew -digits 1
-foreach corner [dict keys $corners] {
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 1 > $reports/cts_hold_$corner.txt
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -max -digits 1
-
-write_db $build/cts.odb
+write_db $build/cts_unmirrored.odb
