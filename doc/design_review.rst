@@ -467,24 +467,24 @@ F9 came from the release runs of 1.0.1.
        new layout: 15,954, 15,956 and 15,957 cells mirrored on one placed
        database in runs 026, 027 and the failed rebuild.
      - high
-     - Open again. The stage was run twice side by side on run 027's placed top
-       with a snapshot after each step: every step up to detailed placement
-       gave equal DEF files, and ``optimize_mirroring`` alone gave four
-       balance buffers of the trunk (stacked ``clkbal_*`` chains) other
-       orientations. Its tie-breaking between those stacked buffers changes
-       from run to run; the multi-threaded repair is not the cause. Every
-       cell that drives a clock net is now locked while cells are mirrored
-       (``mirror_cells`` in ``flow/common.tcl``, 505 cells at the top). No
-       single-threaded step was added. Runs 031 and 033, from placed tops
-       with one checksum and stage inputs with one checksum, mirrored
-       14,333 and 14,332 cells, every other line of the two stage logs
-       being the same, so the stage still does not repeat; the cause in
-       ``optimize_mirroring`` is not yet found.
-     - Run 028: the stage run three times on run 027's placed top, twice
-       side by side and once beside the route check self-test and the
-       release run, gives ``cts.odb`` with one checksum (6c78a69a...).
-       Run 033 against run 031: ``cts.odb`` 6af42d47... against
-       1b8ea6f3....
+     - Mended in the flow, not yet through a release run. The stage was
+       run twice side by side on run 027's placed top with a snapshot
+       after each step: every step up to detailed placement gave equal
+       DEF files, and ``optimize_mirroring`` alone differed. Every cell
+       that drives a clock net is locked while cells are mirrored
+       (``mirror_cells`` in ``flow/common.tcl``). On run 035's placed top
+       five runs of the stage gave one database before mirroring and two
+       after it (14,332 and 14,333 cells, the buffer ``place2720``
+       apart); a session that reads that database mirrors alike every
+       time for a given environment, and differently with one more
+       variable in it (run 036). The top's stage now mirrors in a second
+       session that make starts under ``env -i`` with a fixed set of
+       variables (``flow/cts_mirror.tcl``, 4f6ec52). The cause inside the
+       tool is not found.
+     - Run 036: three make runs of the mended stage on run 035's placed
+       top, one with more variables outside make and one from another
+       folder, give one ``cts.odb`` (6af42d47...), that of runs 033 and
+       035. Not shown on another machine.
    * - F2
      - The clock wire stage hands on 106 router violations and trim then
        stops. The stage had ended on a DRT-1231 stop at the D pin of
