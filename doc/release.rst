@@ -17,9 +17,10 @@ and 6 hclk cycles) are corrected (runs 032 and 034).
    * - item
      - state
    * - clock tree stage of the top repeats on one input
-     - shown in run 028 (three runs, one checksum), and disproved by runs
-       031 and 033: from equal placed tops, 14,333 and 14,332 cells
-       mirrored, so the tops of the two runs differ
+     - mirroring in a session of its own with a fixed environment
+       (4f6ec52): three make runs on run 035's placed top give one
+       ``cts.odb``, that of runs 033 and 035 (run 036); within the stage's
+       own session it had mirrored 14,332 or 14,333 cells
    * - every routing stage fails on router violations
      - shown: the self-test fails on a routed lane with a fault (run 028),
        and run 029's top repair failed there on 568 violations after a
@@ -37,14 +38,13 @@ and 6 hclk cycles) are corrected (runs 032 and 034).
        views of A, B and C written again, every group and edge passes,
        worst 1.5 ps at the levels and 4.9 ps at the lane edges (run 032)
    * - ``make signoff`` in one sitting within six hours
-     - run 033 (clean clone of f48986b, empty folder): one sitting in
-       12,022 s, status 2, since ``crx_top`` failed hold by 0.454 ps after
-       its repair stage's two rounds and the own checks of f48986b's
-       scripts failed on the view table and one proof; the lanes, B and C
-       passed under ``--release``. With a third repair round (81f397c) the
-       same routed top passed under ``--release``. Earlier: run 029 ended
-       with status 2 after 16,651 s; run 031 took about 5.0 hours in two
-       parts
+     - run 035 (clean clone of 063b206, empty folder): every level and
+       revision built, and every configuration passed under ``--release``,
+       but the out-of-memory killer ended the three top sign-offs of the
+       sitting beside a second top build, and they passed when run again
+       by hand on the same build. Run 033 (f48986b) ended in one sitting in
+       12,022 s with ``crx_top`` 0.454 ps short of hold, which the third
+       repair round mends
    * - routed repairs timed again after their route
      - in the flow (run 028); run 028's top needed a second round, traced
        to the wire of a split clock leaf, which the first round now models
@@ -66,8 +66,10 @@ and 6 hclk cycles) are corrected (runs 032 and 034).
      - met for A, B and C in both modes (run 031, worst hold +4.1 ps), and
        the check now fails on a violated endpoint
    * - two clean release runs with equal GDS checksums
-     - runs 031 and 033 give one checksum for the lane and the lane of C;
-       their tops differ, since the top's clock tree stage does not repeat
+     - runs 033 (after its third repair round on the routed top) and 035
+       give one checksum for every level and revision: lane 2fab5c31...,
+       lane of C 4fa96a2e..., top 29d8e694..., top of B 6d6cc6af..., top
+       of C 48140e84...
 
 Release 1.0
 ===========

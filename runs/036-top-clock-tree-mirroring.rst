@@ -79,3 +79,12 @@ The fixed stage gives the clock tree database of runs 033 and 035 byte
 for byte. Whether it repeats on another machine is not shown: the result
 depends on the process's start-up state, and a kernel that lays out a
 process differently may pick the other cell orientation.
+
+A top built with the fix in a third folder, from run 035's placed top and
+lane, by ``make LEVEL=crx_top gds`` under ``nice``: ``cts.odb`` 6af42d47...
+again, ``global_route.odb`` bf68a10e... against run 035's c54e7de1...,
+and ``route.odb`` 773994a2..., equal to run 035's. The two global route
+databases differ while the detailed routes agree; what differs in them
+was not looked at. This build was stopped in its repair stage at 05:09Z
+to free memory for run 035's sign-offs (runs/035), so its GDS was not
+compared.

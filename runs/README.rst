@@ -745,6 +745,30 @@ sign-off's.
      -
      -
      -
+   * - :doc:`035-release-run`
+     - all, A to C
+     - 3
+     - ``make signoff --release`` of 063b206 from an empty folder, 17,748 s, status 2: the out-of-memory killer ended the three top sign-offs, which passed when run again by hand; every GDS equal to run 033's after its third repair round
+     - +17.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     -
+     -
+   * - :doc:`036-top-clock-tree-mirroring`
+     - top
+     - 3
+     - the top's mirroring depends on the process environment; mirrored in a session with a fixed environment, three runs give one clock tree database
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

@@ -11,154 +11,61 @@ partitions (`crx_lane`, placed as `u_lane0` to `u_lane3`) and a top
 (`crx_top`) with the sample distribution, tap update, carrier recovery,
 symbol capture, tap store and an AHB-Lite register interface.
 
-![Final top of run 033 after the third repair round, with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
+![Final top of runs 033 and 035 (one GDS), with the four lanes as dark blocks and the SRAMs at the east edge](runs/pictures/crx_top_final.png)
 
 The lane of run 028, whose GDS run 031 gave again: `runs/pictures/crx_lane_final.png`. The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C (run 025): `runs/pictures/crx_lane_C_final.png`.
 
-**Status: release 1.0 is commit 64ed607, and its clean rebuild has failed.
-Release 1.0.1 is in work and not yet signed off.**
+**Status: release 1.0.1 is not yet signed off. Every configuration passes
+sign-off under `--release` on the build of run 035, a clean clone of
+063b206 from an empty folder, but the sitting itself ended with status 2:
+the kernel's out-of-memory killer ended the sign-offs of the three tops,
+and they passed when run again by hand on the same build. Release 1.0 is
+commit 64ed607.**
 
-Three faults have since been mended (commits f4c1193 to 1442cf7): a capture
-buffer read refused during an armed symbol capture could end OKAY with
-stale data when a core reset met it, and `read_error` now has no reset;
-flat timing now fails on a violated endpoint; and the shift SDCs now time
-the tree from `scan_en` to every scan flop and clock gate. Run 031 laid out
-every level and revision with them from empty folders (the lanes at
-1308627, whose lane inputs are the same, the rest at d1e17e7):
-
-| configuration | run 031 | setup at SS | hold | power | ECO cells (added, removed, moved) |
+| configuration | run 035, under `--release` | setup at SS | hold | power | GDS sha256 |
 |---|---|---|---|---|---|
-| `crx_lane` | SIGNOFF PASS under `--release`, 29 checks | +11.6 ps | +8.4 ps (shift, FF) | 28.97 mW | |
-| `crx_lane_B` | SIGNOFF PASS under `--release`, 29 checks | +11.6 ps | +8.4 ps | 28.97 mW | |
-| `crx_lane_C` | SIGNOFF PASS under `--release`, 30 checks with `frozen` | +8.8 ps | +8.3 ps | 29.03 mW | 84, 1, 0 (ECO 2) |
-| `crx_top` | SIGNOFF PASS under `--release`, 30 checks | +4.3 ps | +4.1 ps | 155.23 mW | |
-| `crx_top_B` | SIGNOFF PASS under `--release`, 31 checks with `frozen` | +2.0 ps | +9.6 ps | 155.39 mW | 327, 39, 0 (ECO 1) |
-| `crx_top_C` | SIGNOFF PASS under `--release`, 30 checks | +2.0 ps | +9.6 ps | 155.59 mW | |
+| `crx_lane` | SIGNOFF PASS, 29 checks | +11.6 ps | +8.4 ps (shift, FF) | 28.97 mW | 2fab5c31... |
+| `crx_lane_B` | SIGNOFF PASS, 29 checks | +11.6 ps | +8.4 ps | 28.97 mW | 2fab5c31... |
+| `crx_lane_C` | SIGNOFF PASS, 30 checks with `frozen` (ECO 2: 84 cells added, 1 removed) | +8.8 ps | +8.3 ps | 29.03 mW | 4fa96a2e... |
+| `crx_top` | SIGNOFF PASS, 30 checks, run again by hand | +17.1 ps | +9.9 ps | 155.16 mW | 29d8e694... |
+| `crx_top_B` | SIGNOFF PASS, 31 checks with `frozen`, run again by hand (ECO 1: 324 added, 39 removed, 1 resized) | +16.6 ps | +9.2 ps | 155.33 mW | 6d6cc6af... |
+| `crx_top_C` | SIGNOFF PASS, 30 checks, run again by hand | +16.6 ps | +9.2 ps | 155.53 mW | 48140e84... |
 
-`make signoff SIGNOFF_ARGS=--release` ended with status 2 after 15,720 s
-(the lanes had taken 2,364 s before it). Its sign-offs of the lanes failed
-only the record check, on the two figures that the shift SDC moves (one
-exception fewer, 1,476 more timed endpoints), so the record was renewed by
-a run of each configuration with `--record`, which the command runs
-without the release bars, and each passed. With the record renewed, the
-same command's sign-offs of `crx_top`, `crx_top_B` and `crx_top_C` and a
-second run of each lane configuration passed under `--release`, so every
-configuration of run 031 passes under the release bars.
-Flat timing is met at SS and FF in both modes for A, B and C (worst hold
-+4.1 ps, A at FF), and it failed as it must with the clk period cut to
-800 ps; all 20 chains shift in every revision; the floorplan, cell count,
-ECO room and four-state checks pass. Two own checks failed in run 031 and
-pass since run 032, on run 031's databases and a clean clone: the top's
-view took the hclk latency off `scan_en`'s setup arcs into hclk registers,
-whose bound ignores clock latency (52.4 ps optimistic; now 0.1 ps
-pessimistic, and the view tables of A, B and C pass), and the proof of the
-surviving mutant `regs_refused_start` is decided by property directed
-reachability, with `test_mode` held at 0 as the functional mode requires.
-`signoff/pending` is empty. Release 1.0.1 is not signed off, since no
-single clean run has yet built and judged everything at one commit.
+Every GDS of run 035 equals that of run 033 after its third repair round,
+and the lane's and lane C's equal those of runs 028, 029 and 031, so the
+build repeats from an empty folder. The top's clock tree stage now mirrors
+its cells in a session of its own with a fixed environment (F1, run 036,
+4f6ec52), which on run 035's placed top gives the clock tree database of
+runs 033 and 035 in every run, and a top built with it in another folder
+gave run 035's routed database.
+The sitting took 4 h 56 min (17,748 s) beside other work of ours. All 20
+scan chains shift in A, B and C, flat timing is met at SS and FF in both
+modes (worst hold +7.6 ps), the view tables pass, and `make handoff` of A,
+B and C wrote each revision's views with checksums (runs/035).
 
-Run 033, `make signoff SIGNOFF_ARGS=--release` on a clean clone of f48986b
-from an empty folder, ended in one sitting in 12,022 s (3 h 20 min) with
-status 2. The three lane configurations, `crx_top_B` and `crx_top_C`
-passed under `--release`, and the lane GDS checksums equal those of runs
-028, 029 and 031. `crx_top` failed: its clock tree stage, from inputs equal
-to run 031's, mirrored one cell fewer, so the top was a new layout, and its
-repair stage left -0.5 ps of hold after its two rounds; sign-off found
--0.454 ps at FF on one endpoint. The top now has a third repair round
-(81f397c), which runs only where two leave a miss. With it, the repair
-stage on run 033's routed top, in a copy of the folder, added 5 cells in
-the third round and its check round found nothing to repair, and `crx_top`
-passed under `--release` (setup +17.1 ps, hold +9.9 ps, 155.16 mW, 30
-checks). ECO 1 applied again on that top (324 cells added, 39 removed,
-1 moved) and the top of C then passed too (`crx_top_B` and `crx_top_C`
-setup +16.6 ps, hold +9.2 ps). On those three tops all 20 chains shift
-and flat timing is met at SS and FF in both modes (worst hold +7.6 ps),
-and the view tables of A, B and C pass (worst 1.5 ps optimistic at the
-levels, 3.6 ps at the lane edges).
+Release 1.0.1 keeps both ECOs, the targets and the locked limits of
+release 1.0 and mends these faults (`doc/release.rst`, findings F1 to F9
+in `doc/design_review.rst`):
 
-The specification's carrier pull-in range and minimum core reset were
-mended in runs 032 and 034 (documents only): the loop pulls in every offset
-of up to 100 `lo_freq` units at KP 6, 110 at KP 7 and 80 at KP 8 (400
-trials each at a random starting phase), and `rst_n` must stay low for 16 clk and
-6 hclk cycles, since 4 hclk cycles did not cover the acknowledge's return
-below about 300 MHz.
+* A capture buffer read refused during an armed symbol capture could end
+  OKAY with stale data when a core reset met it; `read_error` now has no
+  reset (f4c1193), and the testbench sweeps a core reset over such a read
+  (146 points, run 031).
+* Flat timing fails on a violated endpoint, the shift SDCs time the tree
+  from `scan_en` to every scan flop and clock gate (run 031), and the
+  top's views agree with sign-off on every port group (run 032).
+* The specification's carrier pull-in range (100 `lo_freq` units at KP 6,
+  110 at KP 7, 80 at KP 8, each locking in 400 of 400 trials, run 034) and
+  its minimum core reset (16 clk and 6 hclk cycles, run 032) were wrong as
+  written; the testbench's core reset pulse follows that minimum (8b919ac).
+* The build repeats: the GDS has no dates, every routing stage fails on
+  router violations, the top's repair runs up to three rounds, and the
+  top's mirroring no longer depends on the session (F1 to F3, F6).
 
-The refused-read sweep of the testbench (146 points, a core reset at the
-minimum length, 0.25 ns apart) failed at 23 points before the mend and
-passes on revisions A, B and C, also at hclk 2.6, 2.7 and 2.8 ns. In
-shift, the longest `scan_en` path is 2.57 ns at SS at the top (to the SE
-pin of `ahb_hrdata[14]`, through a chain of 27 buffers; slack +4.45 ns)
-and 1.10 ns in the lane (slack +2.50 ns), both against the 10 ns period
-with 2.5 ns and 6 ns outside.
-
-Release 1.0 (commit 64ed607, with the RTL, constraints and flow of
-ddb9034) passed sign-off in run 027: `make signoff SIGNOFF_ARGS=--release`
-on a clone of ddb9034 with an empty build folder built every level and
-both ECOs, and in a second sitting of the same command in the same folder
-gave SIGNOFF PASS under the release bars for `crx_lane`, `crx_lane_B`,
-`crx_lane_C`, `crx_top`, `crx_top_B` and `crx_top_C`, with every own
-check passing. A second clean clone of 64ed607 did not rebuild it: the
-three lane configurations passed with the recorded figures, but the top's
-clock wire stage handed on 106 router violations after a DRT-1231 stop and
-its trim stage then stopped (ODB-0390). The findings and their outcome are
-F1 to F8 in `doc/design_review.rst`.
-
-Release 1.0.1 keeps both ECOs, the targets and the locked limits, and mends the RTL as above.
-What it has reached so far (runs 028 to 030):
-
-* The top's clock tree stage repeated in run 028: run three times on one
-  placed top, once beside other runs, it gave one checksum.
-  `optimize_mirroring` broke ties between stacked clock balance buffers
-  differently in each run, and clock cells are now locked while cells are
-  mirrored. Runs 031 and 033 show that this was not enough (see Open).
-* Every stage that routes fails on a route that ends with violations, and
-  the check was seen to fail on a routed lane with a fault
-  (`make check-route-selftest`).
-* The GDS carries no dates. Two clean builds from empty folders, run 028
-  (commit 0f10c18) and run 029 (commit 3d4600e), whose lane flows are the
-  same, gave one checksum for the lane's GDS (2fab5c31...) and for the GDS
-  of the lane of revision C (4fa96a2e...), and equal lane databases after
-  the clock tree, route, repair and final stages. The top has not yet been
-  compared.
-* Every stage with parasitics reads them ahead of the SDC. The views carry
-  check tables over the pins' transitions, anchored at sign-off's drivers,
-  since the top drives the lane pins with up to 321 ps where the lane's own
-  sign-off drives them with a `BUFx2`. Written from run 028's final
-  databases, the views of both levels pass `make view-table` alone and at
-  the lane edges against flat timing (worst 3.5 ps optimistic; the scalar
-  arcs were up to 40.2 ps optimistic there), run 030. A top built against
-  these views is still to come (`signoff/pending`).
-* The top's clock wire, trim and repair stages are one repair stage with
-  one route a round, which times its own result again after routing; the
-  ECO stage's estimate drops the stale parasitics of the nets that it
-  changes and times them on an RC tree of their pins (-121.0 ps on the
-  phase-error path of run 027's ECO 1, which routed at -130.1 ps, where
-  the first estimate gave +19.9 ps and the bounding-box load of run 028
-  -112.7 ps; run 030). On run 028's top the ECO stage with bounding-box
-  loads repaired its estimate to +14.7 ps and the routed ECO came out at
-  -4.1 ps.
-* Run 028's top needed a second routed round because a split clock leaf
-  carried 18.5 ps of wire once routed that its old extraction did not
-  hold. The repair now times the split's nets on an RC tree of their pins,
-  within 5.5 ps of the routed clock on that leaf (run 030); a first round
-  that leaves nothing is still to be shown. The top's views, ECO 1's views
-  and those of the top of C are now written beside the longest chain.
-* Run 028 signed off `crx_lane`, `crx_lane_B`, `crx_lane_C` and `crx_top`
-  under `--release` (top setup +12.6 ps, hold +9.9 ps, 155.87 mW), but its
-  flat timing misses hold at FF by 2.5 ps on `scan_in[16]` (run 030), and
-  its RTL checks failed: the mutant proof `gradient_valid_high` did not end
-  within 1,200 s beside the flow (also in run 029; the proofs now have an
-  hour, F9). The scan inputs of the clk chains now take the same extra hold
-  margin in the routed repair as the sample inputs.
-* Run 029, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-  3d4600e, ended after 16,651 s with status 2: the lanes of A, B and C
-  signed off with run 028's figures, and the top's first routed repair
-  round (1,214 cells) stopped on DRT-1231 at a register of the base,
-  whose retry left 568 router violations, mostly M2 shorts in the strips
-  where the hold buffers went; the route check failed the stage there.
-  `make signoff` in one sitting within six hours and two clean builds of
-  every level with equal GDS checksums are still to be shown; the plan's
-  budget (Build time) still exceeds six hours.
+Release 1.0 (commit 64ed607, the RTL, constraints and flow of ddb9034)
+passed sign-off in run 027 in two sittings of one folder, and a second
+clean clone did not rebuild it (F1, F2). The runs in between are in
+`runs/`.
 
 Rows that name run 031 give its figures, at commit d1e17e7 (lanes at 1308627, with the same lane inputs); the others are those of release 1.0.
 
@@ -269,17 +176,13 @@ Closed:
 
 Open:
 
-* A clean rebuild of release 1.0 failed (see the status above). Release
-  1.0.1 must rebuild from an empty build folder in one sitting of
-  `make signoff` within six hours, twice, with equal GDS checksums for
-  every level and revision. Run 031 started from empty folders but built
-  the lanes first and then ran `make signoff` in the same folder (about
-  5.0 hours in all), so it is not such a run. Run 033 is one (3 h 20 min),
-  but at f48986b, whose top failed sign-off, and its tops differ from run
-  031's. The top's DRT-1231 stop came
-  back in run 029's routed repair and not in run 031's, whose two rounds
-  routed clean at the first attempt; a route that ends with violations now
-  routes the nets in them again, base nets too (F2). Its cause is open.
+* Release 1.0.1 needs one sitting of `make signoff` from an empty folder
+  that passes at every level. Run 035 (4 h 56 min) built every level and revision and every configuration passed,
+  but only after the three top sign-offs were run again by hand, since the
+  out-of-memory killer had ended them while a second top build of ours ran
+  beside the sitting. The top's DRT-1231 stop of run 029 has not come back
+  since run 031 (a route that ends with violations routes the nets in them
+  again, F2); its cause is open.
 * The testbench's core reset pulse is the specification's minimum, the
   larger of 16 clk and 6 hclk cycles (15.0 ns at its clocks, 8b919ac), and
   the reset tests pass at hclk 2.5 to 2.8 ns in A, B and C. `reset_core`
@@ -290,19 +193,18 @@ Open:
   `regs_refused_start` differs at the ports after a release of one clk
   cycle through the reset synchronizer's bypass (run 032), which only a
   tester drives.
-* The top's clock tree stage does not repeat: from placed tops and stage
-  inputs with equal checksums, runs 031 and 033 mirrored 14,333 and 14,332
-  cells (F1). Each rebuild of the top is a new layout, so its GDS checksum
-  and its margins change from run to run (setup +4.3 ps in run 031, +9.8
-  and then +17.1 ps in run 033).
-* The top's thin setup margin of run 031 (+4.3 ps) came with east region
-  register clocks about 39 ps early once routed (20 ps on the global route
-  estimate), since the trunk is balanced on placement estimates.
-* No clean run has yet built and judged everything at one commit with the
-  third repair round, the view fix and the proof change: the tops of A, B
-  and C with the third round were signed off and checked on run 033's
-  routed top, not from an empty folder, and `make handoff` of 1.0.1 has
-  not been run.
+* The top's mirroring depends on the process's environment inside
+  `optimize_mirroring` (cause not found). The flow now mirrors in a
+  session with a fixed environment (4f6ec52), which repeats on this
+  machine (run 036); that it repeats on another machine is not shown. A
+  top built with it gave run 035's routed database, and its repair and
+  later stages were not run.
+* The trunk is balanced on placement estimates: in run 031's top the east
+  region's register clocks came about 39 ps early once routed (setup
+  +4.3 ps). Run 035's top has +17.1 ps; its clocks were not measured so.
+* Run 035 ran at 063b206. The testbench of 8b919ac passes on the RTL of
+  A, B and C (design and bench) and in CI, but was not run on the final
+  netlists (gatesim), mutants or coverage of B and C.
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 
