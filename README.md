@@ -67,7 +67,7 @@ passed sign-off in run 027 in two sittings of one folder, and a second
 clean clone did not rebuild it (F1, F2). The runs in between are in
 `runs/`.
 
-Rows that name run 031 give its figures, at commit d1e17e7 (lanes at 1308627, with the same lane inputs); the others are those of release 1.0.
+Rows that name runs 031 or 035 give their figures, at commits d1e17e7 and 063b206; the others are those of release 1.0.
 
 RTL: revision A was frozen at commit 210d36f and changed twice since: in
 commit 03b70d2, to register the carrier's phase error per symbol (run 013 as
@@ -95,8 +95,8 @@ flow and RTL made the run.
 | lane die area | at most 10,450 um2 | 10,377 um2 (66.96 x 154.98 um) | runs/018 | af9c978 |
 | lane ECO stage (error to gradient) | at least 100 ps at SS | +120.6 ps | runs/018 | af9c978 |
 | SLVT share | at most 25% of cells | lane 6.3% | runs/018 | af9c978 |
-| top setup at SS, 909 ps | met | +17.1 ps (sign-off of run 033's top after the third repair round); run 031: +4.3 ps (-31.4 ps after global route, -34.7 ps after the first routed repair round) | runs/033, runs/031 | 81f397c, d1e17e7 |
-| top hold at SS and FF | met | +9.9 ps (run 033's top after the third repair round; -0.454 ps at FF after two rounds, failed); run 031: +16.5 ps at SS, +4.1 ps at FF | runs/033, runs/031 | 81f397c, d1e17e7 |
+| top setup at SS, 909 ps | met | +17.1 ps (sign-off of run 035; run 033's top after its third repair round is the same GDS); run 031: +4.3 ps | runs/035, runs/031 | 063b206, d1e17e7 |
+| top hold at SS and FF | met | +9.9 ps (sign-off of run 035; -0.454 ps at FF after two repair rounds in run 033); run 031: +16.5 ps at SS, +4.1 ps at FF | runs/035, runs/031 | 063b206, d1e17e7 |
 | top clock tree | port skew at most 45.5 ps at SS, clock slew at most 60 ps at TT | sign-off `clocks` passes: register leaves 418.3 to 505.1 ps at SS (spread 87 ps, 260 ps in run 019), port skew and clock slew met (175.3 ps in run 022, before the clock wire stage) | runs/023 | 61b3619 |
 | top phase-detector stage (ECO 1) | at least 100 ps at SS | +114.7 ps routed (`scripts/eco_room.tcl`) | runs/023, runs/025 | 61b3619, ac373b0 |
 | top static IR drop | 2.0% of the 3% budget | sign-off `ir` passes on the final top: 0.86% on VDD, 0.91% on VSS (83.0% in run 013, 1.40% on VDD and 1.22% on VSS in run 019) | runs/027 | ddb9034 |
@@ -113,7 +113,7 @@ flow and RTL made the run.
 | reset path, four-state run | two plain flops after the synchronizer; no control output unknown | pass | `make check-reset`, `make fourstate` | af9c978 |
 | ECO 2 (revision C, lane) | at most 400 cells added or moved | 84 added, 1 removed, 0 moved, 160 nets routed again, proved in one round; the repair stage found nothing to repair; SIGNOFF PASS crx_lane_C with the frozen check | runs/031 | d1e17e7 |
 | ECO 1 (revision B, top) | at most 400 cells added or moved; sign-off | 327 added, 39 removed, 0 moved (sign-off's frozen check; the ECO stage counted 324 added and 5 resized, its repair 3 more); 574 nets routed by the ECO and 5 by its repair; changes proved in 3 rounds; SIGNOFF PASS crx_top_B and crx_top_C | runs/031 | d1e17e7 |
-| top setup and hold, revisions B and C | met at SS and FF | setup +16.6 ps at SS, hold +9.2 ps (sign-off, B and C, on run 033's top after the third repair round); run 031: +2.0 ps, +9.6 ps | runs/033, runs/031 | 81f397c, d1e17e7 |
+| top setup and hold, revisions B and C | met at SS and FF | setup +16.6 ps at SS, hold +9.2 ps (sign-off of run 035, B and C); run 031: +2.0 ps, +9.6 ps | runs/035, runs/031 | 063b206, d1e17e7 |
 
 The customer's first estimates were 25,000 cells for the lane and 14,000
 for the top's own logic. The plan now gives the cells by unit and holds the
@@ -173,6 +173,13 @@ Closed:
 * Flat timing fails on a violated endpoint, and is met for A, B and C
   (run 031).
 * The `scan_en` tree is timed in shift at both levels and met (run 031).
+* Every level and revision rebuilds to one GDS checksum: run 035 from an
+  empty folder gives the GDS of run 033 after its third repair round for
+  all five layouts (runs/035).
+* The carrier pull-in figures of the specification rest on 400 trials at
+  each limit (run 034).
+* `make handoff` of A, B and C on run 035's build (manifest commit
+  063b206).
 
 Open:
 
