@@ -54,10 +54,9 @@ in `doc/design_review.rst`):
 * Flat timing fails on a violated endpoint, the shift SDCs time the tree
   from `scan_en` to every scan flop and clock gate (run 031), and the
   top's views agree with sign-off on every port group (run 032).
-* The specification's carrier pull-in range (100 `lo_freq` units at KP 6,
-  110 at KP 7, 80 at KP 8, each locking in 400 of 400 trials, run 034) and
-  its minimum core reset (16 clk and 6 hclk cycles, run 032) were wrong as
-  written; the testbench's core reset pulse follows that minimum (8b919ac).
+* The specification's carrier pull-in range and its minimum core reset
+  (16 clk and 6 hclk cycles) are corrected, and the testbench's core reset
+  pulse follows that minimum (8b919ac).
 * The build repeats: the GDS has no dates, every routing stage fails on
   router violations, the top's repair runs up to three rounds, and the
   top's mirroring no longer depends on the session (F1 to F3, F6).
@@ -176,8 +175,6 @@ Closed:
 * Every level and revision rebuilds to one GDS checksum: run 035 from an
   empty folder gives the GDS of run 033 after its third repair round for
   all five layouts (runs/035).
-* The carrier pull-in figures of the specification rest on 400 trials at
-  each limit (run 034).
 * `make handoff` of A, B and C on run 035's build (manifest commit
   063b206).
 
