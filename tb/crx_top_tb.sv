@@ -139,6 +139,7 @@ module crx_top_tb;
   int edge_count = 0;  // edge 1 is the first clk edge with rst_n high
   int reset_edges = 0;
   bit core_reset_acted = 1'b0;
+  real core_release_time = 0.0;  // edge 4, where the core reset ends
   logic [191:0] rx_data_ring [RING];
   bit rx_valid_ring [RING];  // rx_valid as the core takes it, from edge 5 on
   logic [15:0] lo_freq_ring [RING];
@@ -150,6 +151,8 @@ module crx_top_tb;
     if (rst_n) begin
       edge_count = edge_count + 1;
       reset_edges = 0;
+      if (edge_count == 4)
+        core_release_time = $realtime;
     end else begin
       edge_count = 0;
       reset_edges = reset_edges + 1;
@@ -170,14 +173,27 @@ module crx_top_tb;
       #0.06;
   endtask
 
+  longint progress = 0;  // waits ended and transfers finished, for the watchdog
+
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(posedge clk);
     #0.1;
+    progress++;
   endtask
 
   task automatic wait_hclk(input int cycles);
     repeat (cycles) @(posedge hclk);
     #0.1;
+    progress++;
+  endtask
+
+  // A moment already past means that the steps of a sweep no longer fall in
+  // the order the sweep was written for, so it is reported, not skipped.
+  task automatic wait_until(input real moment, input string what);
+    if (moment < $realtime)
+      fail($sformatf("%s was due at %0.3f ns, %0.3f ns in the past", what, moment, $realtime - moment));
+    else
+      #(moment - $realtime);
   endtask
 
   task automatic wait_edge(input int target);
@@ -192,6 +208,19 @@ module crx_top_tb;
       end
     end
     #0.1;
+    progress++;
+  endtask
+
+  // Tests resume at edge 24 after a core reset, and no earlier than 3 hclk
+  // periods after edge 4, since a slow hclk side may not have seen the release
+  // by edge 24.
+  task automatic wait_core_ready();
+    wait_edge(24);
+    if ($realtime < core_release_time + 3.0 * hclk_period + 0.1) begin
+      while ($realtime < core_release_time + 3.0 * hclk_period + 0.1)
+        @(posedge hclk);
+      #0.1;
+    end
   endtask
 
   // SAMPLE SOURCE
@@ -365,6 +394,7 @@ module crx_top_tb;
   longint result_done_clk [TAG_MAX];
   longint result_accept_hclk [TAG_MAX];
   longint result_done_hclk [TAG_MAX];
+  real result_accept_time [TAG_MAX];
   real result_done_time [TAG_MAX];
 
   ahb_request_t address_request = '0;
@@ -402,6 +432,8 @@ module crx_top_tb;
           result_state[data_request.tag % TAG_MAX] = ABANDONED;
         if (address_busy)
           result_state[address_request.tag % TAG_MAX] = ABANDONED;
+        if (data_busy || address_busy)
+          progress++;
         data_busy = 1'b0;
         address_busy = 1'b0;
       end else if (sampled_ready) begin
@@ -412,12 +444,14 @@ module crx_top_tb;
           result_done_clk[data_request.tag % TAG_MAX] = clk_tick;
           result_done_hclk[data_request.tag % TAG_MAX] = hclk_tick;
           result_done_time[data_request.tag % TAG_MAX] = $realtime;
+          progress++;
         end
         data_busy = address_busy;
         data_request = address_request;
         if (address_busy) begin
           result_accept_clk[address_request.tag % TAG_MAX] = clk_tick;
           result_accept_hclk[address_request.tag % TAG_MAX] = hclk_tick;
+          result_accept_time[address_request.tag % TAG_MAX] = $realtime;
         end
         address_busy = 1'b0;
       end
@@ -586,6 +620,21 @@ module crx_top_tb;
     return 16.0 * clk_period > 6.0 * hclk_period ? 16.0 * clk_period : 6.0 * hclk_period;
   endfunction
 
+  function automatic real long_core_reset(input real length);
+    return length > minimum_core_reset() ? length : minimum_core_reset();
+  endfunction
+
+  // The core reset asserts within 2 clk periods of the fall of rst_n and ends
+  // within 4 of its rise (edge 4), and the hclk side sees either change within
+  // 3 hclk periods.
+  function automatic real reset_reach();
+    return 2.0 * clk_period + 3.0 * hclk_period;
+  endfunction
+
+  function automatic real release_reach();
+    return 4.0 * clk_period + 3.0 * hclk_period;
+  endfunction
+
   initial begin : core_reset_driver
     forever begin
       wait (core_pulse_request);
@@ -599,6 +648,23 @@ module crx_top_tb;
       core_pulse_busy = 1'b0;
     end
   end
+
+  // rst_n falls at its own time, before or after the transfer that the caller
+  // posts meanwhile.
+  int core_pulses_due = 0;
+
+  task automatic core_pulse_at(input real fall_time, input real length);
+    core_pulses_due++;
+    fork
+      begin
+        wait_until(fall_time, "rst_n fall");
+        avoid_clk_edge();
+        core_pulse_length = length;
+        core_pulse_request = 1'b1;
+        core_pulses_due--;
+      end
+    join_none
+  endtask
 
   // The request must come just after an hclk edge, since hresetn moves in step with hclk.
   initial begin : ahb_reset_driver
@@ -616,17 +682,21 @@ module crx_top_tb;
 
   task automatic start_up(input real release_delay);
     logic [31:0] id;
+    real fall_time;
     rst_n = 1'b0;
+    fall_time = $realtime;
     hresetn = 1'b0;
     repeat (4) @(posedge hclk);
     #0.05;
     hresetn = 1'b1;
     repeat (20) @(posedge clk);
+    while ($realtime < fall_time + minimum_core_reset())
+      @(posedge clk);
     @(posedge hclk);
     #(0.7 + release_delay);
     avoid_clk_edge();
     rst_n = 1'b1;
-    wait_edge(24);
+    wait_core_ready();
     reg_read(ADDR_ID, id);
     if (id[31:8] !== 24'h435258 || id[7:0] < 3 || id[7:0] > 7) begin
       fail($sformatf("ID reads 0x%08h", id));
@@ -651,6 +721,7 @@ module crx_top_tb;
   logic [95:0] sym_log_data [LOG_MAX];
   longint sym_log_tick [LOG_MAX];
   int sym_log_count = 0;
+  longint sym_cycles = 0;  // counted on past the end of the log
   logic [95:0] sym_by_edge [CASE_MAX];
   bit sym_valid_by_edge [CASE_MAX];
   logic [15:0] lo_freq_by_edge [CASE_MAX];
@@ -738,6 +809,8 @@ module crx_top_tb;
         if (identity_check && lo_freq !== 16'h0)
           fail($sformatf("edge %0d: lo_freq 0x%04h with the carrier loop open", edge_count, lo_freq));
       end
+      if (sym_valid)
+        sym_cycles++;
       if (sym_valid && sym_log_count < LOG_MAX) begin
         sym_log_data[sym_log_count] = sym_data;
         sym_log_tick[sym_log_count] = t;
@@ -1175,6 +1248,7 @@ module crx_top_tb;
   int track_masked = 0;
   int track_moves = 0;
   int track_states_max = 0;
+  int address_phase_edges = 2;
 
   function automatic int magnitude(input int value);
     return value < 0 ? -value : value;
@@ -1230,13 +1304,14 @@ module crx_top_tb;
       track_used[t % 8] = sym_valid === 1'b1 && rx_valid_ring[(t - 9) % RING];
       u = t - 4;
       if (u >= track_first_tick) begin
-        // The address phase starts less than three clk edges before the edge
-        // that takes it. A clk edge can fall on the hclk edge that completes
-        // the write, so the edge after the recorded one may still see the old T.
+        // The address phase starts at most floor(hclk / clk) clk edges before
+        // the edge that takes it (2 at the rated clocks). A clk edge can fall
+        // on the hclk edge that completes the write, so the edge after the
+        // recorded one may still see the old T.
         mode = 0;
         if (threshold_tag >= 0) begin
           accept = result_accept_clk[threshold_tag % TAG_MAX];
-          if (accept >= threshold_post_tick && u >= accept - 2)
+          if (accept >= threshold_post_tick && u >= accept - address_phase_edges)
             mode = result_state[threshold_tag % TAG_MAX] == DONE &&
                    u > result_done_clk[threshold_tag % TAG_MAX] + 1 ? 2 : 1;
         end
@@ -1317,6 +1392,7 @@ module crx_top_tb;
     track_states.push_back('{0, 1'b0});
     track_previous_freq = lo_freq;
     track_first_tick = clk_tick + 1;
+    address_phase_edges = int'($floor(hclk_period / clk_period));
     threshold_track = 1'b1;
 
     set_random_source(20, 60, 1, 3);
@@ -1757,7 +1833,7 @@ module crx_top_tb;
     core_pulse_request = 1'b1;
     wait_resets_done();
     source = SOURCE_IDLE;
-    wait_edge(24);
+    wait_core_ready();
     last = first;
     while (last + 1 < sym_log_count && sym_log_tick[last + 1] == sym_log_tick[last] + 1)
       last++;
@@ -1777,7 +1853,7 @@ module crx_top_tb;
   endtask
 
   task automatic wait_resets_done();
-    wait (!core_pulse_request && !ahb_pulse_request);
+    wait (core_pulses_due == 0 && !core_pulse_request && !ahb_pulse_request);
     wait (!core_pulse_busy && !ahb_pulse_busy);
     #0.2;
   endtask
@@ -1811,12 +1887,16 @@ module crx_top_tb;
     logic [31:0] value;
     logic [31:0] data;
     string row;
-    int symbols_before;
+    longint symbols_before;
     int refused_length;
     real first_offset;
     real previous_offset;
     real widest_step;
     logic [31:0] id_value;
+    real longest_lead;
+    real shortest_lead;
+    int leads;
+    string cycles_row;
 
     start_up(0.0);
 
@@ -1834,14 +1914,14 @@ module crx_top_tb;
     wait_presented(tag);
     wait_hclk(2);
     avoid_clk_edge();
-    core_pulse_length = 30.0 * clk_period;
+    core_pulse_length = long_core_reset(30.0 * clk_period);
     core_pulse_request = 1'b1;
     ahb_wait(tag);
     if (okay(tag) && result_rdata[tag % TAG_MAX] !== 32'h3)
       fail("read cut by rst_n ended OKAY with a value CTRL never held");
     wait_resets_done();
     identity_check = 1'b1;
-    wait_edge(24);
+    wait_core_ready();
     script_read(ADDR_CTRL, 32'h0);
     script_read(ADDR_STEP, 32'h4);
     script_read(ADDR_CARRIER_GAIN, 32'h0);
@@ -1864,15 +1944,11 @@ module crx_top_tb;
       tag = is_write ? post_write(ADDR_CMA_RADIUS, 32'h7700 + point) : post_read(ADDR_CMA_RADIUS);
       wait_presented(tag);
       address_edge = $realtime - 0.1 + hclk_period;
-      assert_time = address_edge - hclk_period + point * hclk_period / 3.0 + 0.13;
-      if (assert_time > $realtime)
-        #(assert_time - $realtime);
-      avoid_clk_edge();
-      started_in_reset = $realtime < address_edge;
-      core_pulse_length = 20.0 * clk_period;
-      core_pulse_request = 1'b1;
+      core_pulse_at(address_edge - hclk_period + point * hclk_period / 3.0 + 0.13, minimum_core_reset());
       ahb_wait(tag);
       wait_resets_done();
+      assert_time = core_fall_time;
+      started_in_reset = assert_time < address_edge;
       row = {row, okay(tag) ? "O" : "E"};
       if (started_in_reset && okay(tag))
         fail($sformatf("transfer whose address phase followed rst_n ended OKAY (point %0d)", point));
@@ -1882,7 +1958,7 @@ module crx_top_tb;
       if (!is_write && okay(tag) && result_rdata[tag % TAG_MAX] !== prior_value)
         fail($sformatf("read cut by rst_n ended OKAY with 0x%08h, the value before was 0x%08h",
                        result_rdata[tag % TAG_MAX], prior_value));
-      wait_edge(24);
+      wait_core_ready();
       if (is_write)
         expect_read(ADDR_CMA_RADIUS, 32'd2048, "CMA_RADIUS after rst_n cut a write");
     end
@@ -1890,11 +1966,14 @@ module crx_top_tb;
     $display("  %s (O okay, E error)", row);
 
     // TRANSFERS WHILE THE CORE IS IN RESET
+    // The pulse of 60 hclk periods outlasts the four refused transfers.
     store_write(7, 64'h0123_4567_89AB_CDEF);
     avoid_clk_edge();
-    core_pulse_length = 150.0;
+    core_pulse_length = long_core_reset(60.0 * hclk_period);
     core_pulse_request = 1'b1;
     wait_hclk(6);
+    while ($realtime < core_fall_time + reset_reach())
+      @(posedge hclk);
     script_add(1'b0, ADDR_CTRL, 3'd2, 32'h0, 1'b1);
     script_add(1'b1, ADDR_CTRL, 3'd2, 32'h3, 1'b1);
     script_add(1'b1, store_address(7) + 16'd4, 3'd2, 32'h0, 1'b1);
@@ -1903,57 +1982,83 @@ module crx_top_tb;
     if (!core_pulse_busy)
       fail("the transfers outlasted the core reset");
     wait_resets_done();
-    wait_edge(24);
+    wait_core_ready();
     script_read(ADDR_CTRL, 32'h0);
     script_read(store_address(7) + 16'd4, 32'h0123_4567);
     script_run("after the transfers refused in reset");
 
     // RESET JUST BEFORE THE ADDRESS PHASE
     // rst_n falls 9.4 ns to 2.75 ns before the edge that takes the transfer, so
-    // the core reset reaches the hclk side before, at or after that edge.
+    // the core reset reaches the hclk side before, at or after that edge. At a
+    // slower hclk the longest lead grows to 2 clk and 3 hclk periods, and at a
+    // faster one the shortest falls under 1 clk and 1 hclk period, so that both
+    // ends keep that meaning. rst_n may fall before or after the transfer is
+    // posted.
+    longest_lead = 9.4;
+    if (reset_reach() + 0.08 > longest_lead)
+      longest_lead = reset_reach() + 0.08;
+    shortest_lead = 2.75;
+    if (clk_period + hclk_period - 0.35 < shortest_lead)
+      shortest_lead = clk_period + hclk_period - 0.35;
+    leads = int'($ceil((longest_lead - shortest_lead) / 0.35 - 1.0e-6)) + 1;
     row = "";
-    for (int step = 0; step < 40; step++) begin
+    cycles_row = "";
+    for (int step = 0; step < 2 * leads; step++) begin
       real edge_time;
+      real take_time;
       real lead;
       longint edge_tick;
-      lead = 9.4 - (step / 2) * 0.35;
+      int edges_ahead;
+      int cycles;
+      lead = shortest_lead + (leads - 1 - step / 2) * 0.35;
       is_write = step % 2;
+      edges_ahead = int'($ceil((lead + 0.2) / hclk_period));
+      if (edges_ahead < 4)
+        edges_ahead = 4;
       wait_bus_idle();
       @(posedge hclk);
       edge_time = $realtime;
       #0.05;
       edge_tick = hclk_tick;
-      #(4.0 * hclk_period - lead - 0.05);
-      avoid_clk_edge();
-      core_pulse_length = minimum_core_reset();
-      core_pulse_request = 1'b1;
-      #(edge_time + 3.0 * hclk_period + 0.05 - $realtime);
+      take_time = edge_time + edges_ahead * hclk_period;
+      core_pulse_at(take_time - lead, minimum_core_reset());
+      wait_until(take_time - hclk_period + 0.05, "posting of the transfer");
       tag = is_write ? post_write(ADDR_CMA_RADIUS, 32'h3300 + step) : post_read(ADDR_CMA_RADIUS);
       ahb_wait(tag);
       wait_resets_done();
       row = {row, okay(tag) ? "O" : "E"};
-      if (result_accept_hclk[tag % TAG_MAX] != edge_tick + 4)
-        fail($sformatf("transfer taken %0d hclk edges after the alignment edge, not 4",
-                       result_accept_hclk[tag % TAG_MAX] - edge_tick));
+      cycles = int'(result_done_hclk[tag % TAG_MAX] - result_accept_hclk[tag % TAG_MAX]);
+      cycles_row = {cycles_row, cycles > 9 ? "+" : $sformatf("%0d", cycles)};
+      if (result_accept_hclk[tag % TAG_MAX] != edge_tick + edges_ahead)
+        fail($sformatf("transfer taken %0d hclk edges after the alignment edge, not %0d",
+                       result_accept_hclk[tag % TAG_MAX] - edge_tick, edges_ahead));
       if (okay(tag))
-        fail($sformatf("transfer taken %0.2f ns after rst_n fell ended OKAY", lead));
-      wait_edge(24);
+        fail($sformatf("transfer taken %0.2f ns after rst_n fell ended OKAY", take_time - core_fall_time));
+      wait_core_ready();
       if (is_write)
         expect_read(ADDR_CMA_RADIUS, 32'd2048, "CMA_RADIUS after a write refused in reset");
     end
-    $display("reset_core: rst_n 9.4 ns to 2.75 ns before the address phase in 0.35 ns steps, a read then a write at each");
+    $display("reset_core: rst_n %0.2f ns to %0.2f ns before the address phase in 0.35 ns steps, a read then a write at each",
+             shortest_lead + (leads - 1) * 0.35, shortest_lead);
     $display("  %s (O okay, E error)", row);
+    $display("  %s (hclk cycles in the data phase)", cycles_row);
 
     // FIRST ACCESS AROUND THE RELEASE
+    // rst_n rises 0.06 to 0.92 of an hclk period after hclk edge e = 4. A
+    // transfer taken before the rise must end with ERROR, and one taken more
+    // than 4 clk and 3 hclk periods after it, when the hclk side has surely
+    // seen the release, must end OKAY (specification, Minimum reset lengths).
     row = "";
     for (int trial = 0; trial < 30; trial++) begin
       int k;
+      real rise_time;
+      real after_rise;
       k = trial / 2 - 4;
       is_write = trial % 2 == 0;
       value = 32'h5500 + trial;
-      phase = 0.15 + trial * 0.61;
-      while (phase > 2.3)
-        phase = phase - 2.15;
+      phase = 0.06 + trial * 0.244;
+      while (phase > 0.92)
+        phase = phase - 0.86;
       tag = -1;
       avoid_clk_edge();
       rst_n = 1'b0;
@@ -1964,9 +2069,10 @@ module crx_top_tb;
         if (e == 4 + k)
           tag = is_write ? post_write(ADDR_CMA_RADIUS, value) : post_read(ADDR_CMA_RADIUS);
         if (e == 4) begin
-          #(phase);
+          #(phase * hclk_period);
           avoid_clk_edge();
           rst_n = 1'b1;
+          rise_time = $realtime;
         end
         if (e < (k > 0 ? 4 + k : 4)) begin
           @(posedge hclk);
@@ -1974,8 +2080,9 @@ module crx_top_tb;
         end
       end
       ahb_wait(tag);
-      wait_edge(24);
+      wait_core_ready();
       row = {row, okay(tag) ? "O" : "E"};
+      after_rise = result_accept_time[tag % TAG_MAX] - rise_time;
       if (is_write) begin
         reg_read(ADDR_CMA_RADIUS, data);
         if (okay(tag) && data !== value)
@@ -1985,10 +2092,10 @@ module crx_top_tb;
       end else if (okay(tag) && result_rdata[tag % TAG_MAX] !== 32'd2048)
         fail($sformatf("read %0d hclk cycles after the release returned 0x%08h",
                        k, result_rdata[tag % TAG_MAX]));
-      if (k <= -3 && okay(tag))
-        fail($sformatf("transfer %0d hclk cycles before the release ended OKAY", -k));
-      if (k >= 8 && !okay(tag))
-        fail($sformatf("transfer %0d hclk cycles after the release ended with ERROR", k));
+      if (after_rise < 0.0 && okay(tag))
+        fail($sformatf("transfer taken %0.2f ns before the release ended OKAY (k = %0d)", -after_rise, k));
+      if (after_rise > release_reach() && !okay(tag))
+        fail($sformatf("transfer taken %0.2f ns after the release ended with ERROR (k = %0d)", after_rise, k));
     end
     $display("reset_core: access at hclk edge k after the rst_n release, k = -4 .. 10, a write then a read at each");
     $display("  %s (O okay, E error)", row);
@@ -2000,7 +2107,7 @@ module crx_top_tb;
     // than 0.25 ns.
     source = SOURCE_IDLE;
     wait_clk(16);
-    symbols_before = sym_log_count;
+    symbols_before = sym_cycles;
     id_value = {24'h435258, 8'(taps)};
     reg_write(ADDR_SYMCAP, 32'h1);
     expect_read(ADDR_STATUS, SYMCAP_BUSY, "STATUS with a symbol capture armed");
@@ -2021,13 +2128,12 @@ module crx_top_tb;
       real edge_time;
       real address_edge;
       real fall_time;
-      real lead;
       real fall_offset;
       string ending;
       string seen;
       longint edge_tick;
 
-      wait_edge(24);
+      wait_core_ready();
       reg_write(ADDR_SYMCAP, 32'h1);
       expect_read(ADDR_STATUS, SYMCAP_BUSY, $sformatf("STATUS before reset point %0d", point));
       expect_read(ADDR_ID, id_value, "ID before the refused read");
@@ -2038,23 +2144,13 @@ module crx_top_tb;
       edge_tick = hclk_tick;
       address_edge = edge_time + 3.0 * hclk_period;
       fall_time = address_edge - 2.0 * hclk_period + point * 0.19;
-      lead = fall_time - $realtime;
-      fork
-        begin
-          #(lead);
-          avoid_clk_edge();
-          core_pulse_length = minimum_core_reset();
-          core_pulse_request = 1'b1;
-        end
-      join_none
-      #(edge_time + 2.0 * hclk_period + 0.05 - $realtime);
+      core_pulse_at(fall_time, minimum_core_reset());
+      wait_until(edge_time + 2.0 * hclk_period + 0.05, "posting of the refused read");
       watched_response = "";
       tag = post_read(ADDR_CAPTURE + 16'h420);
       watched_tag = tag;
       ahb_wait(tag);
       watched_tag = -1;
-      if ($realtime < fall_time + 0.1)
-        #(fall_time + 0.1 - $realtime);
       wait_resets_done();
 
       fall_offset = core_fall_time - address_edge;
@@ -2083,7 +2179,7 @@ module crx_top_tb;
                        fall_offset, seen));
       end
     end
-    if (sym_log_count != symbols_before)
+    if (sym_cycles != symbols_before)
       fail("sym_valid rose with rx_valid held low");
     $display("reset_core: rst_n %0.2f ns to %0.2f ns from the edge that takes a refused capture buffer read",
              first_offset, previous_offset);
@@ -2094,10 +2190,10 @@ module crx_top_tb;
     // THROUGHPUT AFTER THE RESETS
     set_random_source(1, 1, 1, 0);
     wait_clk(20);
-    symbols_before = sym_log_count;
+    symbols_before = sym_cycles;
     wait_clk(300);
-    if (sym_log_count - symbols_before != 300)
-      fail($sformatf("%0d symbol cycles in 300 with rx_valid high", sym_log_count - symbols_before));
+    if (sym_cycles - symbols_before != 300)
+      fail($sformatf("%0d symbol cycles in 300 with rx_valid high", sym_cycles - symbols_before));
   endtask
 
   // RUN: RESET OF THE AHB PORT
@@ -2269,7 +2365,7 @@ module crx_top_tb;
     logic [31:0] value;
     logic [31:0] data;
     string rows [3];
-    int symbols_before;
+    longint symbols_before;
 
     start_up(0.0);
     transfer_length(length);
@@ -2308,8 +2404,7 @@ module crx_top_tb;
       wait_presented(tag);
       address_edge = $realtime - 0.1 + hclk_period;
       assert_time = address_edge - hclk_period + point * clk_period + 0.21;
-      if (assert_time > $realtime)
-        #(assert_time - $realtime);
+      wait_until(assert_time, "reset of the sweep");
       core_pulse_length = minimum_core_reset();
       ahb_pulse_cycles = 2;
       if (kind == 0) begin
@@ -2326,9 +2421,9 @@ module crx_top_tb;
       ahb_wait(tag);
       wait_resets_done();
       rows[kind] = {rows[kind], result_state[tag % TAG_MAX] == ABANDONED ? "A" : (okay(tag) ? "O" : "E")};
-      if (kind == 0 && okay(tag) && assert_time < result_done_time[tag % TAG_MAX] - late_assertion())
+      if (kind == 0 && okay(tag) && core_fall_time < result_done_time[tag % TAG_MAX] - late_assertion())
         fail($sformatf("rst_n asserted %0.1f ns before the transfer completed, which still ended OKAY",
-                       result_done_time[tag % TAG_MAX] - assert_time));
+                       result_done_time[tag % TAG_MAX] - core_fall_time));
       if (kind == 1 && result_state[tag % TAG_MAX] == DONE && result_error[tag % TAG_MAX])
         fail("transfer ended with ERROR although only hresetn was pulsed");
       if (!is_write && okay(tag) && result_rdata[tag % TAG_MAX] !== prior_value)
@@ -2339,7 +2434,7 @@ module crx_top_tb;
       value = $urandom & 32'hFFFF;
       if (kind != 1) begin
         identity_check = 1'b1;
-        wait_edge(24);
+        wait_core_ready();
         script_read(ADDR_STATUS, 32'h0);
         script_read(ADDR_PD_THRESHOLD, 32'h0);
       end else begin
@@ -2350,9 +2445,9 @@ module crx_top_tb;
       end
       script_write(ADDR_CMA_RADIUS, value);
       script_read(ADDR_CMA_RADIUS, value);
-      symbols_before = sym_log_count;
+      symbols_before = sym_cycles;
       script_run("access after the reset");
-      if (sym_log_count == symbols_before)
+      if (sym_cycles == symbols_before)
         fail("no symbols after the reset");
     end
     $display("reset_both: assertion at clk steps over a transfer (O okay, E error, A abandoned)");
@@ -2651,7 +2746,8 @@ module crx_top_tb;
 
   // MAIN
   initial begin
-    real watchdog;
+    real stall_limit;
+    longint progress_seen;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("offset=%d", offset));
     void'($value$plusargs("rev=%s", revision));
@@ -2661,12 +2757,20 @@ module crx_top_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    watchdog = 40000.0;
+    // The watchdog fires when the run stops making progress, not after a fixed
+    // time, since the length of a sweep grows with the clock periods. Its
+    // limit outlasts the guards of wait_edge and ahb_wait, so that their
+    // messages come first.
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
+    stall_limit = 45000.0 * clk_period + 4500.0 * hclk_period;
     fork
-      begin
-        #(watchdog);
-        fail("watchdog expired");
-        finish_run();
+      forever begin
+        progress_seen = progress;
+        #(stall_limit);
+        if (progress == progress_seen) begin
+          fail($sformatf("watchdog expired, no progress in %0.0f ns", stall_limit));
+          finish_run();
+        end
       end
     join_none
     if (revision != "A" && revision != "B" && revision != "C") begin
