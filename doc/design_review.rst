@@ -171,8 +171,9 @@ Second review
        reset reaches the acknowledge flop one clk edge after its own
        synchronizer source changes.
      - Bench ``test=reset_core``: the core reset swept over each cycle of a
-       transfer, and over the 9.4 ns before its address phase, gives ERROR,
-       never OKAY with a lost write.
+       transfer, and over the 2 clk + 3 hclk periods (at least 9.4 ns)
+       before its address phase, gives ERROR, never OKAY with a lost write;
+       by hand also at hclk 2.8 to 5.0 ns (run 038).
    * - S4
      - An ERROR response promised for a transfer that ``hresetn`` aborts
        breaks AHB-Lite during reset, or fails the master's next transfer.

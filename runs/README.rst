@@ -769,6 +769,18 @@ sign-off's.
      -
      -
      -
+   * - :doc:`038-reset-tests-at-slow-hclk`
+     - testbench
+     - 3
+     - reset tests at hclk 2.5 to 5.0 ns: the sweeps post and reset at their own times, pulses at the minimum; all pass in A, and in B and C at 2.5 and 4.0 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,
