@@ -1,7 +1,8 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is in work and not yet signed off. It keeps both ECOs, the
+Release 1.0.1 is commit 1c31566, signed off in run 037 (one sitting of
+the release run from an empty folder, status 0 in 18,449 s). It keeps both ECOs, the
 targets and the locked limits of release 1.0, and changes the flow so that
 a clean checkout rebuilds the block in one sitting and the hand-off views
 agree with sign-off. Its findings and their outcome are F1 to F9 in the

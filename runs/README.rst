@@ -769,6 +769,18 @@ sign-off's.
      -
      -
      -
+   * - :doc:`037-release-run`
+     - all, A to C
+     - 3
+     - ``make signoff --release`` of 1c31566 from an empty folder in one sitting, 18,449 s, status 0: SIGNOFF PASS at every level, own checks pass, every GDS equal to runs 033 and 035
+     - +17.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     -
+     -
+     -
    * - :doc:`038-reset-tests-at-slow-hclk`
      - testbench
      - 3

@@ -15,21 +15,20 @@ symbol capture, tap store and an AHB-Lite register interface.
 
 The lane of run 028, whose GDS run 031 gave again: `runs/pictures/crx_lane_final.png`. The top of revision B (run 025), with the cells of ECO 1 in red beside the carrier: `runs/pictures/crx_top_B_final.png`; the lane of revision C (run 025): `runs/pictures/crx_lane_C_final.png`.
 
-**Status: release 1.0.1 is not yet signed off. Every configuration passes
-sign-off under `--release` on the build of run 035, a clean clone of
-063b206 from an empty folder, but the sitting itself ended with status 2:
-the kernel's out-of-memory killer ended the sign-offs of the three tops,
-and they passed when run again by hand on the same build. Release 1.0 is
-commit 64ed607.**
+**Status: release 1.0.1 is signed off at commit 1c31566. Run 037, one
+sitting of `make signoff SIGNOFF_ARGS=--release` on a clean clone from an
+empty folder, ended with status 0 in 18,449 s: SIGNOFF PASS for every
+configuration below and every own check passed. Release 1.0 is commit
+64ed607.**
 
-| configuration | run 035, under `--release` | setup at SS | hold | power | GDS sha256 |
+| configuration | run 037 (and 035), under `--release` | setup at SS | hold | power | GDS sha256 |
 |---|---|---|---|---|---|
 | `crx_lane` | SIGNOFF PASS, 29 checks | +11.6 ps | +8.4 ps (shift, FF) | 28.97 mW | 2fab5c31... |
 | `crx_lane_B` | SIGNOFF PASS, 29 checks | +11.6 ps | +8.4 ps | 28.97 mW | 2fab5c31... |
 | `crx_lane_C` | SIGNOFF PASS, 30 checks with `frozen` (ECO 2: 84 cells added, 1 removed) | +8.8 ps | +8.3 ps | 29.03 mW | 4fa96a2e... |
-| `crx_top` | SIGNOFF PASS, 30 checks, run again by hand | +17.1 ps | +9.9 ps | 155.16 mW | 29d8e694... |
-| `crx_top_B` | SIGNOFF PASS, 31 checks with `frozen`, run again by hand (ECO 1: 324 added, 39 removed, 1 resized) | +16.6 ps | +9.2 ps | 155.33 mW | 6d6cc6af... |
-| `crx_top_C` | SIGNOFF PASS, 30 checks, run again by hand | +16.6 ps | +9.2 ps | 155.53 mW | 48140e84... |
+| `crx_top` | SIGNOFF PASS, 30 checks | +17.1 ps | +9.9 ps | 155.16 mW | 29d8e694... |
+| `crx_top_B` | SIGNOFF PASS, 31 checks with `frozen` (ECO 1: 324 added, 39 removed, 1 resized) | +16.6 ps | +9.2 ps | 155.33 mW | 6d6cc6af... |
+| `crx_top_C` | SIGNOFF PASS, 30 checks | +16.6 ps | +9.2 ps | 155.53 mW | 48140e84... |
 
 Every GDS of run 035 equals that of run 033 after its third repair round,
 and the lane's and lane C's equal those of runs 028, 029 and 031, so the
@@ -184,13 +183,9 @@ Closed:
 
 Open:
 
-* Release 1.0.1 needs one sitting of `make signoff` from an empty folder
-  that passes at every level. Run 035 (4 h 56 min) built every level and revision and every configuration passed,
-  but only after the three top sign-offs were run again by hand, since the
-  out-of-memory killer had ended them while a second top build of ours ran
-  beside the sitting. The top's DRT-1231 stop of run 029 has not come back
-  since run 031 (a route that ends with violations routes the nets in them
-  again, F2); its cause is open.
+* The top's DRT-1231 stop of run 029 has not come back since run 031 (a
+  route that ends with violations routes the nets in them again, F2); its
+  cause is open.
 * The sign-off's bench runs the reset tests at hclk 2.5 ns only. At hclk
   2.8 to 5.0 ns they rest on runs by hand (run 038).
 * The register path's mutant proof holds `test_mode` at 0. With it free,
@@ -200,15 +195,14 @@ Open:
 * The top's mirroring depends on the process's environment inside
   `optimize_mirroring` (cause not found). The flow now mirrors in a
   session with a fixed environment (4f6ec52), which repeats on this
-  machine (run 036); that it repeats on another machine is not shown. A
-  top built with it gave run 035's routed database, and its repair and
-  later stages were not run.
+  machine (runs 036 and 037); that it repeats on another machine is not
+  shown.
 * The trunk is balanced on placement estimates: in run 031's top the east
   region's register clocks came about 39 ps early once routed (setup
   +4.3 ps). Run 035's top has +17.1 ps; its clocks were not measured so.
-* Run 035 ran at 063b206. The testbench of 8b919ac passes on the RTL of
-  A, B and C (design and bench) and in CI, but was not run on the final
-  netlists (gatesim), mutants or coverage of B and C.
+* Run 037 ran the testbench of 1c31566. The testbench of 5012cfa passes
+  design, bench, mutants and coverage of A, B and C (CI and run 038), but
+  was not run on the final netlists (gatesim).
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 
