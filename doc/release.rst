@@ -41,7 +41,7 @@ and 6 hclk cycles) are corrected (runs 032 and 034).
    * - ``make signoff`` in one sitting within six hours
      - run 037 (clean clone of 1c31566, empty folder): status 0 in
        18,449 s, every configuration SIGNOFF PASS and every own check
-       passed, over six hours with CI and tests beside it for its first
+       passed, in 5 h 7 min with CI and tests beside it for its first
        two hours. Run 035 (clean clone of 063b206, empty folder): every level and
        revision built, and every configuration passed under ``--release``,
        but the out-of-memory killer ended the three top sign-offs of the
