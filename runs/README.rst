@@ -793,6 +793,18 @@ sign-off's.
      -
      -
      -
+   * - :doc:`039-integrator-reset-check`
+     - testbench
+     - 3
+     - carrier integrator at 0 after a core reset: one phase error of -1 at KI 0 must give lo_freq 0xFFFF at n+12; a reset value of 1 in the phase-error register fails it in A, B and C
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells and area at placement include taps, repair buffers and the two SRAMs
 (1,404 um2); sign-off counts cells and cell area without fillers, decaps,

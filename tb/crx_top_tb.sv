@@ -1459,6 +1459,60 @@ module crx_top_tb;
                      freq_edge - disturb_edge));
   endtask
 
+  // RUN: INTEGRATOR AFTER A CORE RESET
+  // After a core reset the integrator is 0. At KI 0 one symbol with a phase
+  // error of -1, in an otherwise error-free stream, takes it to -1: lo_freq
+  // reads 0x0000 up to edge n+11 and 0xFFFF at n+12. Only a start of exactly
+  // 0 gives both readings, since f is integ[23:8].
+  task automatic run_integrator_reset();
+    int position;
+    int disturbed_symbol;
+    logic [95:0] expected;
+    // An edge that the records below miss reads as unknown, not as a value
+    // left by an earlier run.
+    for (int e = 0; e < CASE_MAX; e++) begin
+      sym_by_edge[e] = 'x;
+      sym_valid_by_edge[e] = 1'b0;
+      lo_freq_by_edge[e] = 'x;
+    end
+    start_up(0.0);
+    reg_write(ADDR_CARRIER_GAIN, 32'h000);
+    reg_write(ADDR_CTRL, 32'h2);
+
+    // Symbol 1 of polarization x has its centre tap on sample 4 - TAPS +
+    // centre of the current word, which no other symbol of this cycle or the
+    // next takes as its centre. Q = 15 at I = 16 there gives
+    // pe = Q sgn(I) - I sgn(Q) = -1; the other symbols, at 45 degrees, give 0.
+    position = 4 - taps + center;
+    disturbed_symbol = 1;
+    constant_samples = fill_samples(6'd16, 6'd16, 6'd16, 6'd16);
+    disturb_samples = constant_samples;
+    disturb_samples[6 * (8 + position) +: 6] = 6'd15;
+    disturb_edge = edge_count + 48;
+    identity_check = 1'b1;
+    source = SOURCE_CONSTANT;
+    wait_edge(disturb_edge + 9);
+    identity_check = 1'b0;
+    wait_edge(disturb_edge + 13);
+    source = SOURCE_IDLE;
+
+    check_loop_stream(disturb_edge - 20, disturb_edge + 12);
+    expected = sym_by_edge[disturb_edge + 5];
+    expected[12 * disturbed_symbol + 6 +: 6] = 6'd15;
+    if (sym_by_edge[disturb_edge + 8] !== expected)
+      fail($sformatf("edge %0d: sym_data 0x%024h, expected 0x%024h with one phase error of -1",
+                     disturb_edge + 8, sym_by_edge[disturb_edge + 8], expected));
+    for (int e = 5; e < disturb_edge + 12; e++)
+      if (lo_freq_by_edge[e] !== 16'h0000) begin
+        fail($sformatf("edge %0d: lo_freq 0x%04h before the phase error reached it, expected 0x0000",
+                       e, lo_freq_by_edge[e]));
+        break;
+      end
+    if (lo_freq_by_edge[disturb_edge + 12] !== 16'hFFFF)
+      fail($sformatf("edge %0d: lo_freq 0x%04h after one phase error of -1 at KI 0, expected 0xFFFF",
+                     disturb_edge + 12, lo_freq_by_edge[disturb_edge + 12]));
+  endtask
+
   // TRANSFER SCRIPTS
   typedef struct packed {
     bit write;
@@ -2785,6 +2839,7 @@ module crx_top_tb;
         run_threshold_traffic();
         check_adapt_case("threshold");
         check_adapt_case("slip");
+        run_integrator_reset();
       end
       "acquire": begin
         run_acquire("acquire");

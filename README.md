@@ -180,6 +180,11 @@ Closed:
   minimum is the larger of 16 clk and 6 hclk cycles, and the sweeps keep
   their order and meaning at hclk 2.5 to 5.0 ns in A and at 2.5 and 4.0 ns
   in B and C (run 038, 5012cfa).
+* The carrier integrator after a core reset: `test=carrier_loop` ends with
+  one phase error of -1 at KI 0, after which `lo_freq` must read 0x0000 up
+  to edge n+11 and 0xFFFF at n+12, which holds only for an integrator that
+  starts at 0. A reset value of 1 in the phase-error register passed every
+  run before and fails this one in A, B and C (run 039).
 
 Open:
 
@@ -205,6 +210,14 @@ Open:
   was not run on the final netlists (gatesim).
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
+* Verilator 5.046 with `--timing` loses a change of `clk` or `hclk` for
+  every waiter when a bench process resumes from a delay in the same time
+  slot and begins to wait on an edge of that clock (run 039, with a short
+  bench that shows it). The bench has no guard against it: placed ahead of
+  the threshold check, the integrator check made that check lose a `clk`
+  edge and fail, so it runs last. As committed, no run of A, B or C loses a
+  `clk` edge, and `test=acquire +offset=0` loses one falling `hclk` edge
+  and passes (by hand, with a monitor of both clocks).
 
 ## Layout of the repository
 
