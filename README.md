@@ -205,9 +205,9 @@ Open:
 * The trunk is balanced on placement estimates: in run 031's top the east
   region's register clocks came about 39 ps early once routed (setup
   +4.3 ps). Run 035's top has +17.1 ps; its clocks were not measured so.
-* Run 037 ran the testbench of 1c31566. The testbench of 5012cfa passes
-  design, bench, mutants and coverage of A, B and C (CI and run 038), but
-  was not run on the final netlists (gatesim).
+* Run 037 ran the testbench of 1c31566. The testbenches of 5012cfa (run
+  038) and of run 039 pass design, bench, mutants and coverage of A, B and
+  C, but were not run on the final netlists (gatesim).
 * The ECO proof leaves endpoints that no change reaches and no new register
   feeds to sign-off's equivalence check.
 * Verilator 5.046 with `--timing` loses a change of `clk` or `hclk` for
