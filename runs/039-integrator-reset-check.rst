@@ -70,9 +70,10 @@ seed 1, clk 0.909 ns, hclk 2.5 ns:
 ``signoff run --only lock,design,bench,mutants,coverage`` with this
 testbench passes for ``crx_top`` (846 s beside three other runs) and
 ``crx_lane`` (539 s), and ``--only design,bench,mutants,coverage`` for
-``crx_top_B`` and ``crx_top_C``. The mutant draw gives what it gave
-before: top 29 of 30 and 17 of 20 caught (survivors 6, 91, 102 and 106,
-proved equivalent in runs 021 and 032), lane 30 of 30 and 18 of 20.
+``crx_top_B``, ``crx_top_C`` and ``crx_lane_C``. The mutant draw gives
+what it gave before: each top 29 of 30 and 17 of 20 caught (survivors 6,
+91, 102 and 106, proved equivalent in runs 021 and 032), each lane 30 of
+30 and 18 of 20.
 
 A weakness of the bench found on the way
 ----------------------------------------
